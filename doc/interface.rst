@@ -1,0 +1,320 @@
+KSE interface
+=============
+
+This is what the KSE shows at its ports and registers, in enough detail to
+verify it from. The function behind it is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+Every port is registered at the block's boundary. Budgets are from the mean
+clock arrival at the registers, in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 8.928 ns period
+     - core clock, 112 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - clk
+     - 3.6 ns in
+     - four samples of one coil and line
+   * - ``s_axis_tuser``
+     - in
+     - 12
+     - clk
+     - 3.6 ns in
+     - {cal, line[7:0], coil[2:0]}
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - 3.6 ns in
+     - AXI4-Stream; tlast on beat 511 of a line
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - 4.5 ns out
+     - from a register
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - 4.5 ns out
+     - two samples of one coil, lower readout point in bits 31:0
+   * - ``m_axis_tuser``
+     - out
+     - 19
+     - clk
+     - 4.5 ns out
+     - {line[7:0], coil[2:0], kx[7:0]} of the lower sample
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - 4.5 ns out
+     - tlast on the last beat of a line
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - 4.5 ns in
+     - feeds a two-entry skid buffer
+   * - ``irq``
+     - out
+     - 1
+     - clk
+     - 4.5 ns out
+     - OR of the sticky errors not masked by ``IRQ_MASK``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 40 ns period
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring_clk
+     - 18 ns in
+     - ring bytes; frame high on the first byte of a frame
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring_clk
+     - 18 ns out
+     - the same bytes, 12 ring cycles later
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - clk
+     - 12 ns in (shift)
+     - held low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - clk, ring_clk
+     - 12 ns (shift)
+     - scan chains; ``scan_out`` is low until the chains are stitched
+
+The drivers of the inputs are taken as ``sg13g2_buf_2`` and every output
+drives 25 fF.
+
+Input stream
+------------
+
+A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+``s_axis_tready`` is low during a core reset, while ``CTRL.run`` is 0 at a
+line boundary, while a new line has no free slot, and while no weight set is
+valid and a solve is queued or running (see the specification, line
+bookkeeping). Within a line it may also drop for a cycle or two while the
+window's write queue is full.
+
+The block counts the beats of a line. The line is accepted when beat n has
+coil n / 64, every beat has the line number and cal flag of the first beat,
+and ``s_axis_tlast`` is high on beat 511 and on no other. Otherwise the line is
+dropped at the first beat with ``s_axis_tlast`` (or at beat 511 if that comes
+first, in which case the following beats up to one with ``s_axis_tlast`` are
+discarded too), its slot is freed and the sticky error ``tag`` is set. A
+dropped line does not count as the previous line of its frame.
+
+Output stream
+-------------
+
+Beats leave in the order of the specification (synthesis schedule). A beat is
+held, with its data and tags stable, until ``m_axis_tready`` takes it. The
+lanes stop while the output is held for longer than a pair, and the output
+resumes with no beat lost or repeated.
+
+Control ring
+------------
+
+Bytes move from ``ring_in_data`` to ``ring_out_data`` 12 ring cycles later,
+with ``ring_in_frame`` delayed alike. A frame is seven bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - hop count, with ``ring_in_frame`` high
+   * - 1
+     - command: bit 7 is 1 for a write and 0 for a read; bits 6:0 are the register address
+   * - 2 to 5
+     - data, least significant byte first
+   * - 6
+     - status
+
+A node that receives hop count 0 executes the command: a read replaces bytes 2
+to 5 with the register's value, a write passes them on, and both replace byte
+6 with the status. Every node passes the hop count on less one (0 becomes
+255). Other bytes, and bytes outside a frame, pass unchanged. A frame strobe
+in the middle of a frame starts a new frame, and the old one passes on
+unexecuted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0x00
+     - done
+   * - 0x01
+     - core in reset: no effect, read data 0
+   * - 0x02
+     - no register at that address: no effect, read data 0
+   * - 0x03
+     - the core did not answer within the node's latency: a write may or may not have taken effect, read data 0
+
+An access crosses to the core through a four-phase request and acknowledge
+handshake. Address and write data are held in the ring domain and the read
+data in the core domain until the other side has taken them. The node raises
+its request only while the core signals ready, and a core reset drops that
+signal at once. After a core reset the core waits 32 core cycles and then for
+the request to be low before it signals ready again.
+
+The latency of 12 ring cycles is set by a read that directly follows a write.
+Each edge of the handshake is seen across the crossing within four ring cycles
+(two synchronizer stages on the far side, plus up to four core cycles, which
+fit in one ring cycle, and one ring cycle of phase). A write's request rises
+one cycle after byte 5 and its handshake ends eight cycles later; the next
+frame's read can raise its request then and has its data four cycles later,
+which is 10 cycles after its byte 2 arrived. Two cycles are kept in hand.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4B5345, LANES
+     - [31:8] 0x4B5345, [7:0] LANES
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x1
+     - [0] run; [1] clear (write 1; reads 0)
+   * - 0x02
+     - ``TIKHONOV``
+     - RW
+     - 0x3A83126F
+     - lambda, FP32 (0.001)
+   * - 0x03
+     - ``PIVOT_FLOOR``
+     - RW
+     - 0x3F800000
+     - smallest pivot, FP32 (1.0)
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0x80
+     - [0] busy, [1] calibrating, [2] solving, [3] set 0 valid, [4] set 1 valid, [5] set of the current frame, [6] completed set waiting, [7] no valid set
+   * - 0x05
+     - ``ERROR``
+     - RW1C
+     - 0x0
+     - sticky: [0] tag, [1] seq, [2] pivot, [3] no_triple, [4] no_weights
+   * - 0x06
+     - ``IRQ_MASK``
+     - RW
+     - 0x0
+     - [4:0] 1 masks the matching ``ERROR`` bit
+   * - 0x07
+     - ``LINES_DONE``
+     - RO
+     - 0
+     - missing lines synthesized, modulo 2^32
+   * - 0x08
+     - ``LINES_SKIPPED``
+     - RO
+     - 0
+     - missing lines passed over
+   * - 0x09
+     - ``OUT_STALLS``
+     - RO
+     - 0
+     - cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+   * - 0x0A
+     - ``IN_STALLS``
+     - RO
+     - 0
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+   * - 0x0B
+     - ``SOLVES``
+     - RO
+     - 0
+     - [15:0] completed solves, [31:16] aborted solves
+
+A write to a read-only register is done (status 0x00) with no effect. Unused
+bits read as 0.
+
+``CTRL.run`` at 0 stops the input at the next line boundary and keeps queued
+jobs from starting; a running job finishes. ``CTRL.clear`` makes the next
+triple start fresh and forgets every triple accumulated so far.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to ``ERROR`` in the cycle in which the core sets a bit
+     - the bit is set; other bits written with 1 clear
+   * - ring read of a counter in the cycle in which it counts
+     - the value before the count
+   * - ``CTRL.clear`` in the cycle in which a triple starts
+     - that triple starts fresh
+   * - ``TIKHONOV`` or ``PIVOT_FLOOR`` written in the cycle in which a solve starts
+     - the solve uses the old value
+   * - line-window read and write in one cycle
+     - the read goes first; a write that has waited 16 cycles goes first
+   * - calibration and solver at the store
+     - never together: the solve starts after the last update, and a triple waits for the solve
+   * - a solve completes while a missing line of the current frame is in progress
+     - the frame keeps its set; the new set is taken at the first beat of the next frame
+   * - a solve completes while no set is valid
+     - the set is taken at once, by the current frame
+   * - a completed solve whose target set a queued or running job still uses
+     - the solver waits to write it until that job ends
+   * - output stall longer than a pair
+     - the lanes stop; the order and content of the output are unchanged
+   * - two completed solves before the next frame starts
+     - the second overwrites the first in the waiting set

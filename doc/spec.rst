@@ -1,0 +1,440 @@
+KSE specification
+=================
+
+The k-space synthesis engine (KSE) fills in the missing phase-encode lines of a
+two-times accelerated, eight-coil MRI acquisition with GRAPPA. It learns its
+weights from the autocalibration (ACS) lines: the lanes accumulate a 48 x 48
+Hermitian normal matrix and eight right-hand sides, a complex FP32 Cholesky
+solver turns them into 384 weights, and the same lanes then apply the weights
+to the acquired lines on either side of each missing line while the next line
+streams in.
+
+The block is one flat level, top module ``kse``, built for IHP SG13G2 at
+112 MHz with ten single-port SRAMs. The same RTL is synthesized for sky130 as a
+reference netlist. Ports, registers and the control ring are specified in the
+interface document (doc/interface.rst); this document covers the function,
+the schedules, the arithmetic and the physical plan.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 12 (even, 4 to 14)
+     - complex MAC lanes, adjacent readout points
+   * - coils
+     - 8
+     - receive coils, also the eight target coils
+   * - readout points
+     - 256
+     - samples of one coil and line
+   * - sources
+     - 48
+     - 2 lines x 8 coils x 3 readout offsets
+   * - ``G``
+     - ceil(256 / LANES), 22 at 12 lanes
+     - groups of lanes over a line
+
+Data formats
+------------
+
+A sample is complex: 16-bit I in bits 15:0 and 16-bit Q in bits 31:16, both
+two's complement.
+
+An input beat holds four samples of one coil and line in readout order, the
+lowest readout point in bits 31:0. A line is 512 beats: coils 0 to 7, 64 beats
+each, and ``s_axis_tlast`` marks beat 511. ``s_axis_tuser`` is
+{cal, line[7:0], coil[2:0]}.
+
+A frame has 256 phase-encode lines (0 to 255). The acquired lines are the even
+lines and the ACS lines, which carry cal = 1. Line 255 is acquired exactly when
+line 254 has cal = 1. Lines arrive in increasing order. A line number that is
+not above the previous one starts a new frame. Line numbers never wrap: line
+256 lies outside the frame and reads as zero.
+
+Source numbering. For a missing line m, source s = 24r + 3c + (d + 1) is the
+sample of line m - 1 (r = 0) or m + 1 (r = 1), coil c, at readout offset d in
+{-1, 0, +1} from the output point. A sample at a readout point outside 0 to 255
+reads as zero. Calibration uses the same numbering around the middle line ky
+of a triple, whose samples at offset 0 are the eight targets y_t.
+
+A weight is {Q[15:0], I[15:0]} at address 48t + s of a weight set. A set also
+holds one shift k_t (6 bits, 0 to 47) for each target t.
+
+FP32 is the IEEE binary32 format with these rules, used by every floating-point
+operation in the block and the model:
+
+- An input with a zero exponent field is read as zero of its sign.
+- The exact result is rounded to a 24-bit significand with round to nearest,
+  ties to even, and an unbounded exponent. A rounded magnitude below 2^-126
+  gives zero of the result's sign. A magnitude of 2^128 or more gives infinity.
+- An exact zero sum is +0, except that (-0) + (-0) is -0.
+- Any NaN input, infinity minus infinity and zero times infinity give the NaN
+  0x7FC00000.
+- ``fsub(a, b)`` is ``fadd(a, -b)``, where negation flips the sign bit.
+
+Normal-equation store layout
+----------------------------
+
+The store holds complex FP32 words {im[31:0], re[31:0]} in four 512 x 64 banks.
+Entry (i, j) of the lower triangle (j <= i) and right-hand side (i, t) are
+placed so that the two rows of a calibration row pair always use banks of
+opposite parity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bank
+     - row in bank
+   * - A(i, j), j <= i
+     - 2 j[0] + i[0]
+     - P (P + 1) / 2 + (j >> 1), with P = i >> 1
+   * - B(i, t)
+     - 2 t[0] + i[0]
+     - 300 + 4 P + (t >> 1)
+   * - R(k), pivot reciprocal square root
+     - k mod 4
+     - 400 + (k >> 2), the value in re, im is +0
+
+This replaces the first plan's ``address mod 4``. With that map the updates of
+rows 46 and 47 visit banks 1, 0, 2, 1, 3, 2, 0, 3, and a read can meet the
+write of an update a few cycles older in the same bank. Under the map above
+the bank's low bit is the row's parity, which alternates every cycle of
+calibration, so a read and a write one odd number of cycles apart never meet.
+The fullest bank holds 396 words.
+
+Line window
+-----------
+
+The window has four slots of one line each in four 1024 x 64 macros. A word is
+eight consecutive samples of one coil and line at address {slot[1:0],
+coil[2:0], word[4:0]}; macro m holds samples 2m and 2m + 1. The input packs two
+beats into one 8-sample write, so a line loads in 256 writes.
+
+Reads and writes share the single port of each macro. Reads take priority; a
+write that has waited 16 cycles is forced, and the aligner's two-window
+prefetch covers that cycle. During synthesis the reads use at most half of the
+cycles, so the input loses no bandwidth to them.
+
+Slot rules
+~~~~~~~~~~
+
+A line takes a free slot when its first beat is accepted and keeps it while any
+of these holds:
+
+- it is still loading;
+- it is the newest line accepted;
+- it is the second newest line, both it and the newest have cal = 1, and the
+  newest is its successor (the two can still form a triple with the next
+  line);
+- a queued or running job reads it (up to three jobs, a 2-bit count).
+
+A line that the sequencer drops (see below) is written nowhere and frees its
+slot at its last beat. A new line waits at its first beat (``s_axis_tready``
+low) while no slot is free.
+
+Jobs and schedules
+------------------
+
+``kse_seq`` keeps a queue of four jobs, which the lanes execute in order:
+
+- synthesis of missing line m from the slots of m - 1 and m + 1 (m + 1 may be
+  the zero line), with the weight set chosen for its frame;
+- accumulation of a calibration triple (ky - 1, ky, ky + 1);
+- a solve marker.
+
+A job starts when the lines it reads have loaded. A solve marker at the head of
+the queue starts the solver once every earlier calibration job has written its
+last update back, and leaves the queue at once. A calibration job at the head
+waits while the solver runs.
+
+Line bookkeeping
+~~~~~~~~~~~~~~~~
+
+The set of a new frame and the waits below are decided at a line's first
+beat. Everything else is decided when line q has loaded (its last beat taken
+with correct tags), with p the previous line that loaded, in the same frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+   * - q odd and cal = 0, or q = 255 after line 254 with cal = 0
+     - sequence error; the line is dropped
+   * - q = p + 2 (p even)
+     - line p + 1 is missing: a synthesis job (p, q) is queued when a set is
+       valid, else the line is counted as skipped
+   * - q = p + 1
+     - nothing is missing
+   * - q > p + 2
+     - sequence error; every odd line between p and q is counted as skipped
+   * - q not above p
+     - a new frame starts; if p < 254, or p = 254 with cal = 1, the odd line
+       p + 1 is counted as skipped when p is even
+   * - q, q - 1 and q - 2 consecutive lines of one frame, all cal = 1
+     - a calibration job (q - 2, q - 1, q) is queued
+   * - cal = 0, and the previous line had cal = 1
+     - calibration closes and a solve marker is queued
+
+When line 254 with cal = 0 has loaded, missing line 255 is queued as a
+synthesis job (254, zero line) when a set is valid, else counted as skipped.
+Skipped lines are counted in ``LINES_SKIPPED``, and a skip caused by the lack
+of a valid set also sets the sticky error ``no_weights``.
+
+While no weight set is valid and a solve marker is queued or the solver runs,
+the first beat of every new line waits, after the line that closed
+calibration has been accepted. The solve needs no slot and ends in bounded
+time, so the input never waits on a set that cannot come. While no set is
+valid and no solve is queued or running, only the newest line and the
+calibration lines that can still join a triple are kept, so the window never
+fills.
+
+Synthesis schedule
+~~~~~~~~~~~~~~~~~~
+
+A synthesis job runs G groups; lane l of group g works at readout point
+LANES g + l. In each group the targets are taken in pairs (0-1, 2-3, 4-5, 6-7).
+For each pair, for s = 0 to 47 and then for the two targets of the pair, one
+weight w(t, s) is broadcast and every lane adds w(t, s) times its source sample
+x_s into that target's 48-bit complex accumulator. The first product of a pair
+replaces the accumulator's old value. That is 96 cycles a pair and
+8 x G x 48 cycles a line (8,448 at 12 lanes) with no idle cycle between pairs,
+groups or lines.
+
+At the end of a pair each lane rounds its two results into two 32-bit result
+registers. For each of I and Q, with k the target's shift:
+
+   y = sat16(floor(acc / 2^k) + acc[k - 1]) for k >= 1, and y = sat16(acc) for
+   k = 0,
+
+where sat16 clamps to -32768 to 32767. The result registers form two chains
+through the lanes (one for each target of the pair) that ``kse_out`` empties
+during the next pair, 2 x LANES samples in 96 cycles. A lane whose point is
+above 255 produces a result that ``kse_out`` drops. When a pair ends before
+the chains are empty (the output has stalled), the lanes, the sequencer, the
+aligner and the weight broadcast stop until they are.
+
+Output order. For each group, pair and target (the even target first), the
+results leave in increasing readout point, two samples of one coil a beat.
+``m_axis_tdata`` holds the lower point in bits 31:0. ``m_axis_tuser`` is
+{line[7:0], coil[2:0], kx[7:0]} of that sample, and ``m_axis_tlast`` marks the
+last beat of the line (group G - 1, target 7).
+
+Calibration schedule
+~~~~~~~~~~~~~~~~~~~~
+
+A calibration job runs the same G groups. Each group visits the row pairs
+(i, i + 1), i = 0, 2, ..., 46, and each row pair takes 2i + 22 cycles, in steps
+of two cycles:
+
+1. one step loads conj(x_i) and conj(x_i+1) into the two held rows of every
+   lane;
+2. for j = 0 to i + 1, one step takes x_j: its first cycle multiplies x_j with
+   held row i and updates A(i, j) (idle for j = i + 1, the upper triangle), its
+   second with held row i + 1 and updates A(i + 1, j);
+3. for t = 0 to 7, one step takes y_t and updates B(i, t) and B(i + 1, t) the
+   same way.
+
+``kse_cal`` sums the LANES products of a cycle exactly (products of lanes whose
+point is above 255 count as zero, so the fit does not depend on LANES),
+converts the sum of each of I and Q to FP32 and adds it to the store word in a
+read-modify-write with an odd latency from read to write. A group makes 1,560
+updates in 1,632 cycles; a triple takes 35,904 cycles at 12 lanes. When the
+aligner is not ready a whole step waits, so the row parity still alternates
+every cycle and a read never meets a write in one bank.
+
+The first update of each word writes instead of adding. That is group 0 of the
+first triple that starts after reset, after a solve (completed or aborted) or
+after ``CTRL.clear``. A clear written in the cycle in which a triple starts
+applies to that triple. Calibration closes at the first cal = 0 line that
+follows cal = 1 lines.
+
+A value of the store after a triple is therefore ((v + s_0) + s_1) + ... in
+group order, where v is the old value (or absent for a fresh start) and s_g is
+the FP32 conversion of group g's exact sum.
+
+Solver
+------
+
+The solver runs on the store in place, one complex multiply-add a cycle, with
+four FP32 multipliers and four FP32 adders. Every dot product is a plain
+sequential sum in the order given; four or eight independent dot products are
+interleaved in the adder pipeline, so the pipeline depth does not change any
+result. A complex product u' v, where u comes from the solver's 48-word
+register file and u' = conj(u) where marked, is
+
+   re = fsub(fmul(u'.re, v.re), fmul(u'.im, v.im)),
+   im = fadd(fmul(u'.re, v.im), fmul(u'.im, v.re)).
+
+1. Tikhonov term. trace = 0, then trace = fadd(trace, A(k, k).re) for
+   k = 0 to 47; mu = fmul(fmul(trace, lambda), 0x3CAAAAAB), with lambda the
+   register ``TIKHONOV`` as it was when the solve started; then
+   A(k, k).re = fadd(A(k, k).re, mu) for every k.
+2. Cholesky, left-looking, column k = 0 to 47. Row k of L (L(k, j), j < k) is
+   loaded into the register file. For each row i = k to 47,
+   s = A(i, k) - sum over j = 0 to k - 1 of L(i, j) conj(L(k, j)), taken as
+   s = fsub(s, q_j) in increasing j. For i = k, d = s.re is the pivot. If d is
+   not a positive normal number of at least ``PIVOT_FLOOR``, the solve aborts.
+   Otherwise r = rsqrt(d) is stored as R(k), L(k, k) = {+0, fmul(d, r)} and,
+   for i > k, L(i, k) = {fmul(s.im, r), fmul(s.re, r)}.
+3. Forward substitution, row i = 0 to 47, with row i of L in the register
+   file and all eight targets together: for each t,
+   s = B(i, t) - sum over j < i of L(i, j) Y(j, t) in increasing j, and
+   Y(i, t) = s x R(i) (both parts multiplied by R(i)), written over B(i, t).
+4. Back substitution, row i = 47 down to 0, with column i of L
+   (L(j, i), j > i) in the register file: s = Y(i, t) - sum over j > i of
+   conj(L(j, i)) W(j, t) in increasing j, and W(i, t) = s x R(i), written over
+   Y(i, t).
+5. Block floating point. For each target, E_t is the largest exponent field
+   over the 96 parts of W(., t); k_t = 47 when E_t = 0, else
+   k_t = clamp(141 - E_t, 0, 47). Each part becomes
+   sat16(round to nearest even of W x 2^k_t), and the weights and the eight
+   shifts are written to the set that no frame uses.
+
+A solve also aborts at once when no triple has been accumulated since the
+store was last cleared; that sets ``no_triple``, and a pivot below the floor
+sets ``pivot``. An aborted solve keeps the weight sets as they are. Either way
+the next triple starts fresh.
+
+The solve takes about 40,000 cycles; the model's figure is in the cycle counts
+below. A completed solve writes its set only once no queued or
+running job uses that set, so it never writes a set in use.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``kse_rsqrt`` takes a positive normal FP32 d = 1.f x 2^e. With x = 1.f for e
+even and x = 2 x 1.f for e odd, x lies in [1, 4) and
+rsqrt(d) = x^(-1/2) x 2^(-(e - e mod 2) / 2), where x^(-1/2) lies in (0.5, 1].
+The unit evaluates a degree-2 polynomial c0 + c1 t + c2 t^2 in fixed point on 128
+segments, indexed by the parity of e and the leading six bits of f, where t is
+the remaining 17 bits of f. A generator (rtl/gen/rsqrt_coeffs.py) fits each
+segment by minimax, tries all eight combinations of rounding directions of the
+three coefficients against the exact datapath, keeps the one with the smallest
+total error, and writes the coefficient package ``kse_rsqrt_pkg``. The result
+has a relative error of at most 2^-22 over all 2^24 inputs of significand and
+parity, which an exhaustive run of the RTL unit checks, and leaves the unit
+8 cycles after its input.
+
+Weight sets and frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+There are two sets, in two 512 x 32 macros. The set of a frame is chosen when
+the frame's first beat is accepted: a completed solve that is waiting becomes
+active then. Every synthesis job carries its frame's set through its weight
+reads and its rounding, so a frame never mixes two sets, even when its last
+lines are synthesized after the next frame has started. When no set is valid,
+a completed solve becomes active at once and the current frame takes it. With
+integrated ACS lines, a frame is therefore synthesized with the set of the
+frame before it, and the first frame after reset yields the first set.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two flip-flops in their own clock domain.
+
+A core reset alone returns every core register, the job queue, the slots, the
+weight-set state and the store's fresh flag to their reset values. The SRAM
+contents are kept but never read before being written again.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset and the ring
+answers "core in reset". The core then waits 32 core cycles, over four ring
+cycles, before it signals that it is ready, so a ring access that began before
+the reset cannot complete after it.
+
+A ring reset alone returns the ring node to idle and drops the frame in
+progress. A handshake that the core has started completes, and the core's
+registers keep their values.
+
+Cycle counts
+------------
+
+From the model at LANES = 12 (model/kse_model.py, ``--counts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - one synthesis group
+     - 384
+   * - one missing line
+     - 8,448
+   * - one calibration group
+     - 1,632 (1,560 updates)
+   * - one calibration triple
+     - 35,904
+   * - one solve
+     - model figure, ``--counts``
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) a stage has 8.928 ns less 0.27 ns of
+uncertainty, 5% derate, clock to output (about 0.35 ns) and setup (about
+0.1 ns), which leaves about 7.3 ns for logic and wire, and scan muxes take
+about 0.2 ns of that. A 16 x 16 multiply takes two stages, an FP32 multiply
+three, an FP32 add four, a 48-bit accumulate one.
+
+Every SRAM output is captured in a register within 50 um of the macro's pins
+with no logic before it. The 1024 x 64 macros read in up to 7.41 ns at the slow
+corner, so that path needs 7.41 x 1.05 + 0.27 + 0.3 = 8.35 ns before the early
+SRAM clock is counted. The SRAM clock pins hang on their own branch of the
+tree, 1.0 to 1.3 ns ahead of the mean register arrival at the slow corner and
+at least 0.5 ns at the fast one: that covers the macros' data and address hold
+(1.05 and 0.97 ns) and adds read margin. A path that ends at an SRAM pin loses
+the offset and gets 6.0 ns of logic and wire. The weight broadcast and the
+cross-lane reduction carry a register at least every 1 mm of wire.
+
+Floorplan
+---------
+
+Utilization is cells and macros over the core less the keep-out, so the core
+area is (cells + macros) / 0.62 plus the keep-out. The macros take 1.82 mm2
+(4 x 0.264, 4 x 0.150 and 2 x 0.080 mm2 from their LEF sizes). The outline is
+set from the measured cell area at RTL freeze; a cell area above 2.35 mm2
+would push the die past 7 mm2, and LANES is then the lever.
+
+The line-window macros stand in rows along the north and south core edges
+with their pins facing the logic between them, the weight macros in the south
+east, and the normal-equation store four deep in the north east as two pairs
+whose pins face a shared channel. The aligner and the input sit west of centre
+between the window rows, the lanes fill the centre in lane order with
+``kse_cal`` in the middle of the array, the solver west of the store column,
+and ``kse_out`` with the weight broadcast root in the south east. The
+floorplan script finds every macro by query and derives its place from the
+core edges and the LEF sizes, snapped to the 3.78 um rows and 0.48 um sites.
+
+The chip's process and temperature monitor needs a keep-out of 280 x 280 um at
+the south-west corner of the block: no cells, no routing below TopMetal1 and
+no power grid. The input stream enters on the west edge above it, the output
+leaves on the east edge, and the ring, clocks, resets and scan enter on the
+north edge. Routing uses Metal1 to TopMetal1; TopMetal2 is the chip's.
+
+Power: Metal1 rails, horizontal Metal5 straps that also cross the SRAMs'
+Metal4 supply pins, and vertical TopMetal1 straps, which are the block's
+supply pins for the chip's TopMetal2. Static IR drop is at most 3% on each
+rail at the workload's power, fed only where the chip's TopMetal2 straps cross
+the block's pins (pitch in doc/integration.rst).
+
+Clocks and test
+---------------
+
+``clk`` (112 MHz) has a register tree with a clock gate (``kse_clock_gate``)
+for each lane, the solver, ``kse_cal`` and ``kse_out``, and the ten SRAM clock
+pins on their own early branch. ``ring_clk`` (25 MHz, asynchronous to
+``clk``) clocks only the ring node and its side of the handshake.
+
+Scan has 16 mux-D chains (``scan_in[15:0]``, ``scan_out[15:0]``,
+``scan_en``) balanced within 2% and stitched by placement. The ring-domain
+registers head chain 15, followed by a lockup latch. ``test_mode`` bypasses
+both reset synchronizers and enables every clock gate. In shift mode both
+clocks run at 28 MHz. The SRAMs are not scanned; their BIST inputs are tied
+inactive and A_DLY is tied high.
