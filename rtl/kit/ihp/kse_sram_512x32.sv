@@ -1,0 +1,34 @@
+// Single-port 512 x 32 SRAM on IHP SG13G2
+
+module kse_sram_512x32 (
+  input  logic        clk,
+  input  logic        cs,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // Read enable is low on a write, so the output keeps the last word read.
+  // Without it the macro writes through and rdata would follow the write.
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (cs),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+endmodule
