@@ -7,7 +7,7 @@ module kse_clock_gate (
   output logic gclk
 );
 
-  sg13g2_slgcp_1 u_cell (
+  sg13g2_slgcp_1 u_icg (
     .CLK  (clk),
     .GATE (en),
     .SCE  (test_en),

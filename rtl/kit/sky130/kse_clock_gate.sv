@@ -7,7 +7,7 @@ module kse_clock_gate (
   output logic gclk
 );
 
-  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+  sky130_fd_sc_hd__sdlclkp_1 u_icg (
     .CLK  (clk),
     .GATE (en),
     .SCE  (test_en),

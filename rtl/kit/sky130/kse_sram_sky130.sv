@@ -24,6 +24,7 @@ module kse_sram_sky130 #(
   logic [WIDTH-1:0]     bank_dout [BANKS];
   logic                 read_pending;
   logic [BANK_BITS-1:0] read_bank;
+  logic [WIDTH-1:0]     selected;
   logic [WIDTH-1:0]     held;
 
   assign bank = BANK_BITS'(addr >> 9);
@@ -59,10 +60,16 @@ module kse_sram_sky130 #(
       read_bank <= bank;
     end
     if (read_pending) begin
-      held <= bank_dout[read_bank];
+      held <= selected;
     end
   end
 
-  assign rdata = read_pending ? bank_dout[read_bank] : held;
+  if (BANKS > 1) begin : g_select
+    assign selected = bank_dout[read_bank];
+  end else begin : g_single
+    assign selected = bank_dout[0];
+  end
+
+  assign rdata = read_pending ? selected : held;
 
 endmodule
