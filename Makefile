@@ -1,0 +1,99 @@
+# kse on IHP SG13G2, with a synthesized sky130 reference
+#
+#   make synth          IHP netlist at the slow corner
+#   make synth-sky130   sky130 reference netlist at ss, 1.60 V, 100 C
+#   make floorplan      outline, macros, pins, power grid and scan flops
+#   make place          timing-driven placement
+#
+# Everything is written under build/. A stage runs again when the content of its inputs changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_NAME := kse
+NUM_CORES ?= 4
+RTL_LIST ?= rtl/files.f
+BUILD := build
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+IHP := $(BUILD)/ihp
+SKY130 := $(BUILD)/sky130
+SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
+
+include tools/tools.mk
+
+export DESIGN_NAME NUM_CORES PLATFORM_DIR
+export SDC_HELPERS := /opt/signoff
+
+RTL_FILES = $(shell cat $(RTL_LIST))
+IHP_KIT_FILES = $(shell cat rtl/kit/ihp.f)
+SKY130_KIT_FILES = $(shell cat rtl/kit/sky130.f)
+
+IHP_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+IHP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+IHP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+IHP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# $(call key,FILE,INPUTS,SETTINGS) rewrites FILE only when the content of INPUTS or SETTINGS changes,
+# so that make redoes a stage on content, never on dates.
+define key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; cat $(2) | sha256sum; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: all synth synth-sky130 floorplan place platform FORCE
+all: place
+
+# Technology set-up
+platform: $(PLATFORM_DIR)/cells.tcl
+
+$(BUILD)/keys/platform: FORCE
+	$(call key,$@,flow/platform.tcl,$(FLOW_HOME) $(PDK_ROOT))
+
+$(PLATFORM_DIR)/cells.tcl: $(BUILD)/keys/platform
+	tclsh flow/platform.tcl $(PLATFORM_DIR)
+
+# IHP synthesis
+synth: $(IHP)/synth/$(DESIGN_NAME).v
+
+$(BUILD)/keys/synth: FORCE $(BUILD)/keys/platform
+	$(call key,$@,$(RTL_LIST) rtl/kit/ihp.f $(RTL_FILES) $(IHP_KIT_FILES) tools/synth.tcl constraints/kse_func.sdc $(BUILD)/keys/platform,$(SYNTHESIS_VERSION))
+
+$(IHP)/synth/$(DESIGN_NAME).v: export SYNTH_DIR = $(IHP)/synth
+$(IHP)/synth/$(DESIGN_NAME).v: export FILE_LISTS = $(RTL_LIST) rtl/kit/ihp.f
+$(IHP)/synth/$(DESIGN_NAME).v: export LIB_FILES = $(IHP_SLOW_LIBS)
+$(IHP)/synth/$(DESIGN_NAME).v: export LEF_FILES = $(IHP_LEFS)
+$(IHP)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd* sg13g2_antennanp
+$(IHP)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sg13g2_slgcp_1
+$(IHP)/synth/$(DESIGN_NAME).v: export TIE_HIGH = sg13g2_tiehi L_HI
+$(IHP)/synth/$(DESIGN_NAME).v: export TIE_LOW = sg13g2_tielo L_LO
+$(IHP)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth $(PLATFORM_DIR)/cells.tcl
+	rm -rf $(IHP)/synth
+	mkdir -p $(IHP)/synth
+	$(SYNTHESIZE) > $(IHP)/synth/synth.log 2>&1 || { tail -20 $(IHP)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|Chip area" $(IHP)/synth/synth.log
+
+# sky130 reference synthesis
+synth-sky130: $(SKY130)/synth/$(DESIGN_NAME).v
+
+$(BUILD)/keys/synth-sky130: FORCE
+	$(call key,$@,$(RTL_LIST) rtl/kit/sky130.f $(RTL_FILES) $(SKY130_KIT_FILES) tools/synth.tcl constraints/kse_func.sdc,$(SYNTHESIS_VERSION) $(PDK_ROOT))
+
+$(SKY130)/synth/$(DESIGN_NAME).v: export SYNTH_DIR = $(SKY130)/synth
+$(SKY130)/synth/$(DESIGN_NAME).v: export FILE_LISTS = $(RTL_LIST) rtl/kit/sky130.f
+$(SKY130)/synth/$(DESIGN_NAME).v: export LIB_FILES = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SKY130_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(SKY130)/synth/$(DESIGN_NAME).v: export LEF_FILES = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SKY130_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(SKY130)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
+$(SKY130)/synth/$(DESIGN_NAME).v: export PORT_DRIVER = sky130_fd_sc_hd__buf_2
+$(SKY130)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+$(SKY130)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_1
+$(SKY130)/synth/$(DESIGN_NAME).v: export TIE_HIGH = sky130_fd_sc_hd__conb_1 HI
+$(SKY130)/synth/$(DESIGN_NAME).v: export TIE_LOW = sky130_fd_sc_hd__conb_1 LO
+$(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
+	rm -rf $(SKY130)/synth
+	mkdir -p $(SKY130)/synth
+	$(SYNTHESIZE) > $(SKY130)/synth/synth.log 2>&1 || { tail -20 $(SKY130)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|Chip area" $(SKY130)/synth/synth.log
+
+FORCE:
