@@ -96,4 +96,30 @@ $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
 	$(SYNTHESIZE) > $(SKY130)/synth/synth.log 2>&1 || { tail -20 $(SKY130)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|Chip area" $(SKY130)/synth/synth.log
 
+# IHP layout
+floorplan: $(IHP)/floorplan.odb
+place: $(IHP)/place.odb
+
+FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl
+
+$(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
+	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/keys/place: FORCE $(BUILD)/keys/floorplan
+	$(call key,$@,$(BUILD)/keys/floorplan $(PLACE_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
+
+$(IHP)/floorplan.odb: export NETLIST = $(IHP)/synth/$(DESIGN_NAME).v
+$(IHP)/floorplan.odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/floorplan.odb: export RESULTS = $(IHP)
+$(IHP)/floorplan.odb: $(BUILD)/keys/floorplan $(IHP)/synth/$(DESIGN_NAME).v
+	$(LAYOUT) flow/floorplan.tcl > $(IHP)/floorplan.log 2>&1 || { tail -30 $(IHP)/floorplan.log; exit 1; }
+	grep "^floorplan:\|^scan:" $(IHP)/floorplan.log
+
+$(IHP)/place.odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/place.odb: export RESULTS = $(IHP)
+$(IHP)/place.odb: $(BUILD)/keys/place $(IHP)/floorplan.odb
+	$(LAYOUT) flow/place.tcl > $(IHP)/place.log 2>&1 || { tail -30 $(IHP)/place.log; exit 1; }
+	grep "^place:" $(IHP)/place.log
+
 FORCE:

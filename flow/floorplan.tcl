@@ -1,0 +1,181 @@
+# Floorplan of kse: outline from the measured cell area, macros and pins from the data flow,
+# keep-out, scan flops and power grid
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_verilog $env(NETLIST)
+link_design $env(DESIGN_NAME)
+read_sdc $env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc snap {value step} {
+  expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}
+}
+
+proc snap_up {value step} {
+  expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}
+}
+
+# Area of cells, counted as scan flops, and of macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_versions [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_versions [$master getName]]]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline. Utilization counts against the core less the keep-out.
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set keepout_in_core [expr {($keepout_x2 - $core_margin_x) * ($keepout_y2 - $core_margin_y)}]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization + $keepout_in_core}]
+set core_width [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: cells %.0f um2 (scan flops, before growth), macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform/make_tracks.tcl
+source $platform/fastroute.tcl
+
+# Macros by master, in the order of their instance names
+proc macros_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+proc macro_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  list [microns [$cell getWidth]] [microns [$cell getHeight]]
+}
+
+# Core coordinates snapped to sites and rows, placed in die coordinates
+proc put_macro {name x y orient} {
+  set x [snap $x $::site_width]
+  set y [snap $y $::row_height]
+  place_macro -macro_name $name -orientation $orient -exact \
+    -location [list [expr {$::core_margin_x + $x}] [expr {$::core_margin_y + $y}]]
+  return [list $x $y]
+}
+
+set window [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set store [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set weights [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+if {[llength $window] != 4 || [llength $store] != 4 || [llength $weights] != 2} {
+  error "floorplan: expected 4 window, 4 store and 2 weight macros, found [llength $window], [llength $store] and [llength $weights]"
+}
+lassign [macro_size RM_IHPSG13_1P_1024x64_c2_bm_bist] window_width window_height
+lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] store_width store_height
+lassign [macro_size RM_IHPSG13_1P_512x32_c2_bm_bist] weight_width weight_height
+
+# Line window: two macros along the south edge east of the keep-out and two along the north edge,
+# pins facing the logic between the rows
+set keepout_edge [expr {$keepout_x2 - $core_margin_x}]
+set window_top [expr {$core_height - $window_height}]
+set south_window [put_macro [lindex $window 0] [expr {$keepout_edge + $keepout_channel}] 0 MX]
+put_macro [lindex $window 1] [expr {[lindex $south_window 0] + $window_width + $macro_gap}] 0 MX
+set north_window [put_macro [lindex $window 2] 0 $window_top R0]
+set north_window_end [lindex [put_macro [lindex $window 3] [expr {$window_width + $macro_gap}] $window_top R0] 0]
+set north_window_end [expr {$north_window_end + $window_width}]
+
+# Weights at the south-east corner, pins north
+set east_weight [put_macro [lindex $weights 1] [expr {$core_width - $weight_width}] 0 MX]
+put_macro [lindex $weights 0] [expr {[lindex $east_weight 0] - $macro_gap - $weight_width}] 0 MX
+
+# Normal-equation store four deep at the north-east: two pairs, each facing a shared pin channel
+set store_x [expr {$core_width - $store_width}]
+set level [lindex [put_macro [lindex $store 3] $store_x [expr {$core_height - $store_height}] R0] 1]
+set level [lindex [put_macro [lindex $store 2] $store_x [expr {$level - $store_channel - $store_height}] MX] 1]
+set level [lindex [put_macro [lindex $store 1] $store_x [expr {$level - $store_pair_gap - $store_height}] R0] 1]
+lassign [put_macro [lindex $store 0] $store_x [expr {$level - $store_channel - $store_height}] MX] store_x store_bottom
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep-out for the chip's monitor: no cells, no rows and no wiring below TopMetal1
+set box [lmap value $keepout {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$box
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$box
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= [lindex $box 3] || [$row_box xMin] >= [lindex $box 2]} continue
+  set first_site [expr {int(ceil(([lindex $box 2] - [$row_box xMin]) / double([$row getSpacing])))}]
+  set name [$row getName]
+  set site_master [$row getSite]
+  set origin_y [$row_box yMin]
+  set orient [$row getOrient]
+  set sites [expr {[$row getSiteCount] - $first_site}]
+  set origin_x [expr {[$row_box xMin] + $first_site * [$row getSpacing]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_master $origin_x $origin_y $orient HORIZONTAL $sites [expr {round($site_width * $dbu)}]
+}
+# Row pieces narrower than a strap pitch can miss every TopMetal1 strap, so they are dropped.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width $strap_pitch
+
+# Pins by side: the input stream west between the keep-out and the north window row, the output
+# east below the store column, and clocks, resets, ring and scan north between the window row and
+# the store column
+proc ports_like {patterns} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set west_low [expr {$keepout_y2 + $pin_clearance}]
+set west_high [expr {$core_margin_y + $window_top - $pin_clearance}]
+set east_low [expr {$core_margin_y + $weight_height + $pin_clearance}]
+set east_high [expr {$core_margin_y + $store_bottom - $pin_clearance}]
+set north_low [expr {$core_margin_x + $north_window_end + $pin_clearance}]
+set north_high [expr {$core_margin_x + $store_x - $pin_clearance}]
+set_io_pin_constraint -region left:$west_low-$west_high -pin_names [ports_like {s_axis_*}]
+set_io_pin_constraint -region right:$east_low-$east_high -pin_names [ports_like {m_axis_* irq}]
+set_io_pin_constraint -region top:$north_low-$north_high -pin_names [ports_like {clk rst_n ring_* scan_* test_mode}]
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# Scan flops
+swap_scan_flops
+
+# Power grid
+source flow/pdn.tcl
+
+write_db $env(RESULTS)/floorplan.odb
+write_def $env(RESULTS)/floorplan.def

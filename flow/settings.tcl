@@ -1,0 +1,30 @@
+# Layout settings of kse, by stage
+
+# Floorplan
+set utilization 0.62
+set aspect_ratio 1.4
+# Clock tree and repair add about a fifth to the synthesized cell area.
+set cell_growth 1.2
+# The core's corner sits on the site grid (42 x 0.48 um) and the row grid (6 x 3.78 um), where
+# the tracks of the technology set-up also start.
+set core_margin_x 20.16
+set core_margin_y 22.68
+set keepout {0 0 280 280}
+set macro_gap 40.0
+set keepout_channel 50.0
+set store_channel 120.0
+set store_pair_gap 40.0
+set pin_clearance 40.0
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_width 1.6
+set macro_strap_pitch 12.0
+
+# Scan
+set scan_chains 16
+
+# Placement
+set place_density 0.68
