@@ -120,6 +120,7 @@ module kse_seq (
   // Grant
   logic       new_frame;
   logic       wait_solve;
+  logic [2:0] room_needed;
   logic       grant_now;
 
   // Head of the queue
@@ -180,7 +181,9 @@ module kse_seq (
   // First beat: slot, set of a new frame, and the wait for a first solve
   assign new_frame = !newest_valid || (line_num <= newest_line);
   assign wait_solve = !any_valid && ((queue_solve != 3'd0) || solver_active);
-  assign grant_now = line_req && !line_grant && !loading && run && any_free && !wait_solve && (queue_count <= 3'd1);
+  // A line queues at most one job of its own, a solve marker when it closes calibration, and line 255
+  assign room_needed = 3'd1 + 3'(!line_cal && newest_valid && newest_cal) + 3'(!line_cal && (line_num == 8'd254));
+  assign grant_now = line_req && !line_grant && !loading && run && any_free && !wait_solve && ((queue_count + room_needed) <= 3'(QUEUE));
   assign waiting_now = waiting || (solve_done && any_valid);
 
   // Line loaded
