@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a concrete failing
+case, and the fix went into the specification. A second round of cases
+(S1 to S6) was found later by reading the plan and the requirements, and was
+settled the same way. The last column names the bench run (``+test=NAME`` of
+tb/kse_tb.sv), the model test or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - First frame after reset, even lines in order and the ACS block in mid-frame: four lines fill the window, no missing line can run without weights, the input stalls for good and the ACS lines never arrive.
+     - high
+     - With no valid set and no solve queued or running, only the newest line and lines that can still join a triple are kept; passed-over missing lines are counted and ``no_weights`` is set. With no valid set and a solve queued or running, new lines wait for the solve.
+     - ``reset_core``, ``errors`` (no_weights), ``workload``
+   * - R2
+     - ACS lines 116 to 139: line 115 lies between a cal = 0 and a cal = 1 line and is never made; line 255 has no upper neighbour; 8-bit arithmetic pairs two frames.
+     - high
+     - A missing line is made whenever both neighbours are in the window, whatever their flags; line 256 reads as zero; line numbers never wrap; a line number not above the previous starts a frame.
+     - ``edges``
+   * - R3
+     - The closing line arrives about 33,800 cycles before the last triple is accumulated, and the solver factors words that are still being updated.
+     - high
+     - A solve marker queues behind the calibration jobs; the solve starts after the last update is written back, and a later triple waits for the solve.
+     - ``workload`` (input never stalls)
+   * - R4
+     - A triple that writes keeps only its last group; the first calibration after reset adds into unwritten SRAM.
+     - high
+     - Only the first update of each word writes: group 0 of the first triple after reset, a solve or ``CTRL.clear``.
+     - ``cal_twice``; gate-level runs start the SRAMs from random contents
+   * - R5
+     - A ring write during a core reset lands after the reset although reported as having no effect; a ring reset clears address and data under a core access.
+     - high
+     - A third crossing, ``core_ready``; the node raises its request only while it is high and reports "core in reset" when it falls; holding registers have no reset; the node's latency covers a read directly after a write.
+     - ``reset_core``, ``reset_ring``, ``ring``
+   * - R6
+     - The lane results live for one cycle, and copying 2,304 bits to the output in one cycle costs 0.15 mm2.
+     - medium
+     - Each lane rounds its two results into result registers at the pair's end, and two chains carry them to ``kse_out`` during the next pair.
+     - ``workload``, ``stalls``
+   * - R7
+     - A solve that ends while synthesis runs back to back either never swaps the set or scales a line's last pair with the new exponents.
+     - medium
+     - The set of a frame is chosen at its first beat and carried with each missing line; a solve with no set valid is used at once.
+     - ``swap``, ``workload``
+   * - R8
+     - Right-hand sides at 1176 + 48t + i put all eight updates of a source in one bank.
+     - medium
+     - Superseded by the bank map of S5.
+     - model cycle counts in the specification
+   * - R9
+     - One source row at a time needs more window reads than a triple has cycles.
+     - medium
+     - Rows are taken in pairs with two held rows a lane.
+     - model cycle counts (``tests/model``)
+   * - R10
+     - At 12 lanes the lane at point 256 fits a false equation, so the weights depend on LANES.
+     - low
+     - Products of lanes above point 255 are zero in calibration.
+     - ``tests/model``: the exact normal matrix is equal at 8, 12 and 14 lanes
+   * - R11
+     - Macro places from rounded sizes overhang the core and miss the row grid.
+     - high
+     - Places are derived by query from the LEF sizes and the core edges, snapped to rows and sites.
+     - the floorplan check in CI
+   * - R12
+     - The planned core misses 62% utilization.
+     - medium
+     - The core is (cells + macros) / 0.62 plus the keep-out, from the measured area.
+     - the utilization check in CI
+   * - R13
+     - At a 0.6 ns SRAM clock offset the data hold fails at the slow corner.
+     - medium
+     - Offset 1.0 to 1.3 ns at the slow corner and at least 0.5 ns at the fast one; 6.0 ns budget into SRAM pins.
+     - the SRAM clock offset script (first full pass, not run yet)
+   * - R14
+     - IR drop fed along every TopMetal1 strap cannot fail.
+     - medium
+     - Feed only at the crossings with the chip's TopMetal2 straps at the pitch of the integration notes.
+     - sign-off ``ir`` with those sources (first full pass, not run yet)
+   * - R15
+     - The lane area is underestimated.
+     - medium
+     - Lane 0.08 mm2, outline recomputed, 2.35 mm2 cell ceiling.
+     - cell count and area at first synthesis in runs/
+   * - R16
+     - One flat level may not fit the CI time.
+     - none
+     - Not taken: the place-and-route tool reaches GDS at 150,000 cells in minutes.
+     -
+   * - S1
+     - A frame that stops at line 100 leaves line 101 waiting for line 102; the slot of line 100 is never freed, and after a few short frames the input hangs.
+     - high
+     - A missing line is queued only when both neighbours have loaded, so nothing waits on a line that may not come; the newest line is released when the next one loads, and lines passed over at a frame's end are counted.
+     - ``frames``
+   * - S2
+     - The slot rules free ACS line 112 when line 111 completes while triple (112, 113, 114) still reads it; after reset the newest-line rule frees it before any triple forms.
+     - high
+     - A queued triple holds its three lines, and the two newest consecutive ACS lines are held until the next line loads, in every mode.
+     - ``frames`` (ACS block at full input rate), ``workload``
+   * - S3
+     - A core reset shorter than a ring cycle lets the node see a stale ``core_ready``, and a write lands while its status says "core in reset".
+     - high
+     - After reset the core waits 32 core cycles, then for the request to be low, before it sets ``core_ready``.
+     - ``short_reset``
+   * - S4
+     - With continuous input, line 0 of the next frame arrives while lines 253 and 255 are still being made, and the swap at "the first line of the next frame" changes their set.
+     - medium
+     - The set is chosen at a frame's first beat and carried with each job; the solver writes a set only when no job uses it.
+     - ``swap``
+   * - S5
+     - Calibration updates of rows 46 and 47 do not rotate through the banks, so a read meets a write in one bank.
+     - high
+     - Bank {j[0], i[0]} (t[0] for right-hand sides): the bank's low bit is the row parity, which alternates every cycle, and the read-to-write latency is odd.
+     - assertion in ``kse_ne_store`` in every run
+   * - S6
+     - Nothing tells whether line 255 is missing or still to come.
+     - medium
+     - Line 255 is acquired exactly when line 254 has cal = 1; otherwise it is made once line 254 has loaded.
+     - ``edges``, ``frames``
