@@ -25,7 +25,6 @@ module kse_line_window (
   logic         forced;
   logic         read_now;
   logic         write_now;
-  logic         read_done;
   logic [255:0] macro_rdata;
   logic [9:0]   macro_addr;
 
@@ -41,9 +40,7 @@ module kse_line_window (
     if (!rst_n) begin
       queue_valid <= 1'b0;
       wait_count <= '0;
-      read_done <= 1'b0;
     end else begin
-      read_done <= read_now;
       if (wr_valid && wr_ready) begin
         queue_valid <= 1'b1;
         wait_count <= '0;
@@ -100,11 +97,9 @@ module kse_line_window (
     .rdata (macro_rdata[255:192])
   );
 
-  // Read data captured straight from the macros
+  // Read data captured straight from the macros, with no enable in front of the register
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_data <= macro_rdata;
-    end
+    rd_data <= macro_rdata;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(forced && read_now))

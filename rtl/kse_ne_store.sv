@@ -34,7 +34,6 @@ module kse_ne_store (
 
   logic [3:0]  bank_read;
   logic [3:0]  bank_write;
-  logic [3:0]  read_done;
   logic [1:0]  bank_first;
   logic [1:0]  bank_second;
   logic [63:0] macro_rdata [4];
@@ -91,24 +90,21 @@ module kse_ne_store (
     .rdata (macro_rdata[3])
   );
 
-  // Capture registers, then the bank mux in the cycle after
+  // Bank of each read, two cycles deep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= '0;
       bank_first <= '0;
       bank_second <= '0;
     end else begin
-      read_done <= bank_read & ~bank_write;
       bank_first <= rd_bank;
       bank_second <= bank_first;
     end
   end
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (read_done[bank]) begin
-        captured[bank] <= macro_rdata[bank];
-      end
+  // Capture registers with no enable in front of them, then the bank mux in the cycle after
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      captured[bank] <= macro_rdata[bank];
     end
   end
 
