@@ -1,0 +1,934 @@
+`timescale 1ns/1ps
+// Self-checking testbench of the k-space synthesis engine
+module kse_tb;
+  // register map
+  localparam logic [6:0] ID            = 7'h00;
+  localparam logic [6:0] CTRL          = 7'h01;
+  localparam logic [6:0] TIKHONOV      = 7'h02;
+  localparam logic [6:0] PIVOT_FLOOR   = 7'h03;
+  localparam logic [6:0] STATUS        = 7'h04;
+  localparam logic [6:0] ERROR         = 7'h05;
+  localparam logic [6:0] IRQ_MASK      = 7'h06;
+  localparam logic [6:0] LINES_DONE    = 7'h07;
+  localparam logic [6:0] LINES_SKIPPED = 7'h08;
+  localparam logic [6:0] OUT_STALLS    = 7'h09;
+  localparam logic [6:0] IN_STALLS     = 7'h0A;
+  localparam logic [6:0] SOLVES        = 7'h0B;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4B53450C;
+  localparam logic [31:0] TIKHONOV_RESET    = 32'h3A83126F;
+  localparam logic [31:0] PIVOT_FLOOR_RESET = 32'h3F800000;
+
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_PHASE_NS = 3.17;
+
+  // A solve and a calibration triple together stay under 100,000 cycles, and
+  // the input may wait for both.
+  localparam int QUIET_LIMIT = 250000;
+  localparam int RUN_LIMIT = 4000000;
+
+  logic         clk;
+  logic         rst_n;
+  logic [127:0] s_axis_tdata;
+  logic [11:0]  s_axis_tuser;
+  logic         s_axis_tvalid;
+  logic         s_axis_tlast;
+  logic         s_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic [18:0]  m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready;
+  logic         irq;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_frame;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  real   period_ns;
+  string test;
+  int    seed;
+  int    errors;
+  int    core_cycles;
+  int    core_since_release;
+  logic  core_reset_seen;
+  logic  ring_reset_seen;
+  logic  started;
+  logic [31:0] irq_mask_value;
+
+  kse dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .irq            (irq),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  kse_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  kse_stream_source u_source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready)
+  );
+
+  kse_stream_sink u_sink (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // Clocks. The ring clock is 40 ns with an offset, so the two edges drift
+  // through every phase (40 / 8.928 is not an integer).
+  initial begin
+    period_ns = 8.928;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Functional mode only
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0000;
+  end
+
+  // Edge count since the core reset was released, for the edge to come
+  always @(negedge clk) begin
+    if (rst_n) begin
+      core_since_release++;
+    end else begin
+      core_since_release = 0;
+      core_reset_seen = 1'b1;
+    end
+  end
+
+  always @(posedge clk)
+    core_cycles++;
+
+  always @(negedge ring_clk)
+    if (!ring_rst_n)
+      ring_reset_seen = 1'b1;
+
+  // Stream protocol and reset behaviour. The core's own reset is released
+  // through two flip-flops, so its registers first load at the third edge.
+  logic [140:0] input_payload;
+  logic [83:0]  output_payload;
+  assign input_payload = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  assign output_payload = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+
+  input_held: assert property (@(posedge clk) disable iff (!rst_n)
+    s_axis_tvalid && !s_axis_tready |=> s_axis_tvalid && $stable(input_payload))
+    else $error("s_axis beat withdrawn or changed while stalled");
+
+  output_held: assert property (@(posedge clk) disable iff (!rst_n)
+    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(output_payload))
+    else $error("m_axis beat withdrawn or changed while stalled");
+
+  quiet_in_reset: assert property (@(posedge clk)
+    core_reset_seen && core_since_release <= 3 |-> !s_axis_tready && !m_axis_tvalid && !irq)
+    else $error("s_axis_tready, m_axis_tvalid or irq high while the core is in reset");
+
+  known_outputs: assert property (@(posedge clk)
+    core_reset_seen |-> !$isunknown({s_axis_tready, m_axis_tvalid, irq}))
+    else $error("unknown value on s_axis_tready, m_axis_tvalid or irq");
+
+  known_beat: assert property (@(posedge clk)
+    core_reset_seen && m_axis_tvalid |-> !$isunknown(output_payload))
+    else $error("unknown value in an output beat");
+
+  known_ring_frame: assert property (@(posedge ring_clk)
+    ring_reset_seen |-> !$isunknown(ring_out_frame))
+    else $error("unknown value on ring_out_frame");
+
+  // Verdict
+
+  function automatic void fail(string text);
+    errors++;
+    $display("[%0t] check failed: %s", $realtime, text);
+  endfunction
+
+  function automatic int mismatches();
+    return errors + u_ring.errors + u_sink.errors;
+  endfunction
+
+  task automatic finish_fail();
+    $display("BENCH FAIL (%0d mismatches)", mismatches());
+    $error("the bench found mismatches");
+    $finish;
+  endtask
+
+  task automatic finish_pass();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (mismatches() != 0)
+      finish_fail();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Stop shortly after the first mismatch, so that its context is printed
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (mismatches() != 0)
+        break;
+    end
+    repeat (50) @(posedge clk);
+    finish_fail();
+  end
+
+  initial begin
+    wait (started);
+    repeat (RUN_LIMIT) @(posedge clk);
+    fail($sformatf("watchdog: the run took over %0d core cycles", RUN_LIMIT));
+    finish_fail();
+  end
+
+  // Resets. Both are changed just after a rising edge of their own clock, which
+  // the drivers rely on.
+
+  task automatic core_reset_on();
+    @(posedge clk);
+    #(period_ns * 0.15);
+    rst_n = 1'b0;
+    u_source.stalls = 0;
+    u_sink.stalls = 0;
+    irq_mask_value = 32'd0;
+  endtask
+
+  task automatic core_reset_off();
+    @(posedge clk);
+    #(period_ns * 0.15);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_on();
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.1);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_off();
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.1);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Waits until the core answers the ring; reads of ID answer status 1 until then
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic [7:0]  status;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      u_ring.access(1'b0, ID, 32'd0, data, status);
+      if (status == 8'd0) begin
+        if (data !== ID_VALUE)
+          fail($sformatf("ID read 0x%08h, expected 0x%08h", data, ID_VALUE));
+        return;
+      end
+      if (status != 8'd1)
+        fail($sformatf("ID read after reset answered status %0d", status));
+    end
+    fail("the core did not answer the ring within 20 accesses after reset");
+  endtask
+
+  task automatic reset_both();
+    core_reset_on();
+    ring_reset_on();
+    repeat (20) @(posedge clk);
+    ring_reset_off();
+    core_reset_off();
+    repeat (2) @(posedge ring_clk);
+    wait_core_ready();
+  endtask
+
+  task automatic reset_core();
+    core_reset_on();
+    repeat (12) @(posedge clk);
+    core_reset_off();
+    wait_core_ready();
+  endtask
+
+  // Register access
+
+  function automatic string register_name(input logic [6:0] address);
+    case (address)
+      ID:            return "ID";
+      CTRL:          return "CTRL";
+      TIKHONOV:      return "TIKHONOV";
+      PIVOT_FLOOR:   return "PIVOT_FLOOR";
+      STATUS:        return "STATUS";
+      ERROR:         return "ERROR";
+      IRQ_MASK:      return "IRQ_MASK";
+      LINES_DONE:    return "LINES_DONE";
+      LINES_SKIPPED: return "LINES_SKIPPED";
+      OUT_STALLS:    return "OUT_STALLS";
+      IN_STALLS:     return "IN_STALLS";
+      SOLVES:        return "SOLVES";
+      default:       return $sformatf("0x%02h", address);
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic [7:0]  status;
+
+    u_ring.access(1'b1, address, data, read_data, status);
+    if (status != 8'd0)
+      fail($sformatf("write of 0x%08h to %s answered status %0d", data, register_name(address), status));
+    if (address == IRQ_MASK)
+      irq_mask_value = data;
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] data);
+    logic [7:0] status;
+
+    u_ring.access(1'b0, address, 32'd0, data, status);
+    if (status != 8'd0)
+      fail($sformatf("read of %s answered status %0d", register_name(address), status));
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] expected, input string context_text);
+    logic [31:0] data;
+
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h", context_text, register_name(address), data, expected));
+  endtask
+
+  // irq is registered: give it a few cycles after the last change
+  task automatic expect_irq(input logic [31:0] error_bits, input string context_text);
+    logic expected;
+
+    repeat (4) @(posedge clk);
+    expected = |(error_bits[4:0] & ~irq_mask_value[4:0]);
+    if (irq !== expected)
+      fail($sformatf("%s: irq is %b with ERROR 0x%02h and IRQ_MASK 0x%02h", context_text, irq, error_bits[4:0], irq_mask_value[4:0]));
+  endtask
+
+  // Cases
+
+  function automatic logic case_present(input string name);
+    int handle;
+
+    handle = $fopen($sformatf("tests/cases/%s/meta.hex", name), "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  logic [31:0] meta_words [16];
+
+  task automatic load_case(input string name, output logic [31:0] meta [16]);
+    for (int i = 0; i < 16; i++)
+      meta_words[i] = 32'd0;
+    if (!case_present(name)) begin
+      fail($sformatf("case %s is missing from tests/cases", name));
+      finish_fail();
+    end
+    $readmemh($sformatf("tests/cases/%s/meta.hex", name), meta_words);
+    u_source.load($sformatf("tests/cases/%s/in.hex", name));
+    u_sink.load($sformatf("tests/cases/%s/out.hex", name));
+    meta = meta_words;
+    if (meta[0] > 65536 || meta[1] > 32768)
+      fail($sformatf("case %s: %0d input and %0d output beats exceed the bench's arrays", name, meta[0], meta[1]));
+  endtask
+
+  // Waits for the whole stream, and fails when it stops moving for too long
+  task automatic wait_stream(input string name, input logic [31:0] meta [16]);
+    int quiet;
+    int last_accepted;
+    int last_received;
+
+    quiet = 0;
+    last_accepted = -1;
+    last_received = -1;
+    while (u_source.accepted < meta[0] || u_sink.received < meta[1]) begin
+      @(posedge clk);
+      if (u_source.accepted != last_accepted || u_sink.received != last_received) begin
+        last_accepted = u_source.accepted;
+        last_received = u_sink.received;
+        quiet = 0;
+      end else if (++quiet > QUIET_LIMIT) begin
+        fail($sformatf("case %s: the stream stopped for %0d cycles with %0d of %0d input beats taken and %0d of %0d output beats out",
+                       name, QUIET_LIMIT, u_source.accepted, meta[0], u_sink.received, meta[1]));
+        finish_fail();
+      end
+    end
+  endtask
+
+  // STATUS busy (bit 0) and solving (bit 2) low
+  task automatic wait_idle(input string name);
+    logic [31:0] status;
+
+    for (int poll = 0; poll < 4000; poll++) begin
+      read_register(STATUS, status);
+      if ((status & 32'h5) == 32'd0)
+        return;
+    end
+    fail($sformatf("case %s: STATUS still 0x%02h after the stream ended and 4000 polls", name, status));
+    finish_fail();
+  endtask
+
+  task automatic check_case_end(input string name, input logic [31:0] meta [16], input logic check_in_stalls);
+    logic [31:0] error_bits;
+    string where;
+
+    where = $sformatf("case %s", name);
+    wait_idle(name);
+    read_register(ERROR, error_bits);
+    if (error_bits !== meta[4])
+      fail($sformatf("%s: ERROR reads 0x%08h, expected 0x%08h", where, error_bits, meta[4]));
+    expect_register(LINES_DONE, meta[5], where);
+    expect_register(LINES_SKIPPED, meta[6], where);
+    expect_register(SOLVES, meta[7], where);
+    read_register(STATUS, error_bits);
+    if ((error_bits & 32'hF8) !== meta[8])
+      fail($sformatf("%s: STATUS reads 0x%08h, expected bits 7:3 of 0x%02h", where, error_bits, meta[8]));
+    expect_register(OUT_STALLS, u_sink.stalls, where);
+    if (check_in_stalls)
+      expect_register(IN_STALLS, u_source.stalls, where);
+    expect_irq(meta[4], where);
+  endtask
+
+  task automatic start_stream(input logic [31:0] meta [16], input logic with_stalls);
+    u_sink.start(meta[1], with_stalls);
+    u_source.start(meta[0], with_stalls);
+  endtask
+
+  task automatic run_case(input string name, input logic with_stalls);
+    logic [31:0] meta [16];
+
+    load_case(name, meta);
+    write_register(TIKHONOV, meta[2]);
+    write_register(PIVOT_FLOOR, meta[3]);
+    start_stream(meta, with_stalls);
+    wait_stream(name, meta);
+    check_case_end(name, meta, 1'b1);
+    $display("[%0t] case %s: %0d beats in, %0d out, %0d lines", $realtime, name, meta[0], meta[1], meta[9]);
+  endtask
+
+  // Generated input lines for the register runs: {gap, tlast, tuser, tdata}
+  function automatic logic [159:0] line_beat(input int line, input logic cal, input int beat, input logic last);
+    logic [127:0] data;
+    logic [11:0]  user;
+
+    data = {4{beat[15:0], 8'(line), 8'h5A}};
+    user = {cal, 8'(line), 3'(beat / 64)};
+    return {16'd0, 3'd0, last, user, data};
+  endfunction
+
+  task automatic send_line(input int line, input logic cal, input int beats);
+    for (int beat = 0; beat < beats; beat++)
+      u_source.put(beat, line_beat(line, cal, beat, beat == beats - 1));
+    u_source.start(beats, 1'b0);
+  endtask
+
+  task automatic wait_input(input int cycles, input string what);
+    for (int cycle = 0; cycle < cycles && u_source.accepted < u_source.count; cycle++)
+      @(posedge clk);
+    if (u_source.accepted < u_source.count)
+      fail($sformatf("%s: %0d of %0d input beats taken after %0d cycles", what, u_source.accepted, u_source.count, cycles));
+  endtask
+
+  // +test=workload
+
+  task automatic test_workload();
+    int interval;
+    int longest;
+
+    reset_both();
+    run_case("workload", 1'b0);
+    if (u_sink.lines < 4) begin
+      fail($sformatf("workload: %0d missing lines came out, too few for a steady interval", u_sink.lines));
+      return;
+    end
+    longest = 0;
+    for (int line = 2; line < u_sink.lines; line++) begin
+      interval = u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1];
+      $display("line %0d of the workload: %0d cycles after the one before", line + 1, interval);
+      if (interval > longest)
+        longest = interval;
+    end
+    $display("FIGURE line_cycles %0d", longest);
+    $display("FIGURE synthesis_from_ns %0.1f", u_sink.first_beat_ns);
+    $display("FIGURE synthesis_to_ns %0.1f", u_sink.last_line_ns);
+  endtask
+
+  // +test=stalls
+
+  task automatic test_stalls();
+    logic        done;
+    logic [31:0] data;
+    logic [31:0] lines_done;
+    logic [7:0]  status;
+
+    reset_both();
+    u_source.seed(seed);
+    u_sink.seed(seed);
+    done = 1'b0;
+    lines_done = 32'd0;
+    fork
+      begin
+        run_case("workload", 1'b1);
+        done = 1'b1;
+      end
+      // ring reads in the middle of the traffic
+      while (!done) begin
+        u_ring.access(1'b0, ID, 32'd0, data, status);
+        if (status != 8'd0 || data !== ID_VALUE)
+          fail($sformatf("ID read during traffic: status %0d, 0x%08h", status, data));
+        u_ring.access(1'b0, LINES_DONE, 32'd0, data, status);
+        if (status != 8'd0 || data < lines_done)
+          fail($sformatf("LINES_DONE read during traffic: status %0d, 0x%08h after 0x%08h", status, data, lines_done));
+        lines_done = data;
+      end
+    join
+    if (u_sink.longest_stall < 200)
+      fail($sformatf("stalls: the longest output stall was %0d cycles, too short to stop the lanes", u_sink.longest_stall));
+    $display("stalls: %0d output stall cycles (longest %0d), %0d input stall cycles", u_sink.stalls, u_sink.longest_stall, u_source.stalls);
+  endtask
+
+  // +test=reset_core
+
+  task automatic test_reset_core();
+    logic [31:0] meta_a [16];
+    logic [31:0] meta_b [16];
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          point;
+    int          tries;
+
+    reset_both();
+    load_case("reset_core_b", meta_b);
+    load_case("reset_core_a", meta_a);
+    write_register(TIKHONOV, meta_a[2]);
+    write_register(PIVOT_FLOOR, meta_a[3]);
+    start_stream(meta_a, 1'b0);
+    point = meta_a[10];
+    if (point > 0) begin
+      for (int cycle = 0; u_source.accepted < point; cycle++) begin
+        if (cycle > QUIET_LIMIT) begin
+          fail($sformatf("case reset_core_a: %0d of %0d input beats taken after %0d cycles", u_source.accepted, point, QUIET_LIMIT));
+          finish_fail();
+        end
+        @(posedge clk);
+      end
+    end else begin
+      wait_stream("reset_core_a", meta_a);
+      wait_idle("reset_core_a");
+    end
+
+    // Reset in mid-traffic: the beats seen so far were checked as a prefix of
+    // the expected output, and the source keeps its next beat on offer.
+    core_reset_on();
+    $display("[%0t] core reset after %0d input beats and %0d output beats", $realtime, u_source.accepted, u_sink.received);
+    u_ring.access(1'b1, TIKHONOV, 32'h13579BDF, data, status);
+    if (status != 8'd1)
+      fail($sformatf("write during the core reset answered status %0d, not 1", status));
+    u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+    if (status != 8'd1)
+      fail($sformatf("read during the core reset answered status %0d, not 1", status));
+    load_case("reset_core_b", meta_b);
+    u_source.skip_first_gap = 1'b1;
+    core_reset_off();
+
+    // A beat and a ring access offered in the first cycle after the reset
+    start_stream(meta_b, 1'b0);
+    u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+    for (tries = 0; status == 8'd1 && tries < 20; tries++)
+      u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+    if (status != 8'd0)
+      fail($sformatf("TIKHONOV read after the core reset answered status %0d", status));
+    else if (data !== TIKHONOV_RESET)
+      fail($sformatf("TIKHONOV reads 0x%08h after the core reset, so the write during the reset took effect", data));
+    write_register(TIKHONOV, meta_b[2]);
+    write_register(PIVOT_FLOOR, meta_b[3]);
+    u_source.skip_first_gap = 1'b0;
+    wait_stream("reset_core_b", meta_b);
+    check_case_end("reset_core_b", meta_b, 1'b1);
+    $display("[%0t] case reset_core_b: %0d beats in, %0d out", $realtime, meta_b[0], meta_b[1]);
+  endtask
+
+  // +test=reset_ring
+
+  task automatic test_reset_ring();
+    logic [31:0] held_tikhonov;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic [7:0]  bytes [7];
+    logic        dropped;
+    int          tag;
+    int          start;
+    int          cut;
+
+    reset_both();
+    write_register(PIVOT_FLOOR, 32'h3E99999A);
+    write_register(IRQ_MASK, 32'h00000014);
+    held_tikhonov = 32'h3B03126F;
+    write_register(TIKHONOV, held_tikhonov);
+    send_line(7, 1'b0, 1);
+    wait_input(200, "single-beat line");
+    expect_register(ERROR, 32'h1, "tag error before the ring resets");
+
+    // Cut a write at byte `cut` of the frame as the node takes it: up to byte 5
+    // the request cannot have risen; later the handshake may complete.
+    for (int round = 0; round < 12; round++) begin
+      cut = round + 1;
+      value = 32'h40000000 + round * 32'h01010101;
+      u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, value, 8'h00, 7, tag);
+      u_ring.wait_sent(tag, start);
+      while (u_ring.edge_count <= start + cut)
+        @(posedge ring_clk);
+      ring_reset_on();
+      repeat (2 + round % 3) @(posedge ring_clk);
+      ring_reset_off();
+      // first cycle in which the node is out of reset
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+      if (status != 8'd0)
+        fail($sformatf("read in the first cycle after a ring reset answered status %0d", status));
+      else if (data === value && cut <= 5)
+        fail($sformatf("a write cut by a ring reset at byte %0d took effect", cut));
+      else if (data !== value && data !== held_tikhonov)
+        fail($sformatf("TIKHONOV reads 0x%08h after a ring reset, expected 0x%08h or 0x%08h", data, held_tikhonov, value));
+      if (data === value)
+        held_tikhonov = value;
+      expect_register(PIVOT_FLOOR, 32'h3E99999A, "after a ring reset");
+      expect_register(IRQ_MASK, 32'h00000014, "after a ring reset");
+      expect_register(CTRL, 32'h1, "after a ring reset");
+      expect_register(ERROR, 32'h1, "after a ring reset");
+      expect_register(IN_STALLS, u_source.stalls, "after a ring reset");
+    end
+
+    // a read cut by a ring reset, then a write in the first cycle after it
+    u_ring.send_frame(8'd0, {1'b0, PIVOT_FLOOR}, 32'd0, 8'h00, 7, tag);
+    u_ring.wait_sent(tag, start);
+    while (u_ring.edge_count <= start + 8)
+      @(posedge ring_clk);
+    ring_reset_on();
+    ring_reset_off();
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    u_ring.access(1'b1, TIKHONOV, 32'h3C23D70A, data, status);
+    if (status != 8'd0)
+      fail($sformatf("write in the first cycle after a ring reset answered status %0d", status));
+    expect_register(TIKHONOV, 32'h3C23D70A, "write after a ring reset");
+    expect_register(ID, ID_VALUE, "after a ring reset");
+    expect_irq(32'h1, "after the ring resets");
+  endtask
+
+  // +test=ring
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic [7:0]  bytes [7];
+    logic        dropped;
+    int          tags [4];
+    logic [6:0]  read_only [7];
+    logic [6:0]  unmapped [6];
+
+    reset_both();
+
+    // reset values
+    expect_register(ID, ID_VALUE, "reset value");
+    expect_register(CTRL, 32'h1, "reset value");
+    expect_register(TIKHONOV, TIKHONOV_RESET, "reset value");
+    expect_register(PIVOT_FLOOR, PIVOT_FLOOR_RESET, "reset value");
+    expect_register(STATUS, 32'h80, "reset value");
+    expect_register(ERROR, 32'h0, "reset value");
+    expect_register(IRQ_MASK, 32'h0, "reset value");
+    expect_register(LINES_DONE, 32'h0, "reset value");
+    expect_register(LINES_SKIPPED, 32'h0, "reset value");
+    expect_register(OUT_STALLS, 32'h0, "reset value");
+    expect_register(IN_STALLS, 32'h0, "reset value");
+    expect_register(SOLVES, 32'h0, "reset value");
+    expect_irq(32'h0, "after reset");
+
+    // read-write registers and their unused bits
+    for (int i = 0; i < 4; i++) begin
+      value = (i == 0) ? 32'hFFFFFFFF : (i == 1) ? 32'h00000000 : (i == 2) ? 32'hA5A5A5A5 : 32'h5A5A5A5A;
+      write_register(TIKHONOV, value);
+      write_register(PIVOT_FLOOR, ~value);
+      write_register(IRQ_MASK, value);
+      expect_register(TIKHONOV, value, "read back");
+      expect_register(PIVOT_FLOOR, ~value, "read back");
+      expect_register(IRQ_MASK, value & 32'h1F, "read back");
+    end
+    write_register(IRQ_MASK, 32'h0);
+    write_register(CTRL, 32'hFFFFFFFC);
+    expect_register(CTRL, 32'h0, "run cleared");
+    write_register(CTRL, 32'hFFFFFFFF);
+    expect_register(CTRL, 32'h1, "clear reads 0");
+
+    // read-only registers keep their values
+    read_only = '{ID, STATUS, LINES_DONE, LINES_SKIPPED, OUT_STALLS, IN_STALLS, SOLVES};
+    for (int i = 0; i < 7; i++) begin
+      read_register(read_only[i], value);
+      write_register(read_only[i], ~value);
+      expect_register(read_only[i], value, "write to a read-only register");
+    end
+
+    // unmapped addresses
+    unmapped = '{7'h0C, 7'h0D, 7'h0F, 7'h10, 7'h40, 7'h7F};
+    for (int i = 0; i < 6; i++) begin
+      u_ring.access(1'b1, unmapped[i], 32'hFFFFFFFF, data, status);
+      if (status != 8'd2)
+        fail($sformatf("write to unmapped 0x%02h answered status %0d, not 2", unmapped[i], status));
+      u_ring.access(1'b0, unmapped[i], 32'd0, data, status);
+      if (status != 8'd2 || data !== 32'd0)
+        fail($sformatf("read of unmapped 0x%02h answered status %0d with 0x%08h, not 2 with 0", unmapped[i], status, data));
+    end
+    expect_register(TIKHONOV, 32'h5A5A5A5A, "after unmapped writes");
+    expect_register(IRQ_MASK, 32'h0, "after unmapped writes");
+
+    // reads directly after writes, in back-to-back frames
+    for (int i = 0; i < 6; i++) begin
+      value = 32'h3F000000 ^ (i * 32'h00A3C5E7);
+      u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, value, 8'h5C, 7, tags[0]);
+      u_ring.send_frame(8'd0, {1'b0, TIKHONOV}, 32'hDEADBEEF, 8'h5C, 7, tags[1]);
+      u_ring.send_frame(8'd0, {1'b1, PIVOT_FLOOR}, ~value, 8'h5C, 7, tags[2]);
+      u_ring.send_frame(8'd0, {1'b0, PIVOT_FLOOR}, 32'h01234567, 8'h5C, 7, tags[3]);
+      for (int frame = 0; frame < 4; frame++) begin
+        u_ring.wait_frame(tags[frame], bytes, dropped);
+        data = {bytes[5], bytes[4], bytes[3], bytes[2]};
+        if (dropped || bytes[6] != 8'd0)
+          fail($sformatf("back-to-back frame %0d answered status %0d", frame, bytes[6]));
+        else if (frame == 1 && data !== value)
+          fail($sformatf("read right after a write returned 0x%08h, expected 0x%08h", data, value));
+        else if (frame == 3 && data !== ~value)
+          fail($sformatf("read right after a write returned 0x%08h, expected 0x%08h", data, ~value));
+      end
+    end
+
+    // frames for other nodes pass unexecuted with the hop count less one
+    value = 32'h3F000000 ^ (5 * 32'h00A3C5E7);
+    for (int hop = 1; hop < 256; hop = hop * 3) begin
+      u_ring.send_frame(8'(hop), {1'b1, TIKHONOV}, 32'h11111111 * hop, 8'h77, 7, tags[0]);
+      u_ring.wait_frame(tags[0], bytes, dropped);
+      if (bytes[6] != 8'h77)
+        fail($sformatf("frame with hop count %0d: status byte 0x%02h, not passed unchanged", hop, bytes[6]));
+      u_ring.send_frame(8'(hop), {1'b0, TIKHONOV}, 32'hCAFEF00D, 8'h77, 7, tags[0]);
+      u_ring.wait_frame(tags[0], bytes, dropped);
+      if ({bytes[5], bytes[4], bytes[3], bytes[2]} !== 32'hCAFEF00D)
+        fail($sformatf("read with hop count %0d was executed", hop));
+    end
+    u_ring.send_frame(8'd255, {1'b1, TIKHONOV}, 32'h0, 8'h77, 7, tags[0]);
+    u_ring.wait_frame(tags[0], bytes, dropped);
+    expect_register(TIKHONOV, value, "after frames for other nodes");
+
+    // a strobe in the middle of a write starts a new frame; the write is lost
+    for (int cut = 1; cut <= 5; cut++) begin
+      u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, 32'h7F7F0000 + cut, 8'h00, cut, tags[0]);
+      u_ring.send_frame(8'd0, {1'b0, TIKHONOV}, 32'h0, 8'h00, 7, tags[1]);
+      u_ring.wait_frame(tags[1], bytes, dropped);
+      data = {bytes[5], bytes[4], bytes[3], bytes[2]};
+      if (bytes[6] != 8'd0 || data !== value)
+        fail($sformatf("write cut after %0d bytes: the next read answered status %0d with 0x%08h, expected 0x%08h", cut, bytes[6], data, value));
+    end
+
+    // sticky errors, write-one-to-clear and the interrupt mask
+    send_line(0, 1'b0, 1);
+    wait_input(200, "single-beat line");
+    expect_register(ERROR, 32'h1, "line with tlast on its first beat");
+    expect_irq(32'h1, "tag error");
+    send_line(3, 1'b0, 512);
+    wait_input(2000, "odd line with cal 0");
+    repeat (50) @(posedge clk);
+    expect_register(ERROR, 32'h3, "odd line with cal 0");
+    expect_irq(32'h3, "sequence error");
+    write_register(IRQ_MASK, 32'h1);
+    expect_irq(32'h3, "tag masked");
+    write_register(IRQ_MASK, 32'h3);
+    expect_irq(32'h3, "both masked");
+    write_register(IRQ_MASK, 32'h2);
+    expect_irq(32'h3, "sequence masked");
+    write_register(ERROR, 32'h0);
+    expect_register(ERROR, 32'h3, "write of 0 to ERROR");
+    write_register(ERROR, 32'h1);
+    expect_register(ERROR, 32'h2, "ERROR bit 0 cleared");
+    expect_irq(32'h2, "tag cleared");
+    write_register(IRQ_MASK, 32'h0);
+    expect_irq(32'h2, "mask removed");
+    write_register(ERROR, 32'hFFFFFFFF);
+    expect_register(ERROR, 32'h0, "ERROR cleared");
+    expect_irq(32'h0, "all cleared");
+
+    // CTRL.run at 0 holds the next line at its first beat
+    write_register(CTRL, 32'h0);
+    send_line(0, 1'b0, 512);
+    repeat (400) @(posedge clk);
+    if (u_source.accepted != 0)
+      fail($sformatf("%0d beats taken while CTRL.run is 0", u_source.accepted));
+    write_register(CTRL, 32'h1);
+    wait_input(3000, "line after CTRL.run set");
+    repeat (50) @(posedge clk);
+    expect_register(IN_STALLS, u_source.stalls, "line held by CTRL.run");
+    expect_register(ERROR, 32'h0, "line held by CTRL.run");
+    expect_register(LINES_SKIPPED, 32'h0, "line held by CTRL.run");
+  endtask
+
+  // +test=errors
+
+  task automatic test_errors();
+    string names [5];
+    logic [31:0] meta [16];
+    logic [31:0] error_bits;
+
+    names = '{"err_tag", "err_seq", "err_pivot", "err_no_triple", "err_no_weights"};
+    reset_both();
+    for (int i = 0; i < 5; i++) begin
+      if (i > 0)
+        reset_core();
+      run_case(names[i], 1'b0);
+      load_case(names[i], meta);
+      error_bits = meta[4];
+      if (error_bits == 32'd0) begin
+        fail($sformatf("case %s sets no sticky bit", names[i]));
+        continue;
+      end
+      write_register(IRQ_MASK, error_bits);
+      expect_irq(error_bits, $sformatf("case %s, all set bits masked", names[i]));
+      write_register(IRQ_MASK, 32'h0);
+      expect_irq(error_bits, $sformatf("case %s, unmasked", names[i]));
+      write_register(ERROR, error_bits);
+      expect_register(ERROR, 32'h0, $sformatf("case %s, cleared", names[i]));
+      expect_irq(32'h0, $sformatf("case %s, cleared", names[i]));
+    end
+  endtask
+
+  // +test=short_reset
+
+  task automatic test_short_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  bytes [7];
+    logic        dropped;
+    int          tag;
+    int          start;
+    int          zero_status;
+    int          one_status;
+
+    reset_both();
+    zero_status = 0;
+    one_status = 0;
+    // The write's request rises about six ring cycles after its first byte and
+    // its status leaves at 18. Sweep a reset of three core cycles over that span
+    // in steps of 3 core cycles, which walk through the ring clock's phases.
+    for (int delay = 0; delay < 100; delay += 3) begin
+      value = 32'h41000000 + delay;
+      u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, value, 8'h00, 7, tag);
+      u_ring.wait_sent(tag, start);
+      repeat (delay) @(posedge clk);
+      core_reset_on();
+      repeat (2) @(posedge clk);
+      core_reset_off();
+      u_ring.wait_frame(tag, bytes, dropped);
+      if (dropped || bytes[6] > 8'd1)
+        fail($sformatf("write with a core reset %0d cycles in answered status %0d", delay, bytes[6]));
+      if (bytes[6] == 8'd0)
+        zero_status++;
+      else
+        one_status++;
+      wait_core_ready();
+      // Any effect of the write had to land before the reset, which restored
+      // the reset value: a later value means the write landed after it.
+      expect_register(TIKHONOV, TIKHONOV_RESET, $sformatf("write with status %0d and a core reset %0d cycles in", bytes[6], delay));
+      write_register(TIKHONOV, value ^ 32'hFF);
+      expect_register(TIKHONOV, value ^ 32'hFF, "write after a short core reset");
+      write_register(TIKHONOV, TIKHONOV_RESET);
+    end
+    $display("short_reset: %0d writes done before the reset, %0d answered core in reset", zero_status, one_status);
+    if (zero_status == 0 || one_status == 0)
+      fail("short_reset: the sweep did not reach both outcomes");
+  endtask
+
+  // Run selection
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    errors = 0;
+    core_cycles = 0;
+    core_since_release = 0;
+    core_reset_seen = 1'b0;
+    ring_reset_seen = 1'b0;
+    irq_mask_value = 32'd0;
+    started = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    started = 1'b1;
+    case (test)
+      "workload":    test_workload();
+      "stalls":      test_stalls();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "ring":        test_ring();
+      "errors":      test_errors();
+      "edges":       begin reset_both(); run_case("edges", 1'b0); end
+      "swap":        begin reset_both(); run_case("swap", 1'b0); end
+      "frames":      begin reset_both(); run_case("frames", 1'b0); end
+      "cal_twice":   begin reset_both(); run_case("cal_twice", 1'b0); end
+      "short_reset": test_short_reset();
+      default:       fail($sformatf("no run named %s", test));
+    endcase
+    finish_pass();
+  end
+endmodule
