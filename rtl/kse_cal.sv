@@ -1,0 +1,238 @@
+// Calibration updates of the normal-equation store.
+// Each cycle of a calibration step brings one complex product from every lane.
+// We add them exactly (lanes past point 255 count as zero), convert the real
+// and imaginary sums to FP32 and add them to the store word in a
+// read-modify-write. The read leaves 7 cycles before the write, an odd number,
+// so with the row parity alternating every cycle a read never meets a write in
+// the same bank. The first update of a fresh start writes without a read.
+
+module kse_cal #(
+  parameter int LANES = 12
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // stage 8 products
+  input  logic        cal_valid,
+  input  logic        cal_fresh,
+  input  logic        cal_last,
+  input  logic [7:0]  cal_point,
+  input  logic [32:0] product_re [LANES],
+  input  logic [32:0] product_im [LANES],
+  output logic        cal_done,
+
+  // store port
+  output logic        cal_rd_valid,
+  output logic [1:0]  cal_rd_bank,
+  output logic [8:0]  cal_rd_row,
+  output logic        cal_wr_valid,
+  output logic [1:0]  cal_wr_bank,
+  output logic [8:0]  cal_wr_row,
+  output logic [63:0] cal_wr_data,
+  input  logic [63:0] rd_data
+);
+
+  localparam int HALF = LANES / 2;
+  localparam int HALF_WIDTH = 33 + $clog2(HALF);
+  localparam int SUM_WIDTH = 40;
+  localparam int STAGES = 8;
+
+  logic gclk;
+  logic busy;
+
+  kse_clock_gate u_gate (
+    .clk     (clk),
+    .en      (cal_valid || busy),
+    .test_en (test_mode),
+    .gclk    (gclk)
+  );
+
+  // Item flags from stage 1 to the write in stage 8
+  logic       stage_valid [1:STAGES];
+  logic       stage_fresh [1:STAGES];
+  logic       stage_last [1:STAGES];
+  logic [1:0] stage_bank [2:STAGES];
+  logic [8:0] stage_row [2:STAGES];
+
+  always_comb begin
+    busy = 1'b0;
+    for (int stage = 1; stage <= STAGES; stage++) begin
+      busy = busy || stage_valid[stage];
+    end
+  end
+
+  // Stage 1: sums of each half of the lanes
+  logic signed [HALF_WIDTH-1:0] partial_re [2];
+  logic signed [HALF_WIDTH-1:0] partial_im [2];
+  logic signed [HALF_WIDTH-1:0] half_re [2];
+  logic signed [HALF_WIDTH-1:0] half_im [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      partial_re[part] = '0;
+      partial_im[part] = '0;
+      for (int lane = part * HALF; lane < (part + 1) * HALF; lane++) begin
+        if (9'(cal_point) + 9'(lane) <= 9'd255) begin
+          partial_re[part] = partial_re[part] + HALF_WIDTH'($signed(product_re[lane]));
+          partial_im[part] = partial_im[part] + HALF_WIDTH'($signed(product_im[lane]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    half_re <= partial_re;
+    half_im <= partial_im;
+  end
+
+  // Stage 2: the exact sum of the cycle
+  logic signed [SUM_WIDTH-1:0] total_re;
+  logic signed [SUM_WIDTH-1:0] total_im;
+
+  always_ff @(posedge gclk) begin
+    total_re <= SUM_WIDTH'(half_re[0]) + SUM_WIDTH'(half_re[1]);
+    total_im <= SUM_WIDTH'(half_im[0]) + SUM_WIDTH'(half_im[1]);
+  end
+
+  // Stages 3 and 4: conversion
+  logic [31:0] converted_re;
+  logic [31:0] converted_im;
+
+  kse_fp_from_int #(.WIDTH(SUM_WIDTH)) u_convert_re (
+    .clk    (gclk),
+    .value  (total_re),
+    .result (converted_re)
+  );
+
+  kse_fp_from_int #(.WIDTH(SUM_WIDTH)) u_convert_im (
+    .clk    (gclk),
+    .value  (total_im),
+    .result (converted_im)
+  );
+
+  // Store words in the order of the calibration schedule, one per update:
+  // rows 2p and 2p + 1 of columns j = 0 to 2p + 1, then of the eight targets
+  logic [4:0] walk_pair;
+  logic       walk_targets;
+  logic [5:0] walk_column;
+  logic       walk_odd;
+  logic [8:0] walk_triangle;
+  logic [5:0] walk_last_column;
+  logic [1:0] walk_bank;
+  logic [8:0] walk_row;
+
+  assign walk_last_column = {walk_pair, 1'b1};
+  assign walk_bank = {walk_column[0], walk_odd};
+  assign walk_row = walk_targets ? 9'd300 + {2'd0, walk_pair, 2'd0} + 9'(walk_column[2:1])
+                                 : walk_triangle + 9'(walk_column[5:1]);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_pair <= 5'd0;
+      walk_targets <= 1'b0;
+      walk_column <= 6'd0;
+      walk_odd <= 1'b0;
+      walk_triangle <= 9'd0;
+    end else if (stage_valid[1]) begin
+      if (!walk_odd) begin
+        walk_odd <= 1'b1;
+      end else if (!walk_targets) begin
+        if (walk_column == walk_last_column) begin
+          walk_targets <= 1'b1;
+          walk_column <= 6'd0;
+          walk_odd <= 1'b0;
+        end else begin
+          walk_column <= walk_column + 6'd1;
+          // the upper entry of the last column is skipped
+          walk_odd <= (walk_column + 6'd1 == walk_last_column);
+        end
+      end else if (walk_column != 6'd7) begin
+        walk_column <= walk_column + 6'd1;
+        walk_odd <= 1'b0;
+      end else begin
+        walk_targets <= 1'b0;
+        walk_column <= 6'd0;
+        walk_odd <= 1'b0;
+        if (walk_pair == 5'd23) begin
+          walk_pair <= 5'd0;
+          walk_triangle <= 9'd0;
+        end else begin
+          walk_pair <= walk_pair + 5'd1;
+          walk_triangle <= walk_triangle + 9'(walk_pair) + 9'd1;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge gclk) disable iff (!rst_n)
+                   (stage_valid[1] && stage_last[1]) |-> (walk_pair == 5'd23 && walk_targets && walk_column == 6'd7 && walk_odd))
+    else $error("calibration walk out of step with the schedule");
+
+  // Read in stage 1, write in stage 8
+  assign cal_rd_valid = stage_valid[1] && !stage_fresh[1];
+  assign cal_rd_bank = walk_bank;
+  assign cal_rd_row = walk_row;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= STAGES; stage++) begin
+        stage_valid[stage] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= cal_valid;
+      for (int stage = 2; stage <= STAGES; stage++) begin
+        stage_valid[stage] <= stage_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage_fresh[1] <= cal_fresh;
+    stage_last[1] <= cal_last;
+    stage_bank[2] <= walk_bank;
+    stage_row[2] <= walk_row;
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      stage_fresh[stage] <= stage_fresh[stage - 1];
+      stage_last[stage] <= stage_last[stage - 1];
+    end
+    for (int stage = 3; stage <= STAGES; stage++) begin
+      stage_bank[stage] <= stage_bank[stage - 1];
+      stage_row[stage] <= stage_row[stage - 1];
+    end
+  end
+
+  // Stored value, zero on a fresh start
+  logic [31:0] stored_re;
+  logic [31:0] stored_im;
+
+  always_ff @(posedge gclk) begin
+    stored_re <= stage_fresh[3] ? 32'd0 : rd_data[31:0];
+    stored_im <= stage_fresh[3] ? 32'd0 : rd_data[63:32];
+  end
+
+  // Stages 5 to 8: add
+  logic [31:0] sum_re;
+  logic [31:0] sum_im;
+
+  kse_fp_add u_add_re (
+    .clk (gclk),
+    .a   (stored_re),
+    .b   (converted_re),
+    .sum (sum_re)
+  );
+
+  kse_fp_add u_add_im (
+    .clk (gclk),
+    .a   (stored_im),
+    .b   (converted_im),
+    .sum (sum_im)
+  );
+
+  assign cal_wr_valid = stage_valid[STAGES];
+  assign cal_wr_bank = stage_bank[STAGES];
+  assign cal_wr_row = stage_row[STAGES];
+  assign cal_wr_data = {sum_im, sum_re};
+  assign cal_done = stage_valid[STAGES] && stage_last[STAGES];
+
+endmodule
