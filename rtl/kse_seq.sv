@@ -3,6 +3,8 @@
 // its number against the previous line decides which synthesis, calibration and solve jobs
 // are queued and which missing lines are skipped. Jobs leave the queue in order, and started
 // jobs wait in a second list until the lanes report them done, which frees their slots.
+// A missing line queued while no set is valid but a solve is coming takes its set when it
+// starts, or is skipped at the head of the queue if that solve aborts.
 
 module kse_seq (
   input  logic       clk,
@@ -87,6 +89,7 @@ module kse_seq (
   logic [1:0] queue_hi [QUEUE];
   logic       queue_hi_zero [QUEUE];
   logic       queue_set [QUEUE];
+  logic       queue_known [QUEUE];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
@@ -130,6 +133,9 @@ module kse_seq (
   logic       abort_now;
   logic       job_start;
   logic       head_pop;
+  logic       head_unknown;
+  logic       head_drop;
+  logic       head_set;
 
   // Decisions when a line has loaded
   logic [8:0] q;
@@ -147,12 +153,15 @@ module kse_seq (
   logic       push_triple;
   logic       push_solve;
   logic       push_last;
+  logic       solve_coming;
+  logic       skip_missing;
+  logic       skip_last;
   logic [1:0] push_count;
   logic [7:0] gap_count;
   logic [7:0] skipped;
 
   logic [1:0] slot_add [4];
-  logic       slot_sub [4];
+  logic [1:0] slot_sub [4];
   logic [1:0] set_add [2];
   logic       set_sub [2];
 
@@ -199,24 +208,31 @@ module kse_seq (
   assign last_line = accepted && !cur_cal && (cur_line == 8'd254);
   assign frame_skip = accepted && newest_valid && (q <= p) && !p[0] && ((p < 9'd254) || ((p == 9'd254) && newest_cal));
 
-  assign push_missing = missing && any_valid;
+  // Without a valid set, a missing line waits for a solve that is queued or running
+  assign solve_coming = closing || (queue_solve != 3'd0) || solver_active || solve_done;
+  assign push_missing = missing && (any_valid || solve_coming);
   assign push_triple = triple;
   assign push_solve = closing;
-  assign push_last = last_line && any_valid;
+  assign push_last = last_line && (any_valid || solve_coming);
+  assign skip_missing = missing && !push_missing;
+  assign skip_last = last_line && !push_last;
   assign push_count = 2'(push_missing) + 2'(push_triple) + 2'(push_solve) + 2'(push_last);
 
   // Odd lines strictly between p and q
   assign gap_count = 8'(cur_line[7:1]) - 8'((p + 9'd1) >> 1);
-  assign skipped = (gap ? gap_count : 8'd0) + 8'(missing && !any_valid) + 8'(last_line && !any_valid) + 8'(frame_skip);
+  assign skipped = (gap ? gap_count : 8'd0) + 8'(skip_missing) + 8'(skip_last) + 8'(frame_skip) + 8'(head_drop);
 
   // Head of the queue
   assign head_present = (queue_count != 3'd0);
   assign head_kind = queue_kind[queue_head];
   assign abort_now = head_present && (head_kind == KIND_SOLVE) && run && !has_triple && !solve_abort;
   assign solve_now = head_present && (head_kind == KIND_SOLVE) && run && has_triple && (started_cal_count == 3'd0) && !solver_active;
-  assign job_valid = head_present && (head_kind != KIND_SOLVE) && run && ((head_kind == KIND_SYNTH) || !solver_active) && (started_count < 3'(STARTED));
+  assign head_unknown = (head_kind == KIND_SYNTH) && !queue_known[queue_head] && !any_valid;
+  assign head_drop = head_present && head_unknown && run && (queue_solve == 3'd0) && !solver_active && !solve_done;
+  assign head_set = queue_known[queue_head] ? queue_set[queue_head] : frame_set;
+  assign job_valid = head_present && (head_kind != KIND_SOLVE) && !head_unknown && run && ((head_kind == KIND_SYNTH) || !solver_active) && (started_count < 3'(STARTED));
   assign job_start = job_valid && job_ready;
-  assign head_pop = job_start || abort_now || solve_now;
+  assign head_pop = job_start || abort_now || solve_now || head_drop;
 
   assign job_type = (head_kind == KIND_CAL);
   assign job_line = queue_line[queue_head];
@@ -224,7 +240,7 @@ module kse_seq (
   assign job_slot_mid = queue_mid[queue_head];
   assign job_slot_hi = queue_hi[queue_head];
   assign job_hi_zero = queue_hi_zero[queue_head];
-  assign job_set = queue_set[queue_head];
+  assign job_set = head_set;
   assign job_fresh = fresh || clear;
 
   // Line being loaded
@@ -294,7 +310,8 @@ module kse_seq (
       if (push_last && (cur_slot == 2'(s))) begin
         slot_add[s] = slot_add[s] + 2'd1;
       end
-      slot_sub[s] = job_done && ((started_lo[started_head] == 2'(s)) || (started_cal[started_head] && (started_mid[started_head] == 2'(s))) || (!started_hi_zero[started_head] && (started_hi[started_head] == 2'(s))));
+      slot_sub[s] = 2'(job_done && ((started_lo[started_head] == 2'(s)) || (started_cal[started_head] && (started_mid[started_head] == 2'(s))) || (!started_hi_zero[started_head] && (started_hi[started_head] == 2'(s)))));
+      slot_sub[s] = slot_sub[s] + 2'(head_drop && ((queue_lo[queue_head] == 2'(s)) || (!queue_hi_zero[queue_head] && (queue_hi[queue_head] == 2'(s)))));
     end
   end
 
@@ -305,15 +322,26 @@ module kse_seq (
       end
     end else begin
       for (int s = 0; s < 4; s++) begin
-        slot_refs[s] <= slot_refs[s] + slot_add[s] - 2'(slot_sub[s]);
+        slot_refs[s] <= slot_refs[s] + slot_add[s] - slot_sub[s];
       end
     end
   end
 
-  // Queue
+  // Queue: a closing line's solve marker goes ahead of the missing line below it
   always_ff @(posedge clk) begin
     logic [1:0] position;
     position = queue_tail;
+    if (push_solve) begin
+      queue_kind[position] <= KIND_SOLVE;
+      queue_line[position] <= cur_line;
+      queue_lo[position] <= cur_slot;
+      queue_mid[position] <= cur_slot;
+      queue_hi[position] <= cur_slot;
+      queue_hi_zero[position] <= 1'b0;
+      queue_set[position] <= frame_set;
+      queue_known[position] <= 1'b1;
+      position = position + 2'd1;
+    end
     if (push_missing) begin
       queue_kind[position] <= KIND_SYNTH;
       queue_line[position] <= newest_line + 8'd1;
@@ -322,6 +350,7 @@ module kse_seq (
       queue_hi[position] <= cur_slot;
       queue_hi_zero[position] <= 1'b0;
       queue_set[position] <= frame_set;
+      queue_known[position] <= any_valid;
       position = position + 2'd1;
     end
     if (push_triple) begin
@@ -332,16 +361,7 @@ module kse_seq (
       queue_hi[position] <= cur_slot;
       queue_hi_zero[position] <= 1'b0;
       queue_set[position] <= frame_set;
-      position = position + 2'd1;
-    end
-    if (push_solve) begin
-      queue_kind[position] <= KIND_SOLVE;
-      queue_line[position] <= cur_line;
-      queue_lo[position] <= cur_slot;
-      queue_mid[position] <= cur_slot;
-      queue_hi[position] <= cur_slot;
-      queue_hi_zero[position] <= 1'b0;
-      queue_set[position] <= frame_set;
+      queue_known[position] <= 1'b1;
       position = position + 2'd1;
     end
     if (push_last) begin
@@ -352,6 +372,7 @@ module kse_seq (
       queue_hi[position] <= cur_slot;
       queue_hi_zero[position] <= 1'b1;
       queue_set[position] <= frame_set;
+      queue_known[position] <= any_valid;
     end
   end
 
@@ -379,7 +400,7 @@ module kse_seq (
       started_mid[started_tail] <= queue_mid[queue_head];
       started_hi[started_tail] <= queue_hi[queue_head];
       started_hi_zero[started_tail] <= queue_hi_zero[queue_head];
-      started_set[started_tail] <= queue_set[queue_head];
+      started_set[started_tail] <= head_set;
     end
   end
 
@@ -400,7 +421,8 @@ module kse_seq (
   // Synthesis jobs of each set, queued or started
   always_comb begin
     for (int set = 0; set < 2; set++) begin
-      set_add[set] = 2'(push_missing && (frame_set == 1'(set))) + 2'(push_last && (frame_set == 1'(set)));
+      set_add[set] = 2'(push_missing && any_valid && (frame_set == 1'(set))) + 2'(push_last && any_valid && (frame_set == 1'(set)));
+      set_add[set] = set_add[set] + 2'(job_start && (head_kind == KIND_SYNTH) && !queue_known[queue_head] && (frame_set == 1'(set)));
       set_sub[set] = job_done && !started_cal[started_head] && (started_set[started_head] == 1'(set));
     end
   end
@@ -415,7 +437,8 @@ module kse_seq (
     end
   end
 
-  assign wr_set = !frame_set;
+  // The first set after reset goes to set 0, the nominal set of the frame in progress
+  assign wr_set = any_valid ? !frame_set : 1'b0;
   assign wr_set_free = (set_jobs[wr_set] == 3'd0);
 
   // Weight sets: a completed solve waits for the next frame unless no set is valid
@@ -432,7 +455,7 @@ module kse_seq (
         frame_set <= !frame_set;
         waiting <= 1'b0;
       end else if (solve_done && !any_valid) begin
-        frame_set <= !frame_set;
+        frame_set <= wr_set;
       end else if (solve_done) begin
         waiting <= 1'b1;
       end
@@ -473,7 +496,7 @@ module kse_seq (
     end else begin
       err_seq <= (line_end && line_ok && seq_drop) || gap;
       err_no_triple <= abort_now;
-      err_no_weights <= (missing || last_line) && !any_valid;
+      err_no_weights <= skip_missing || skip_last || head_drop;
       lines_done_inc <= job_done && !started_cal[started_head];
       lines_skipped_add <= skipped;
       solves_done_inc <= solve_done;
@@ -506,9 +529,9 @@ module kse_seq (
     else $error("job offered on a free slot");
 
   for (genvar s = 0; s < 4; s++) begin : g_refs_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(slot_sub[s] && (slot_refs[s] == 2'd0)))
+    assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, slot_refs[s]} + {1'b0, slot_add[s]}) >= {1'b0, slot_sub[s]})
       else $error("slot reference count underflow");
-    assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, slot_refs[s]} + {1'b0, slot_add[s]} - 3'(slot_sub[s])) <= 3'd3)
+    assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, slot_refs[s]} + {1'b0, slot_add[s]} - {1'b0, slot_sub[s]}) <= 3'd3)
       else $error("slot reference count overflow");
   end
 

@@ -343,15 +343,15 @@ module seq_tb;
     end
   endtask
 
-  // Workload: first solve after reset, line 13 skipped, the input waits for the set
+  // Workload: first solve after reset into set 0; line 13 and the next line's first beat wait for it
   task automatic scenario_workload();
     start_scenario("workload");
     send_lines(10, 12, 1, 1'b1);
     send_lines(14, 26, 2, 1'b0);
     wait_idle();
-    expect_jobs("workload", '{"c11f", "s15/1", "s17/1", "s19/1", "s21/1", "s23/1", "s25/1"});
-    expect_counts("workload", 6, 1, 0, 0, 1, 1, 0);
-    expect_status("workload", 8'hFF, 8'h30);
+    expect_jobs("workload", '{"c11f", "s13/0", "s15/0", "s17/0", "s19/0", "s21/0", "s23/0", "s25/0"});
+    expect_counts("workload", 7, 0, 0, 0, 0, 1, 0);
+    expect_status("workload", 8'hFF, 8'h08);
   endtask
 
   // ACS block at full input rate in a frame that has a set, then the next frame takes the new set
@@ -364,14 +364,14 @@ module seq_tb;
     send_lines(10, 15, 1, 1'b1);
     send_lines(16, 20, 2, 1'b0);
     wait_idle();
-    expect_status("acs_block set waiting", 8'hF8, 8'h78);
+    expect_status("acs_block set waiting", 8'hF8, 8'h58);
     send_lines(0, 4, 2, 1'b0);
     wait_idle();
-    expect_jobs("acs_block", '{"c11f", "s15/1", "s17/1",
-      "s1/1", "s3/1", "s5/1", "s7/1", "s9/1", "c11f", "c12", "c13", "c14", "s17/1", "s19/1",
-      "s1/0", "s3/0"});
-    expect_counts("acs_block", 11, 1 + 1 + 1, 0, 0, 1, 2, 0);
-    expect_status("acs_block", 8'hFF, 8'h18);
+    expect_jobs("acs_block", '{"c11f", "s13/0", "s15/0", "s17/0",
+      "s1/0", "s3/0", "s5/0", "s7/0", "s9/0", "c11f", "c12", "c13", "c14", "s17/0", "s19/0",
+      "s1/1", "s3/1"});
+    expect_counts("acs_block", 12, 1 + 1, 0, 0, 0, 2, 0);
+    expect_status("acs_block", 8'hFF, 8'h38);
   endtask
 
   // Frames that stop at line 100 and start again at 0 never lose a slot
@@ -385,7 +385,7 @@ module seq_tb;
     end
     wait_idle();
     // 90 follows 16 in the same frame: 17 to 89 are skipped with a sequence error
-    expect_counts("short_frames", 1 + 6 * 5, 1 + 37 + 5, 1, 0, 1, 1, 0);
+    expect_counts("short_frames", 2 + 6 * 5, 37 + 5, 1, 0, 0, 1, 0);
     if (granted_lines.size() != 3 + 2 + 36) begin
       fail("short_frames: not every line was taken");
     end
@@ -408,9 +408,9 @@ module seq_tb;
     send_line(254, 1'b1);
     send_line(0, 1'b0);
     wait_idle();
-    expect_jobs("line_255", '{"c11f", "s15/1", "s251/1", "s253/1", "s255/1", "s253/1", "s253/1"});
-    // Skipped: 13 without a set, 17 to 249 and 1 to 251 in gaps, 255 after 254 with cal = 1
-    expect_counts("line_255", 6, 1 + 117 + 126 + 1, 3, 2, 1, 1, 2);
+    expect_jobs("line_255", '{"c11f", "s13/0", "s15/0", "s251/0", "s253/0", "s255/0", "s253/0", "s253/0"});
+    // Skipped: 17 to 249 and 1 to 251 in gaps, 255 after 254 with cal = 1
+    expect_counts("line_255", 7, 117 + 126 + 1, 3, 2, 0, 1, 2);
   endtask
 
   // Errors: odd line with cal = 0, a gap, a tag error, a short ACS block, lines before any set
@@ -431,7 +431,7 @@ module seq_tb;
       string none [$];
       expect_jobs("errors", none);
     end
-    // 21 and 23 no set, 25..29 gap, 31..33 gap, 35 is cal, 37 no set
+    // 21 and 23 no set, 25..29 gap, 31..33 gap, 35 is cal, 37 waits for a solve that aborts
     expect_counts("errors", 0, 2 + 3 + 2 + 1, 2 + 1, 1, 1, 0, 1);
     expect_status("errors", 8'h80, 8'h80);
   endtask
@@ -449,13 +449,13 @@ module seq_tb;
     wait_idle();
     send_lines(2, 6, 2, 1'b0);
     wait_idle();
-    expect_jobs("swap", '{"c11f", "s15/1", "s17/1", "s1/1", "c4f",
-      "s7/1", "s9/1", "s11/1", "s13/1", "s15/1", "s17/1", "s19/1", "s21/1", "s23/1", "s25/1", "s27/1", "s29/1",
-      "s3/0", "s5/0", "s3/0", "s5/0"});
-    if ((solver_sets.size() != 2) || (solver_sets[0] != 1) || (solver_sets[1] != 0)) begin
+    expect_jobs("swap", '{"c11f", "s13/0", "s15/0", "s17/0", "s1/0", "c4f",
+      "s7/0", "s9/0", "s11/0", "s13/0", "s15/0", "s17/0", "s19/0", "s21/0", "s23/0", "s25/0", "s27/0", "s29/0",
+      "s3/1", "s5/1", "s3/1", "s5/1"});
+    if ((solver_sets.size() != 2) || (solver_sets[0] != 0) || (solver_sets[1] != 1)) begin
       fail("swap: solver targets");
     end
-    expect_status("swap", 8'hF8, 8'h18);
+    expect_status("swap", 8'hF8, 8'h38);
   endtask
 
   // A frame takes the waiting set while a solve runs: the solver then waits for the old frame's jobs
@@ -487,15 +487,15 @@ module seq_tb;
       end
     join
     wait_idle();
-    expect_jobs("target_in_use", '{"c11f", "s15/1", "s1/1", "c4f", "s7/1", "s9/1", "s11/1", "s13/1", "s15/1",
-      "s17/1", "s19/1", "c22f", "s25/1", "s27/1", "s1/0"});
-    expect_counts("target_in_use", 12, 3, 0, 0, 1, 3, 0);
-    if ((solver_sets.size() != 3) || (solver_sets[1] != 0) || (solver_sets[2] != 1)) begin
+    expect_jobs("target_in_use", '{"c11f", "s13/0", "s15/0", "s1/0", "c4f", "s7/0", "s9/0", "s11/0", "s13/0", "s15/0",
+      "s17/0", "s19/0", "c22f", "s25/0", "s27/0", "s1/1"});
+    expect_counts("target_in_use", 13, 2, 0, 0, 0, 3, 0);
+    if ((solver_sets.size() != 3) || (solver_sets[1] != 1) || (solver_sets[2] != 0)) begin
       fail("target_in_use: solver targets");
-    end else if (solver_writes[2] <= started[13].done_at) begin
-      fail("target_in_use: set 1 written before its last job was done");
+    end else if (solver_writes[2] <= started[14].done_at) begin
+      fail("target_in_use: set 0 written before its last job was done");
     end
-    expect_status("target_in_use", 8'hF8, 8'h58);
+    expect_status("target_in_use", 8'hF8, 8'h78);
   endtask
 
   // Fresh flag: after reset, after a solve, and after CTRL.clear; a solve abort keeps the sets
@@ -514,9 +514,9 @@ module seq_tb;
     abort_next_solve = 1'b1;
     send_line(6, 1'b0);
     wait_idle();
-    expect_jobs("fresh", '{"c11f", "c12", "c13", "c2f", "c3f", "c4"});
-    expect_counts("fresh", 0, 2, 0, 0, 1, 1, 1);
-    expect_status("fresh", 8'hF8, 8'h30);
+    expect_jobs("fresh", '{"c11f", "c12", "c13", "s15/0", "c2f", "c3f", "c4"});
+    expect_counts("fresh", 1, 1, 0, 0, 0, 1, 1);
+    expect_status("fresh", 8'hF8, 8'h08);
   endtask
 
   // CTRL.run at 0 stops the input at a line boundary and holds queued jobs
@@ -536,7 +536,7 @@ module seq_tb;
     run <= 1'b1;
     wait fork;
     wait_idle();
-    expect_jobs("run", '{"c11f", "s15/1", "s17/1", "s19/1", "s21/1"});
+    expect_jobs("run", '{"c11f", "s13/0", "s15/0", "s17/0", "s19/0", "s21/0"});
   endtask
 
   initial begin
