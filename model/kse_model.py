@@ -544,6 +544,7 @@ class Kse:
         self.solves_aborted = 0
 
         self.output = []
+        self.synthesized = []
         self.log = []
         self.solves = []
         self.frame_starts = []
@@ -745,6 +746,7 @@ class Kse:
         result = synthesize(lower.samples, upper.samples if upper else None,
                             self.weights[which], self.shifts[which])
         self.output += output_beats(job.number, result, self.lanes)
+        self.synthesized.append((job.number, which, lower.samples, result))
         self.note("synthesis %d starts with set %d" % (job.number, which))
         self.running = job
         self.running_end = self.now + self.synthesis_cycles
