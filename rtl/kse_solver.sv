@@ -1,0 +1,1179 @@
+// Complex FP32 solver of the normal equations in the store: Tikhonov term,
+// left-looking Cholesky, forward and back substitution, block floating point.
+// One operation a cycle flows through a read of the store, four multipliers
+// (u' v), two adders for the product and two accumulating adders whose
+// pipeline, closed into a ring of 4 (Cholesky rows) or 9 positions (eight
+// targets and a load slot), keeps independent sequential sums apart. The
+// sequencer issues whole revolutions of the ring, so every position keeps its
+// own sum, and a revolution of scaling operations can be put in at any
+// boundary because those only pass the ring values through.
+module kse_solver (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // control
+  input  logic        solve_start,
+  input  logic [31:0] tikhonov,
+  input  logic [31:0] pivot_floor,
+  input  logic        wr_set,
+  input  logic        wr_set_free,
+  output logic        solve_busy,
+  output logic        solve_done,
+  output logic        solve_abort,
+
+  // normal-equation store
+  output logic        st_rd_valid,
+  output logic [1:0]  st_rd_bank,
+  output logic [8:0]  st_rd_row,
+  input  logic [63:0] st_rd_data,
+  output logic        st_wr_valid,
+  output logic [1:0]  st_wr_bank,
+  output logic [8:0]  st_wr_row,
+  output logic [63:0] st_wr_data,
+
+  // weight sets
+  output logic        w_wr_valid,
+  output logic        w_wr_set,
+  output logic [8:0]  w_wr_addr,
+  output logic [31:0] w_wr_data,
+  output logic        k_wr_valid,
+  output logic        k_wr_set,
+  output logic [2:0]  k_wr_target,
+  output logic [5:0]  k_wr_shift
+);
+
+  localparam logic [31:0] SIGN = 32'h8000_0000;
+  localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
+  localparam logic [31:0] MINUS_ONE = 32'hBF80_0000;
+  localparam logic [31:0] ONE_48TH = 32'h3CAA_AAAB;
+  localparam int LAST = 47;
+  localparam int STAGES = 16;
+  localparam int FIFO_DEPTH = 4;
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_TRACE,
+    STEP_TRACE_SCALE,
+    STEP_MU_SCALE,
+    STEP_UPDATE,
+    STEP_CHOLESKY,
+    STEP_FORWARD,
+    STEP_BACK,
+    STEP_SET_WAIT,
+    STEP_SHIFTS,
+    STEP_WEIGHTS,
+    STEP_END
+  } step_t;
+
+  typedef enum logic [2:0] {
+    REV_BUBBLE,
+    REV_TRACE,
+    REV_COLUMN,
+    REV_DIRECT_SCALE,
+    REV_HELD_SCALE,
+    REV_ROW,
+    REV_ROW_SCALE
+  } revolution_t;
+
+  typedef enum logic [2:0] {
+    U_REGISTER,
+    U_SELF,
+    U_HOLD,
+    U_MINUS_ONE,
+    U_FACTOR
+  } u_source_t;
+
+  typedef enum logic [2:0] {
+    V_STORE,
+    V_REGISTER,
+    V_SCALAR,
+    V_SUM,
+    V_ZERO
+  } v_source_t;
+
+  typedef enum logic [1:0] {
+    A_RING,
+    A_ZERO,
+    A_SCALAR
+  } a_source_t;
+
+  typedef enum logic [1:0] {
+    EMIT_NONE,
+    EMIT_REGISTER,
+    EMIT_SCALAR,
+    EMIT_PIVOT
+  } emit_t;
+
+  // One operation. index is the register file address read in c1, loaded in
+  // c2 or written by the emission in c14, and the weight's source s.
+  typedef struct packed {
+    logic        read;
+    logic [1:0]  bank;
+    logic [8:0]  row;
+    u_source_t   u_source;
+    logic        conjugate;
+    v_source_t   v_source;
+    logic [5:0]  index;
+    logic        hold;
+    logic        load;
+    logic        factor_load;
+    logic        force_product;
+    a_source_t   a_source;
+    logic        accumulate;
+    logic        ring9;
+    logic        write_product;
+    logic        write_sum;
+    logic        scalar_product;
+    logic        track;
+    logic [2:0]  target;
+    emit_t       emit;
+    logic        convert;
+  } op_t;
+
+  // store places
+  function automatic logic [8:0] triangle(input logic [4:0] pair);
+    logic [9:0] product;
+    product = 10'(pair) * 10'(pair + 5'd1);
+    return product[9:1];
+  endfunction
+
+  function automatic logic [1:0] a_bank(input logic [5:0] i, input logic [5:0] j);
+    return {j[0], i[0]};
+  endfunction
+
+  function automatic logic [8:0] a_row(input logic [5:0] i, input logic [5:0] j);
+    return triangle(i[5:1]) + {4'd0, j[5:1]};
+  endfunction
+
+  function automatic logic [1:0] b_bank(input logic [5:0] i, input logic [2:0] t);
+    return {t[0], i[0]};
+  endfunction
+
+  function automatic logic [8:0] b_row(input logic [5:0] i, input logic [2:0] t);
+    return 9'd300 + {2'd0, i[5:1], 2'd0} + {7'd0, t[2:1]};
+  endfunction
+
+  function automatic logic [5:0] shift_of(input logic [7:0] largest);
+    logic [8:0] distance;
+    distance = 9'd141 - {1'b0, largest};
+    if (largest == 8'd0) begin
+      return 6'd47;
+    end else if (distance[8]) begin
+      return 6'd0;
+    end else if (distance > 9'd47) begin
+      return 6'd47;
+    end
+    return distance[5:0];
+  endfunction
+
+  // clock gate
+  logic gclk;
+  logic busy;
+
+  kse_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (solve_start || busy),
+    .test_en (test_mode),
+    .gclk    (gclk)
+  );
+
+  assign solve_busy = busy;
+
+  // pivot floor of this solve; lambda goes straight into the factor register
+  logic [31:0] floor;
+
+  always_ff @(posedge gclk) begin
+    if (solve_start && !busy) begin
+      floor <= pivot_floor;
+    end
+  end
+
+  // datapath signals used by the sequencer
+  logic [31:0] product_re;
+  logic [31:0] product_im;
+  logic [31:0] sum_re;
+  logic [31:0] sum_im;
+  logic [31:0] scalar;
+  logic [31:0] factor;
+  logic [63:0] u_hold;
+  logic [63:0] register_q;
+  logic [63:0] register_file [48];
+
+  // operation pipeline: stage 0 is registered from the sequencer, stage 1
+  // drives the read, stage c + 1 holds the operation in its cycle c
+  op_t op_next;
+  logic op_next_valid;
+  op_t stage_op [STAGES];
+  logic [STAGES-1:0] stage_valid;
+  logic kill;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (kill) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], op_next_valid};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage_op[0] <= op_next;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_op[stage] <= stage_op[stage - 1];
+    end
+  end
+
+  logic [1:0] stage_read;
+
+  assign stage_read[0] = stage_valid[0] && stage_op[0].read;
+  assign stage_read[1] = stage_valid[1] && stage_op[1].read;
+
+  assign st_rd_valid = stage_read[1];
+  assign st_rd_bank = stage_op[1].bank;
+  assign st_rd_row = stage_op[1].row;
+
+  // c1: register file read
+  always_ff @(posedge gclk) begin
+    register_q <= register_file[stage_op[2].index];
+  end
+
+  // c2: operands
+  op_t operand_op;
+  logic operand_valid;
+  logic [63:0] u_operand;
+  logic [63:0] v_operand;
+  logic [63:0] sum_word;
+
+  assign operand_op = stage_op[3];
+  assign operand_valid = stage_valid[3];
+  assign sum_word = {sum_im, sum_re};
+
+  always_comb begin
+    case (operand_op.u_source)
+      U_REGISTER: u_operand = register_q;
+      U_SELF: u_operand = st_rd_data;
+      U_HOLD: u_operand = u_hold;
+      U_MINUS_ONE: u_operand = {32'd0, MINUS_ONE};
+      default: u_operand = {32'd0, factor};
+    endcase
+    if (operand_op.conjugate) begin
+      u_operand[63] = !u_operand[63];
+    end
+    case (operand_op.v_source)
+      V_STORE: v_operand = st_rd_data;
+      V_REGISTER: v_operand = register_q;
+      V_SCALAR: v_operand = {32'd0, scalar};
+      V_SUM: v_operand = sum_word;
+      default: v_operand = '0;
+    endcase
+  end
+
+  logic [31:0] u_re_3;
+  logic [31:0] u_im_3;
+  logic [31:0] v_re_3;
+  logic [31:0] v_im_3;
+
+  always_ff @(posedge gclk) begin
+    u_re_3 <= u_operand[31:0];
+    u_im_3 <= u_operand[63:32];
+    v_re_3 <= v_operand[31:0];
+    v_im_3 <= v_operand[63:32];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (operand_valid && operand_op.hold) begin
+      u_hold <= st_rd_data;
+    end
+  end
+
+  // c3 to c5: u' v products
+  logic [31:0] product_0;
+  logic [31:0] product_1;
+  logic [31:0] product_2;
+  logic [31:0] product_3;
+
+  kse_fp_mul u_mul_0 (.clk(gclk), .a(u_re_3), .b(v_re_3), .product(product_0));
+  kse_fp_mul u_mul_1 (.clk(gclk), .a(u_im_3), .b(v_im_3), .product(product_1));
+  kse_fp_mul u_mul_2 (.clk(gclk), .a(u_re_3), .b(v_im_3), .product(product_2));
+  kse_fp_mul u_mul_3 (.clk(gclk), .a(u_im_3), .b(v_re_3), .product(product_3));
+
+  // c6 to c9: q = u' v, or one product passed on exactly
+  logic force_product;
+  logic [31:0] product_1_term;
+  logic [31:0] product_3_term;
+
+  assign force_product = stage_valid[7] && stage_op[7].force_product;
+  assign product_1_term = force_product ? NEGATIVE_ZERO : product_1 ^ SIGN;
+  assign product_3_term = force_product ? NEGATIVE_ZERO : product_3;
+
+  kse_fp_add u_add_re (.clk(gclk), .a(product_0), .b(product_1_term), .sum(product_re));
+  kse_fp_add u_add_im (.clk(gclk), .a(product_2), .b(product_3_term), .sum(product_im));
+
+  // c10 to c13: s = s - q in the ring; a pass adds -0, which keeps any sum
+  op_t ring_op;
+  logic ring_valid;
+  logic [63:0] ring_delay [5];
+  logic [31:0] ring_re;
+  logic [31:0] ring_im;
+  logic [31:0] accumulator_re;
+  logic [31:0] accumulator_im;
+  logic [31:0] term_re;
+  logic [31:0] term_im;
+
+  assign ring_op = stage_op[11];
+  assign ring_valid = stage_valid[11];
+  assign ring_re = ring_op.ring9 ? ring_delay[4][31:0] : sum_re;
+  assign ring_im = ring_op.ring9 ? ring_delay[4][63:32] : sum_im;
+
+  always_comb begin
+    accumulator_re = ring_re;
+    accumulator_im = ring_im;
+    if (ring_valid && ring_op.a_source == A_ZERO) begin
+      accumulator_re = NEGATIVE_ZERO;
+      accumulator_im = NEGATIVE_ZERO;
+    end else if (ring_valid && ring_op.a_source == A_SCALAR) begin
+      accumulator_re = scalar;
+      accumulator_im = NEGATIVE_ZERO;
+    end
+  end
+
+  assign term_re = ring_valid && ring_op.accumulate ? product_re ^ SIGN : NEGATIVE_ZERO;
+  assign term_im = ring_valid && ring_op.accumulate ? product_im ^ SIGN : NEGATIVE_ZERO;
+
+  kse_fp_add u_add_sum_re (.clk(gclk), .a(accumulator_re), .b(term_re), .sum(sum_re));
+  kse_fp_add u_add_sum_im (.clk(gclk), .a(accumulator_im), .b(term_im), .sum(sum_im));
+
+  always_ff @(posedge gclk) begin
+    ring_delay[0] <= sum_word;
+    for (int position = 1; position < 5; position++) begin
+      ring_delay[position] <= ring_delay[position - 1];
+    end
+  end
+
+  // c10: products for writing, scalar and exponents
+  op_t product_op;
+  logic product_valid;
+
+  assign product_op = stage_op[11];
+  assign product_valid = stage_valid[11];
+
+  // c14: sums leave the ring
+  op_t sum_op;
+  logic sum_valid;
+  logic emit_register;
+  logic load_register;
+
+  assign sum_op = stage_op[15];
+  assign sum_valid = stage_valid[15];
+  assign emit_register = sum_valid && sum_op.emit == EMIT_REGISTER;
+  assign load_register = operand_valid && operand_op.load;
+
+  always_ff @(posedge gclk) begin
+    if (emit_register) begin
+      register_file[sum_op.index] <= sum_word;
+    end else if (load_register) begin
+      register_file[operand_op.index] <= st_rd_data;
+    end
+  end
+
+  // sequencer state
+  step_t step;
+  logic draining;
+  revolution_t rev_kind;
+  logic [3:0] phase;
+  logic [5:0] rev_column;
+  logic [5:0] rev_row;
+  logic [5:0] rev_count;
+  logic rev_last;
+
+  logic [5:0] stream_column;
+  logic [5:0] stream_row;
+  logic [5:0] stream_count;
+  logic stream_finished;
+
+  logic [2:0] due_valid;
+  logic [5:0] due_column [3];
+  logic [5:0] due_row [3];
+
+  logic held_pending;
+  logic [5:0] held_column;
+  logic r_valid;
+  logic r_waiting;
+  logic pivot_check;
+  logic [8:0] pending_writes;
+  logic weight_set;
+  logic [7:0] largest [8];
+  logic convert_valid;
+  logic [63:0] convert_word;
+  logic [5:0] convert_shift;
+  logic [8:0] convert_address;
+  logic [15:0] weight_re;
+  logic [15:0] weight_im;
+
+  logic ring9_step;
+  logic [3:0] last_phase;
+  logic boundary;
+  logic pipeline_empty;
+
+  assign ring9_step = step == STEP_FORWARD || step == STEP_BACK;
+  assign last_phase = ring9_step ? 4'd8 : 4'd3;
+  assign boundary = phase == last_phase;
+
+  // rows and places of the current revolution
+  logic [5:0] slot_row;
+  logic slot_row_valid;
+  logic [5:0] column_j;
+  logic [2:0] target;
+  logic [5:0] sub_j;
+
+  assign slot_row = rev_row + {4'd0, phase[1:0]};
+  assign slot_row_valid = {1'b0, rev_row} + {5'd0, phase[1:0]} <= 7'd47;
+  assign column_j = rev_count - 6'd1;
+  assign target = 3'(phase - 4'd1);
+  assign sub_j = step == STEP_FORWARD ? rev_count - 6'd1 : rev_row + rev_count;
+
+  // operation of this cycle
+  always_comb begin
+    op_next = '0;
+    op_next.ring9 = ring9_step;
+    op_next_valid = 1'b0;
+
+    case (step)
+      STEP_TRACE: begin
+        if (rev_kind == REV_TRACE && phase == 4'd0) begin
+          op_next_valid = 1'b1;
+          op_next.u_source = U_MINUS_ONE;
+          op_next.force_product = 1'b1;
+          op_next.accumulate = 1'b1;
+          if (rev_count == 6'd0) begin
+            op_next.v_source = V_ZERO;
+            op_next.a_source = A_ZERO;
+          end else begin
+            op_next.read = 1'b1;
+            op_next.bank = a_bank(column_j, column_j);
+            op_next.row = a_row(column_j, column_j);
+            op_next.v_source = V_STORE;
+            op_next.a_source = A_RING;
+            if (rev_last) begin
+              op_next.emit = EMIT_SCALAR;
+            end
+          end
+        end
+      end
+
+      STEP_TRACE_SCALE,
+      STEP_MU_SCALE: begin
+        if (!draining) begin
+          op_next_valid = 1'b1;
+          op_next.u_source = U_FACTOR;
+          op_next.v_source = V_SCALAR;
+          op_next.force_product = 1'b1;
+          op_next.scalar_product = 1'b1;
+        end
+      end
+
+      STEP_UPDATE: begin
+        if (!draining) begin
+          op_next_valid = 1'b1;
+          op_next.read = 1'b1;
+          op_next.bank = a_bank(rev_count, rev_count);
+          op_next.row = a_row(rev_count, rev_count);
+          op_next.u_source = U_MINUS_ONE;
+          op_next.v_source = V_STORE;
+          op_next.force_product = 1'b1;
+          op_next.a_source = A_SCALAR;
+          op_next.accumulate = 1'b1;
+          op_next.write_sum = 1'b1;
+        end
+      end
+
+      STEP_CHOLESKY: begin
+        case (rev_kind)
+          REV_COLUMN: begin
+            if (slot_row_valid) begin
+              op_next_valid = 1'b1;
+              op_next.read = 1'b1;
+              op_next.v_source = V_STORE;
+              op_next.accumulate = 1'b1;
+              if (rev_count == 6'd0) begin
+                op_next.bank = a_bank(slot_row, rev_column);
+                op_next.row = a_row(slot_row, rev_column);
+                op_next.u_source = U_MINUS_ONE;
+                op_next.force_product = 1'b1;
+                op_next.a_source = A_ZERO;
+              end else begin
+                op_next.bank = a_bank(slot_row, column_j);
+                op_next.row = a_row(slot_row, column_j);
+                op_next.conjugate = 1'b1;
+                op_next.a_source = A_RING;
+                op_next.index = column_j;
+                if (rev_row != rev_column) begin
+                  op_next.u_source = U_REGISTER;
+                end else if (phase == 4'd0) begin
+                  op_next.u_source = U_SELF;
+                  op_next.hold = 1'b1;
+                  op_next.load = 1'b1;
+                end else begin
+                  op_next.u_source = U_HOLD;
+                end
+              end
+              if (rev_last && rev_row == rev_column) begin
+                if (phase == 4'd0) begin
+                  op_next.emit = EMIT_PIVOT;
+                end else begin
+                  op_next.emit = EMIT_REGISTER;
+                  op_next.index = slot_row;
+                end
+              end
+            end
+          end
+
+          REV_DIRECT_SCALE,
+          REV_HELD_SCALE: begin
+            if (slot_row_valid) begin
+              op_next_valid = 1'b1;
+              op_next.u_source = U_FACTOR;
+              op_next.force_product = 1'b1;
+              op_next.write_product = 1'b1;
+              op_next.bank = a_bank(slot_row, rev_column);
+              op_next.row = a_row(slot_row, rev_column);
+              op_next.index = slot_row;
+              if (rev_kind == REV_DIRECT_SCALE) begin
+                op_next.v_source = V_SUM;
+              end else if (phase == 4'd0) begin
+                op_next.v_source = V_SCALAR;
+              end else begin
+                op_next.v_source = V_REGISTER;
+              end
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+
+      STEP_FORWARD,
+      STEP_BACK: begin
+        case (rev_kind)
+          REV_ROW: begin
+            if (rev_count == 6'd0) begin
+              if (phase != 4'd0) begin
+                op_next_valid = 1'b1;
+                op_next.read = 1'b1;
+                op_next.bank = b_bank(rev_row, target);
+                op_next.row = b_row(rev_row, target);
+                op_next.u_source = U_MINUS_ONE;
+                op_next.v_source = V_STORE;
+                op_next.force_product = 1'b1;
+                op_next.a_source = A_ZERO;
+                op_next.accumulate = 1'b1;
+              end
+            end else if (phase == 4'd0) begin
+              op_next_valid = 1'b1;
+              op_next.read = 1'b1;
+              op_next.hold = 1'b1;
+              if (step == STEP_FORWARD) begin
+                op_next.bank = a_bank(rev_row, sub_j);
+                op_next.row = a_row(rev_row, sub_j);
+              end else begin
+                op_next.bank = a_bank(sub_j, rev_row);
+                op_next.row = a_row(sub_j, rev_row);
+              end
+            end else begin
+              op_next_valid = 1'b1;
+              op_next.read = 1'b1;
+              op_next.bank = b_bank(sub_j, target);
+              op_next.row = b_row(sub_j, target);
+              op_next.u_source = U_HOLD;
+              op_next.conjugate = step == STEP_BACK;
+              op_next.v_source = V_STORE;
+              op_next.a_source = A_RING;
+              op_next.accumulate = 1'b1;
+            end
+            if (rev_last && phase != 4'd0) begin
+              op_next.emit = EMIT_REGISTER;
+              op_next.index = {3'd0, target};
+            end
+          end
+
+          REV_ROW_SCALE: begin
+            op_next_valid = 1'b1;
+            if (phase == 4'd0) begin
+              op_next.read = 1'b1;
+              op_next.bank = rev_row[1:0];
+              op_next.row = 9'd400 + {5'd0, rev_row[5:2]};
+              op_next.factor_load = 1'b1;
+            end else begin
+              op_next.u_source = U_FACTOR;
+              op_next.v_source = V_REGISTER;
+              op_next.index = {3'd0, target};
+              op_next.force_product = 1'b1;
+              op_next.write_product = 1'b1;
+              op_next.bank = b_bank(rev_row, target);
+              op_next.row = b_row(rev_row, target);
+              op_next.track = step == STEP_BACK;
+              op_next.target = target;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+
+      STEP_WEIGHTS: begin
+        if (!draining) begin
+          op_next_valid = 1'b1;
+          op_next.read = 1'b1;
+          op_next.bank = b_bank(rev_row, rev_count[2:0]);
+          op_next.row = b_row(rev_row, rev_count[2:0]);
+          op_next.index = rev_row;
+          op_next.target = rev_count[2:0];
+          op_next.convert = 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // write queue, with the incoming write taken at once when it is empty
+  logic incoming_valid;
+  logic [1:0] incoming_bank;
+  logic [8:0] incoming_row;
+  logic [63:0] incoming_data;
+  logic r_write_pending;
+  logic [5:0] r_write_column;
+  logic take_r_write;
+
+  logic [1:0] fifo_bank [FIFO_DEPTH];
+  logic [8:0] fifo_row [FIFO_DEPTH];
+  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic [$clog2(FIFO_DEPTH)-1:0] fifo_head;
+  logic [$clog2(FIFO_DEPTH)-1:0] fifo_tail;
+  logic [$clog2(FIFO_DEPTH):0] fifo_count;
+  logic fifo_full;
+
+  assign fifo_full = fifo_count == ($clog2(FIFO_DEPTH) + 1)'(FIFO_DEPTH);
+
+  logic candidate_valid;
+  logic [1:0] candidate_bank;
+  logic [8:0] candidate_row;
+  logic [63:0] candidate_data;
+  logic pop;
+  logic push;
+
+  always_comb begin
+    take_r_write = 1'b0;
+    incoming_valid = 1'b0;
+    incoming_bank = product_op.bank;
+    incoming_row = product_op.row;
+    incoming_data = {product_im, product_re};
+    if (product_valid && product_op.write_product) begin
+      incoming_valid = 1'b1;
+    end else if (sum_valid && sum_op.write_sum) begin
+      incoming_valid = 1'b1;
+      incoming_bank = sum_op.bank;
+      incoming_row = sum_op.row;
+      incoming_data = sum_word;
+    end else if (r_write_pending && !fifo_full) begin
+      take_r_write = 1'b1;
+      incoming_valid = 1'b1;
+      incoming_bank = r_write_column[1:0];
+      incoming_row = 9'd400 + {5'd0, r_write_column[5:2]};
+      incoming_data = {32'd0, factor};
+    end
+
+    if (fifo_count != '0) begin
+      candidate_valid = 1'b1;
+      candidate_bank = fifo_bank[fifo_head];
+      candidate_row = fifo_row[fifo_head];
+      candidate_data = fifo_data[fifo_head];
+    end else begin
+      candidate_valid = incoming_valid;
+      candidate_bank = incoming_bank;
+      candidate_row = incoming_row;
+      candidate_data = incoming_data;
+    end
+
+    // the write goes out with the read of stage 0, in another bank
+    pop = candidate_valid && !(stage_read[0] && stage_op[0].bank == candidate_bank);
+    push = incoming_valid && !(fifo_count == '0 && pop);
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      st_wr_valid <= 1'b0;
+    end else if (kill) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      st_wr_valid <= 1'b0;
+    end else begin
+      st_wr_valid <= pop;
+      if (pop && fifo_count != '0) begin
+        fifo_head <= fifo_head + 1'b1;
+      end
+      if (push) begin
+        fifo_tail <= fifo_tail + 1'b1;
+      end
+      if (push && !(pop && fifo_count != '0)) begin
+        fifo_count <= fifo_count + 1'b1;
+      end else if (!push && pop && fifo_count != '0) begin
+        fifo_count <= fifo_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (push) begin
+      fifo_bank[fifo_tail] <= incoming_bank;
+      fifo_row[fifo_tail] <= incoming_row;
+      fifo_data[fifo_tail] <= incoming_data;
+    end
+    st_wr_bank <= candidate_bank;
+    st_wr_row <= candidate_row;
+    st_wr_data <= candidate_data;
+  end
+
+  // pivot check and reciprocal square root
+  logic pivot_ok;
+  logic floor_nan;
+  logic rsqrt_valid;
+  logic [31:0] rsqrt_out;
+
+  assign floor_nan = floor[30:23] == 8'hFF && floor[22:0] != 23'd0;
+  always_comb begin
+    pivot_ok = !scalar[31] && scalar[30:23] != 8'd0 && scalar[30:23] != 8'hFF && !floor_nan;
+    if (!floor[31] && floor[30:23] != 8'd0 && scalar[30:0] < floor[30:0]) begin
+      pivot_ok = 1'b0;
+    end
+  end
+
+  kse_rsqrt u_rsqrt (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .in_valid  (pivot_check && pivot_ok),
+    .d         (scalar),
+    .out_valid (rsqrt_valid),
+    .r         (rsqrt_out)
+  );
+
+  // sequencer decisions
+  logic stream_last;
+  logic stream_interlock;
+  logic stream_ready;
+  logic scale_revolution;
+  logic [5:0] scale_column;
+  logic [5:0] scale_row;
+  logic scale_due;
+  logic due_empty;
+
+  assign pipeline_empty = stage_valid == '0 && pending_writes == '0 && !r_write_pending;
+  assign scale_revolution = rev_kind == REV_DIRECT_SCALE || rev_kind == REV_HELD_SCALE
+                            || rev_kind == REV_ROW_SCALE;
+
+  always_comb begin
+    stream_last = 1'b0;
+    stream_interlock = 1'b0;
+    case (step)
+      STEP_CHOLESKY: begin
+        stream_last = stream_count == stream_column;
+        stream_interlock = stream_last && stream_row == stream_column && stream_column != 6'd0;
+      end
+      STEP_FORWARD: begin
+        stream_last = stream_count == stream_row;
+        stream_interlock = stream_last && stream_row != 6'd0;
+      end
+      STEP_BACK: begin
+        stream_last = stream_row + stream_count == 6'(LAST);
+        stream_interlock = stream_count == 6'd1;
+      end
+      default: begin
+      end
+    endcase
+
+    scale_due = step == STEP_CHOLESKY ? due_valid[2] : due_valid[1];
+    scale_column = step == STEP_CHOLESKY ? due_column[2] : due_column[1];
+    scale_row = step == STEP_CHOLESKY ? due_row[2] : due_row[1];
+    due_empty = due_valid == '0;
+
+    stream_ready = !stream_finished;
+    if (stream_interlock && !(due_empty && !held_pending && pending_writes == '0
+                              && !r_write_pending && !scale_revolution)) begin
+      stream_ready = 1'b0;
+    end
+    if (step == STEP_CHOLESKY && stream_last && stream_row != stream_column && !r_valid) begin
+      stream_ready = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      solve_done <= 1'b0;
+      solve_abort <= 1'b0;
+      step <= STEP_IDLE;
+      draining <= 1'b0;
+      rev_kind <= REV_BUBBLE;
+      phase <= '0;
+      rev_column <= '0;
+      rev_row <= '0;
+      rev_count <= '0;
+      rev_last <= 1'b0;
+      stream_column <= '0;
+      stream_row <= '0;
+      stream_count <= '0;
+      stream_finished <= 1'b0;
+      due_valid <= '0;
+      for (int entry = 0; entry < 3; entry++) begin
+        due_column[entry] <= '0;
+        due_row[entry] <= '0;
+      end
+      held_pending <= 1'b0;
+      held_column <= '0;
+      r_valid <= 1'b0;
+      r_waiting <= 1'b0;
+      r_write_pending <= 1'b0;
+      r_write_column <= '0;
+      pivot_check <= 1'b0;
+      pending_writes <= '0;
+      weight_set <= 1'b0;
+      kill <= 1'b0;
+      k_wr_valid <= 1'b0;
+    end else begin
+      solve_done <= 1'b0;
+      solve_abort <= 1'b0;
+      kill <= 1'b0;
+      k_wr_valid <= 1'b0;
+      pivot_check <= sum_valid && sum_op.emit == EMIT_PIVOT;
+
+      // writes still to reach the store
+      pending_writes <= pending_writes
+                        + ((op_next_valid && (op_next.write_product || op_next.write_sum)) ? 9'd1 : 9'd0)
+                        + ((pivot_check && pivot_ok) ? 9'd1 : 9'd0)
+                        - (st_wr_valid ? 9'd1 : 9'd0);
+
+      // reciprocal square root of the pivot
+      if (take_r_write) begin
+        r_write_pending <= 1'b0;
+      end
+      if (r_waiting && rsqrt_valid) begin
+        r_waiting <= 1'b0;
+        r_valid <= 1'b1;
+        r_write_pending <= 1'b1;
+        r_write_column <= held_column;
+      end
+      if (pivot_check) begin
+        if (pivot_ok) begin
+          r_waiting <= 1'b1;
+        end else begin
+          step <= STEP_END;
+          solve_abort <= 1'b1;
+          kill <= 1'b1;
+        end
+      end
+
+      // revolutions
+      if (step == STEP_TRACE || step == STEP_CHOLESKY || ring9_step) begin
+        phase <= boundary ? 4'd0 : phase + 4'd1;
+      end
+
+      case (step)
+        STEP_IDLE: begin
+          if (solve_start) begin
+            busy <= 1'b1;
+            step <= STEP_TRACE;
+            draining <= 1'b0;
+            rev_kind <= REV_TRACE;
+            phase <= '0;
+            rev_count <= '0;
+            rev_last <= 1'b0;
+            pending_writes <= '0;
+            r_valid <= 1'b0;
+            r_waiting <= 1'b0;
+            r_write_pending <= 1'b0;
+            held_pending <= 1'b0;
+            due_valid <= '0;
+          end
+        end
+
+        STEP_TRACE: begin
+          if (draining) begin
+            if (pipeline_empty) begin
+              draining <= 1'b0;
+              step <= STEP_TRACE_SCALE;
+            end
+          end else if (boundary) begin
+            rev_count <= rev_count + 6'd1;
+            rev_last <= rev_count == 6'd47;
+            if (rev_last) begin
+              rev_kind <= REV_BUBBLE;
+              draining <= 1'b1;
+            end
+          end
+        end
+
+        STEP_TRACE_SCALE,
+        STEP_MU_SCALE: begin
+          if (!draining) begin
+            draining <= 1'b1;
+          end else if (pipeline_empty) begin
+            draining <= 1'b0;
+            step <= step == STEP_TRACE_SCALE ? STEP_MU_SCALE : STEP_UPDATE;
+            rev_count <= '0;
+          end
+        end
+
+        STEP_UPDATE: begin
+          if (!draining) begin
+            rev_count <= rev_count + 6'd1;
+            if (rev_count == 6'(LAST)) begin
+              draining <= 1'b1;
+            end
+          end else if (pipeline_empty) begin
+            draining <= 1'b0;
+            step <= STEP_CHOLESKY;
+            phase <= '0;
+            rev_kind <= REV_BUBBLE;
+            stream_column <= '0;
+            stream_row <= '0;
+            stream_count <= '0;
+            stream_finished <= 1'b0;
+          end
+        end
+
+        STEP_CHOLESKY,
+        STEP_FORWARD,
+        STEP_BACK: begin
+          if (draining) begin
+            if (pipeline_empty) begin
+              draining <= 1'b0;
+              phase <= '0;
+              rev_kind <= REV_BUBBLE;
+              stream_count <= '0;
+              stream_finished <= 1'b0;
+              case (step)
+                STEP_CHOLESKY: begin
+                  step <= STEP_FORWARD;
+                  stream_row <= '0;
+                end
+                STEP_FORWARD: begin
+                  step <= STEP_BACK;
+                  stream_row <= 6'(LAST);
+                end
+                default: begin
+                  step <= STEP_SET_WAIT;
+                end
+              endcase
+            end
+          end else if (boundary) begin
+            due_valid <= {due_valid[1:0], 1'b0};
+            due_column[1] <= due_column[0];
+            due_column[2] <= due_column[1];
+            due_row[1] <= due_row[0];
+            due_row[2] <= due_row[1];
+            if (step != STEP_CHOLESKY) begin
+              due_valid[2] <= 1'b0;
+            end
+            rev_last <= 1'b0;
+
+            if (scale_due) begin
+              rev_kind <= step == STEP_CHOLESKY ? REV_DIRECT_SCALE : REV_ROW_SCALE;
+              rev_column <= scale_column;
+              rev_row <= scale_row;
+            end else if (step == STEP_CHOLESKY && held_pending && r_valid) begin
+              rev_kind <= REV_HELD_SCALE;
+              rev_column <= held_column;
+              rev_row <= held_column;
+              held_pending <= 1'b0;
+            end else if (stream_ready) begin
+              rev_kind <= step == STEP_CHOLESKY ? REV_COLUMN : REV_ROW;
+              rev_column <= stream_column;
+              rev_row <= stream_row;
+              rev_count <= stream_count;
+              rev_last <= stream_last;
+              if (stream_last) begin
+                if (step == STEP_CHOLESKY && stream_row == stream_column) begin
+                  held_pending <= 1'b1;
+                  held_column <= stream_column;
+                  r_valid <= 1'b0;
+                end else begin
+                  due_valid[0] <= 1'b1;
+                  due_column[0] <= stream_column;
+                  due_row[0] <= stream_row;
+                end
+              end
+
+              // next revolution of the stream
+              stream_count <= stream_count + 6'd1;
+              if (stream_last) begin
+                stream_count <= '0;
+                case (step)
+                  STEP_CHOLESKY: begin
+                    if (stream_row >= 6'd44) begin
+                      if (stream_column == 6'(LAST)) begin
+                        stream_finished <= 1'b1;
+                      end
+                      stream_column <= stream_column + 6'd1;
+                      stream_row <= stream_column + 6'd1;
+                    end else begin
+                      stream_row <= stream_row + 6'd4;
+                    end
+                  end
+                  STEP_FORWARD: begin
+                    if (stream_row == 6'(LAST)) begin
+                      stream_finished <= 1'b1;
+                    end
+                    stream_row <= stream_row + 6'd1;
+                  end
+                  default: begin
+                    if (stream_row == 6'd0) begin
+                      stream_finished <= 1'b1;
+                    end
+                    stream_row <= stream_row - 6'd1;
+                  end
+                endcase
+              end
+            end else begin
+              rev_kind <= REV_BUBBLE;
+              if (stream_finished && due_empty && !held_pending && !scale_revolution) begin
+                draining <= 1'b1;
+              end
+            end
+          end
+        end
+
+        STEP_SET_WAIT: begin
+          if (wr_set_free) begin
+            weight_set <= wr_set;
+            step <= STEP_SHIFTS;
+            rev_count <= '0;
+          end
+        end
+
+        STEP_SHIFTS: begin
+          k_wr_valid <= 1'b1;
+          rev_count <= rev_count + 6'd1;
+          if (rev_count == 6'd7) begin
+            step <= STEP_WEIGHTS;
+            rev_count <= '0;
+            rev_row <= '0;
+          end
+        end
+
+        STEP_WEIGHTS: begin
+          if (!draining) begin
+            rev_row <= rev_row + 6'd1;
+            if (rev_row == 6'(LAST)) begin
+              rev_row <= '0;
+              rev_count <= rev_count + 6'd1;
+              if (rev_count == 6'd7) begin
+                draining <= 1'b1;
+              end
+            end
+          end else if (pipeline_empty && !convert_valid && !w_wr_valid) begin
+            draining <= 1'b0;
+            step <= STEP_END;
+            solve_done <= 1'b1;
+          end
+        end
+
+        STEP_END: begin
+          busy <= 1'b0;
+          step <= STEP_IDLE;
+        end
+
+        default: begin
+          step <= STEP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign k_wr_set = weight_set;
+
+  always_ff @(posedge gclk) begin
+    k_wr_target <= rev_count[2:0];
+    k_wr_shift <= shift_of(largest[rev_count[2:0]]);
+  end
+
+  // c2 and c10 side effects: factor, scalar, exponents
+  always_ff @(posedge gclk) begin
+    if (step == STEP_IDLE && solve_start) begin
+      factor <= tikhonov;
+    end else if (step == STEP_TRACE_SCALE && draining && pipeline_empty) begin
+      factor <= ONE_48TH;
+    end else if (r_waiting && rsqrt_valid) begin
+      factor <= rsqrt_out;
+    end else if (operand_valid && operand_op.factor_load) begin
+      factor <= st_rd_data[31:0];
+    end
+
+    if (sum_valid && (sum_op.emit == EMIT_SCALAR || sum_op.emit == EMIT_PIVOT)) begin
+      scalar <= sum_re;
+    end else if (product_valid && product_op.scalar_product) begin
+      scalar <= product_re;
+    end
+
+    if (step == STEP_FORWARD) begin
+      for (int t = 0; t < 8; t++) begin
+        largest[t] <= '0;
+      end
+    end else if (product_valid && product_op.track) begin
+      if (product_re[30:23] > largest[product_op.target] && product_im[30:23] <= product_re[30:23]) begin
+        largest[product_op.target] <= product_re[30:23];
+      end else if (product_im[30:23] > largest[product_op.target]) begin
+        largest[product_op.target] <= product_im[30:23];
+      end
+    end
+  end
+
+  // c2 and c3: weights and their writes
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_valid <= 1'b0;
+      w_wr_valid <= 1'b0;
+    end else begin
+      convert_valid <= operand_valid && operand_op.convert;
+      w_wr_valid <= convert_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    convert_word <= st_rd_data;
+    convert_shift <= shift_of(largest[operand_op.target]);
+    convert_address <= {operand_op.target, 5'd0} + {2'd0, operand_op.target, 4'd0} + {3'd0, operand_op.index};
+    w_wr_addr <= convert_address;
+    w_wr_data <= {weight_im, weight_re};
+  end
+
+  assign w_wr_set = weight_set;
+
+  kse_solver_weight u_weight_re (.value(convert_word[31:0]), .shift(convert_shift), .weight(weight_re));
+  kse_solver_weight u_weight_im (.value(convert_word[63:32]), .shift(convert_shift), .weight(weight_im));
+
+  // hazards that the schedule rules out
+  assert property (@(posedge gclk) disable iff (!rst_n)
+                   !(st_rd_valid && st_wr_valid && st_rd_bank == st_wr_bank))
+    else $error("store read and write in one bank in one cycle");
+
+  assert property (@(posedge gclk) disable iff (!rst_n) !(emit_register && load_register))
+    else $error("register file written twice in one cycle");
+
+  assert property (@(posedge gclk) disable iff (!rst_n) !(push && fifo_full))
+    else $error("store write queue overflow");
+
+  assert property (@(posedge gclk) disable iff (!rst_n)
+                   !(product_valid && product_op.write_product && sum_valid && sum_op.write_sum))
+    else $error("two store writes from the datapath in one cycle");
+
+endmodule
