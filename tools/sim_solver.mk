@@ -22,3 +22,15 @@ sim-fp:
 	  $(SIMULATE) $(FP_FILES) --top fp_tb +op=$$op +vectors=$(SOLVER_BUILD)/$$op.vec | tee $(SOLVER_BUILD)/fp_$$op.log | grep -E "vectors|MISMATCH"; \
 	  grep -q "FP TEST PASS" $(SOLVER_BUILD)/fp_$$op.log; \
 	done
+
+# The case files come from the model's case generator; without them in the tree
+# they are generated into the build folder.
+SOLVER_CASES ?= $(if $(wildcard tests/cases/solver/store.hex),tests/cases/solver,$(SOLVER_BUILD)/cases/solver)
+
+$(SOLVER_BUILD)/cases/solver/store.hex:
+	python3 -m model.gen_cases --out $(SOLVER_BUILD)/cases --only solver
+
+sim-solver: $(SOLVER_CASES)/store.hex
+	@mkdir -p $(SOLVER_BUILD)
+	$(SIMULATE) -f tests/unit/solver/solver.f --top solver_tb +cases=$(SOLVER_CASES) | tee $(SOLVER_BUILD)/solver.log | grep -vE "^poppy: warning|second writer"
+	@grep -q "SOLVER TEST PASS" $(SOLVER_BUILD)/solver.log
