@@ -48,7 +48,7 @@ module kse_fp_add (
   logic subtract_1;
   logic zero_sign_1;
   logic special_1;
-  logic [31:0] special_value_1;
+  logic special_nan_1;
 
   always_ff @(posedge clk) begin
     larger_mantissa_1 <= larger_zero ? 24'd0 : {1'b1, larger[22:0]};
@@ -59,11 +59,7 @@ module kse_fp_add (
     subtract_1 <= larger[31] ^ smaller[31];
     zero_sign_1 <= a[31] & b[31];
     special_1 <= a_special || b_special;
-    if (a_nan || b_nan || (a_special && b_special && (a[31] ^ b[31]))) begin
-      special_value_1 <= QUIET_NAN;
-    end else begin
-      special_value_1 <= a_special ? a : b;
-    end
+    special_nan_1 <= a_nan || b_nan || (a_special && b_special && (a[31] ^ b[31]));
   end
 
   // alignment with guard, round and sticky
@@ -81,7 +77,7 @@ module kse_fp_add (
   logic subtract_2;
   logic zero_sign_2;
   logic special_2;
-  logic [31:0] special_value_2;
+  logic special_nan_2;
 
   always_ff @(posedge clk) begin
     larger_2 <= {larger_mantissa_1, 3'd0};
@@ -91,7 +87,7 @@ module kse_fp_add (
     subtract_2 <= subtract_1;
     zero_sign_2 <= zero_sign_1;
     special_2 <= special_1;
-    special_value_2 <= special_value_1;
+    special_nan_2 <= special_nan_1;
   end
 
   // exact sum or difference, leading zeros
@@ -117,7 +113,7 @@ module kse_fp_add (
   logic zero_sign_3;
   logic both_zero_3;
   logic special_3;
-  logic [31:0] special_value_3;
+  logic special_nan_3;
 
   always_ff @(posedge clk) begin
     total_3 <= total;
@@ -127,7 +123,7 @@ module kse_fp_add (
     zero_sign_3 <= zero_sign_2;
     both_zero_3 <= larger_2[26] == 1'b0;
     special_3 <= special_2;
-    special_value_3 <= special_value_2;
+    special_nan_3 <= special_nan_2;
   end
 
   // normalize to 24 bits with guard and sticky
@@ -159,7 +155,7 @@ module kse_fp_add (
   // stage 4: packed result
   always_ff @(posedge clk) begin
     if (special_3) begin
-      sum <= special_value_3;
+      sum <= special_nan_3 ? QUIET_NAN : {sign_3, 8'hFF, 23'd0};
     end else if (both_zero_3) begin
       sum <= {zero_sign_3, 31'd0};
     end else if (total_3 == 28'd0) begin

@@ -1,5 +1,5 @@
 // FP32 multiplier, three stages from the operands to the registered product.
-// The 24 x 24 significand product is built from four 12 x 12 partial products
+// The 24 x 24 significand product is built from two 24 x 12 partial products
 // in the first stage and summed and normalized in the second; the third
 // rounds to nearest even and flushes results below 2^-126 to zero.
 module kse_fp_mul (
@@ -31,37 +31,28 @@ module kse_fp_mul (
   assign b_mantissa = {1'b1, b[22:0]};
 
   // stage 1: partial products
-  logic [23:0] high_high_1;
-  logic [23:0] high_low_1;
-  logic [23:0] low_high_1;
-  logic [23:0] low_low_1;
+  logic [35:0] high_1;
+  logic [35:0] low_1;
   logic [9:0] exponent_1;
   logic sign_1;
   logic zero_1;
   logic special_1;
-  logic [31:0] special_value_1;
+  logic special_nan_1;
 
   always_ff @(posedge clk) begin
-    high_high_1 <= a_mantissa[23:12] * b_mantissa[23:12];
-    high_low_1 <= a_mantissa[23:12] * b_mantissa[11:0];
-    low_high_1 <= a_mantissa[11:0] * b_mantissa[23:12];
-    low_low_1 <= a_mantissa[11:0] * b_mantissa[11:0];
+    high_1 <= a_mantissa * b_mantissa[23:12];
+    low_1 <= a_mantissa * b_mantissa[11:0];
     exponent_1 <= {2'd0, a[30:23]} + {2'd0, b[30:23]} - 10'd127;
     sign_1 <= a[31] ^ b[31];
     zero_1 <= a_zero || b_zero;
     special_1 <= a_special || b_special;
-    if (a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero)) begin
-      special_value_1 <= QUIET_NAN;
-    end else begin
-      special_value_1 <= {a[31] ^ b[31], 8'hFF, 23'd0};
-    end
+    special_nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
   end
 
   // full product and normalization by one place
   logic [47:0] full;
 
-  assign full = {high_high_1, 24'd0} + {12'd0, high_low_1, 12'd0} + {12'd0, low_high_1, 12'd0}
-              + {24'd0, low_low_1};
+  assign full = {high_1, 12'd0} + {12'd0, low_1};
 
   // stage 2: significand with guard and sticky
   logic [23:0] kept_2;
@@ -71,7 +62,7 @@ module kse_fp_mul (
   logic sign_2;
   logic zero_2;
   logic special_2;
-  logic [31:0] special_value_2;
+  logic special_nan_2;
 
   always_ff @(posedge clk) begin
     if (full[47]) begin
@@ -88,7 +79,7 @@ module kse_fp_mul (
     sign_2 <= sign_1;
     zero_2 <= zero_1;
     special_2 <= special_1;
-    special_value_2 <= special_value_1;
+    special_nan_2 <= special_nan_1;
   end
 
   // rounding
@@ -103,7 +94,7 @@ module kse_fp_mul (
   // stage 3: packed result
   always_ff @(posedge clk) begin
     if (special_2) begin
-      product <= special_value_2;
+      product <= special_nan_2 ? QUIET_NAN : {sign_2, 8'hFF, 23'd0};
     end else if (zero_2 || exponent_rounded[9] || exponent_rounded == 10'd0) begin
       product <= {sign_2, 31'd0};
     end else if (exponent_rounded >= 10'd255) begin
