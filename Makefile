@@ -4,6 +4,7 @@
 #   make synth-sky130   sky130 reference netlist at ss, 1.60 V, 100 C
 #   make floorplan      outline, macros, pins, power grid and scan flops
 #   make place          timing-driven placement
+#   make check-floorplan  floorplan, pin and scan rules on the placed design
 #
 # Everything is written under build/. A stage runs again when the content of its inputs changes.
 
@@ -41,7 +42,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 floorplan place platform FORCE
+.PHONY: all synth synth-sky130 floorplan place platform check-floorplan FORCE
 all: place
 
 # Technology set-up
@@ -101,7 +102,7 @@ floorplan: $(IHP)/floorplan.odb
 place: $(IHP)/place.odb
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl
 
 $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
 	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
@@ -121,5 +122,9 @@ $(IHP)/place.odb: export RESULTS = $(IHP)
 $(IHP)/place.odb: $(BUILD)/keys/place $(IHP)/floorplan.odb
 	$(LAYOUT) flow/place.tcl > $(IHP)/place.log 2>&1 || { tail -30 $(IHP)/place.log; exit 1; }
 	grep "^place:" $(IHP)/place.log
+
+check-floorplan: $(IHP)/place.odb
+	DEF_FILE=$(IHP)/place.def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/check_floorplan.log
 
 FORCE:

@@ -60,15 +60,18 @@ initialize_floorplan -site $site \
 source $platform/make_tracks.tcl
 source $platform/fastroute.tcl
 
-# Macros by master, in the order of their instance names
-proc macros_of {master} {
+# A macro by its master and the name of its wrapper instance, such as lw_mem0
+proc find_macro {master wrapper} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
+    if {[[$inst getMaster] getName] eq $master && [string match "*$wrapper.u_macro" [string map {\\ {}} [$inst getName]]]} {
       lappend found [$inst getName]
     }
   }
-  lsort -dictionary $found
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master named *$wrapper.u_macro"
+  }
+  return [lindex $found 0]
 }
 
 proc macro_size {master} {
@@ -85,12 +88,9 @@ proc put_macro {name x y orient} {
   return [list $x $y]
 }
 
-set window [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
-set store [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
-set weights [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
-if {[llength $window] != 4 || [llength $store] != 4 || [llength $weights] != 2} {
-  error "floorplan: expected 4 window, 4 store and 2 weight macros, found [llength $window], [llength $store] and [llength $weights]"
-}
+set window [lmap name {lw_mem0 lw_mem1 lw_mem2 lw_mem3} {find_macro RM_IHPSG13_1P_1024x64_c2_bm_bist $name}]
+set store [lmap name {ne_mem0 ne_mem1 ne_mem2 ne_mem3} {find_macro RM_IHPSG13_1P_512x64_c2_bm_bist $name}]
+set weights [lmap name {w_mem0 w_mem1} {find_macro RM_IHPSG13_1P_512x32_c2_bm_bist $name}]
 lassign [macro_size RM_IHPSG13_1P_1024x64_c2_bm_bist] window_width window_height
 lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] store_width store_height
 lassign [macro_size RM_IHPSG13_1P_512x32_c2_bm_bist] weight_width weight_height

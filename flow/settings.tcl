@@ -28,3 +28,6 @@ set scan_chains 16
 
 # Placement
 set place_density 0.68
+# Lanes stand in lane order from west to east in a band across the centre, each in a region of its
+# own, filled to this density
+set lane_density 0.7
