@@ -86,6 +86,10 @@ def fit(odd, segment):
     # Aim half a result unit high, so that the final truncation rounds to nearest
     c0, c1, c2 = minimax(exact + 2.0 ** -25, exact)
 
+    # Rounding each coefficient to nearest is not the best choice once the datapath
+    # truncates, so every floor/ceil combination is tried on every t of the segment
+    # (Beuchat and Tisserand, "Évaluation polynomiale en-ligne de fonctions
+    # élémentaires sur FPGA", sections 3.2 and 5.4).
     best = None
     for up0, up1, up2 in itertools.product((0, 1), repeat=3):
         coefficients = (
