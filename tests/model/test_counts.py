@@ -1,0 +1,45 @@
+import subprocess
+import sys
+from pathlib import Path
+
+from model import kse_model as km
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def test_counts_at_twelve_lanes():
+    counts = km.cycle_counts(12)
+    assert counts["synthesis group"] == 384
+    assert counts["missing line"] == 8448
+    assert counts["calibration group"] == 1632
+    assert counts["calibration updates"] == 1560
+    assert counts["calibration triple"] == 35904
+    assert 40000 <= counts["solve"] <= 50000
+
+
+def test_counts_follow_lanes():
+    assert km.cycle_counts(14)["missing line"] == 8 * 19 * 48
+    assert km.cycle_counts(4)["calibration triple"] == 64 * 1632
+
+
+def test_counts_command():
+    result = subprocess.run([sys.executable, "-m", "model.kse_model", "--counts", "--lanes", "12"],
+                            cwd=ROOT, capture_output=True, text=True, check=True)
+    assert "missing line" in result.stdout and "8448" in result.stdout
+
+
+def test_store_map_is_one_to_one():
+    places = [km.store_place(word) for word in range(km.STORE_WORDS)]
+    places += [(k % 4, 400 + (k >> 2)) for k in range(48)]
+    assert len(set(places)) == len(places)
+    assert all(row < 512 for _, row in places)
+    fullest = max(sum(1 for bank, row in places if bank == b and row < 400) for b in range(4))
+    assert fullest == 396
+
+
+def test_calibration_alternates_bank_parity():
+    # every update of a group goes to a bank whose low bit is the row parity,
+    # which alternates every cycle
+    for cycle, word in enumerate(km.calibration_group_schedule()):
+        if word is not None:
+            assert km.store_place(word)[0] & 1 == cycle & 1
