@@ -6,8 +6,12 @@
 // targets and a load slot), keeps independent sequential sums apart. The
 // sequencer issues whole revolutions of the ring, so every position keeps its
 // own sum, and a revolution of scaling operations can be put in at any
-// boundary because those only pass the ring values through.
-module kse_solver (
+// boundary because those only pass the ring values through. A Cholesky column
+// wider than the register file runs in chunks of CHUNK terms, each chunk
+// writing its partial sums back over A(i, k) for the next one to start from.
+module kse_solver #(
+  parameter int CHUNK = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -50,6 +54,8 @@ module kse_solver (
   localparam int LAST = 47;
   localparam int STAGES = 16;
   localparam int FIFO_DEPTH = 4;
+  localparam int WORDS = CHUNK + 3;
+  localparam logic [5:0] HELD = 6'(CHUNK);
 
   typedef enum logic [3:0] {
     STEP_IDLE,
@@ -111,6 +117,8 @@ module kse_solver (
     logic        read;
     logic [1:0]  bank;
     logic [8:0]  row;
+    logic [1:0]  write_bank;
+    logic [8:0]  write_row;
     u_source_t   u_source;
     logic        conjugate;
     v_source_t   v_source;
@@ -198,7 +206,7 @@ module kse_solver (
   logic [31:0] factor;
   logic [63:0] u_hold;
   logic [63:0] register_q;
-  logic [63:0] register_file [48];
+  logic [63:0] register_file [WORDS];
 
   // operation pipeline: stage 0 is registered from the sequencer, stage 1
   // drives the read, stage c + 1 holds the operation in its cycle c
@@ -386,12 +394,21 @@ module kse_solver (
   logic [5:0] rev_column;
   logic [5:0] rev_row;
   logic [5:0] rev_count;
+  logic [5:0] rev_base;
   logic rev_last;
+  logic rev_final;
 
   logic [5:0] stream_column;
   logic [5:0] stream_row;
   logic [5:0] stream_count;
+  logic [5:0] stream_base;
   logic stream_finished;
+  logic stream_final;
+  logic [5:0] stream_length;
+
+  // the chunk that reaches j = k - 1 is the column's final one
+  assign stream_final = {1'b0, stream_base} + 7'(CHUNK) >= {1'b0, stream_column};
+  assign stream_length = stream_final ? stream_column - stream_base : 6'(CHUNK);
 
   logic [2:0] due_valid;
   logic [5:0] due_column [3];
@@ -430,7 +447,7 @@ module kse_solver (
 
   assign slot_row = rev_row + {4'd0, phase[1:0]};
   assign slot_row_valid = {1'b0, rev_row} + {5'd0, phase[1:0]} <= 7'd47;
-  assign column_j = rev_count - 6'd1;
+  assign column_j = rev_base + rev_count - 6'd1;
   assign target = 3'(phase - 4'd1);
   assign sub_j = step == STEP_FORWARD ? rev_count - 6'd1 : rev_row + rev_count;
 
@@ -480,6 +497,8 @@ module kse_solver (
           op_next.read = 1'b1;
           op_next.bank = a_bank(rev_count, rev_count);
           op_next.row = a_row(rev_count, rev_count);
+          op_next.write_bank = a_bank(rev_count, rev_count);
+          op_next.write_row = a_row(rev_count, rev_count);
           op_next.u_source = U_MINUS_ONE;
           op_next.v_source = V_STORE;
           op_next.force_product = 1'b1;
@@ -508,7 +527,7 @@ module kse_solver (
                 op_next.row = a_row(slot_row, column_j);
                 op_next.conjugate = 1'b1;
                 op_next.a_source = A_RING;
-                op_next.index = column_j;
+                op_next.index = rev_count - 6'd1;
                 if (rev_row != rev_column) begin
                   op_next.u_source = U_REGISTER;
                 end else if (phase == 4'd0) begin
@@ -519,12 +538,16 @@ module kse_solver (
                   op_next.u_source = U_HOLD;
                 end
               end
-              if (rev_last && rev_row == rev_column) begin
+              if (rev_last && !rev_final) begin
+                op_next.write_sum = 1'b1;
+                op_next.write_bank = a_bank(slot_row, rev_column);
+                op_next.write_row = a_row(slot_row, rev_column);
+              end else if (rev_last && rev_row == rev_column) begin
                 if (phase == 4'd0) begin
                   op_next.emit = EMIT_PIVOT;
                 end else begin
                   op_next.emit = EMIT_REGISTER;
-                  op_next.index = slot_row;
+                  op_next.index = HELD + {4'd0, phase[1:0]} - 6'd1;
                 end
               end
             end
@@ -537,9 +560,9 @@ module kse_solver (
               op_next.u_source = U_FACTOR;
               op_next.force_product = 1'b1;
               op_next.write_product = 1'b1;
-              op_next.bank = a_bank(slot_row, rev_column);
-              op_next.row = a_row(slot_row, rev_column);
-              op_next.index = slot_row;
+              op_next.write_bank = a_bank(slot_row, rev_column);
+              op_next.write_row = a_row(slot_row, rev_column);
+              op_next.index = HELD + {4'd0, phase[1:0]} - 6'd1;
               if (rev_kind == REV_DIRECT_SCALE) begin
                 op_next.v_source = V_SUM;
               end else if (phase == 4'd0) begin
@@ -612,8 +635,8 @@ module kse_solver (
               op_next.index = {3'd0, target};
               op_next.force_product = 1'b1;
               op_next.write_product = 1'b1;
-              op_next.bank = b_bank(rev_row, target);
-              op_next.row = b_row(rev_row, target);
+              op_next.write_bank = b_bank(rev_row, target);
+              op_next.write_row = b_row(rev_row, target);
               op_next.track = step == STEP_BACK;
               op_next.target = target;
             end
@@ -670,15 +693,15 @@ module kse_solver (
   always_comb begin
     take_r_write = 1'b0;
     incoming_valid = 1'b0;
-    incoming_bank = product_op.bank;
-    incoming_row = product_op.row;
+    incoming_bank = product_op.write_bank;
+    incoming_row = product_op.write_row;
     incoming_data = {product_im, product_re};
     if (product_valid && product_op.write_product) begin
       incoming_valid = 1'b1;
     end else if (sum_valid && sum_op.write_sum) begin
       incoming_valid = 1'b1;
-      incoming_bank = sum_op.bank;
-      incoming_row = sum_op.row;
+      incoming_bank = sum_op.write_bank;
+      incoming_row = sum_op.write_row;
       incoming_data = sum_word;
     end else if (r_write_pending && !fifo_full) begin
       take_r_write = 1'b1;
@@ -785,8 +808,10 @@ module kse_solver (
     stream_interlock = 1'b0;
     case (step)
       STEP_CHOLESKY: begin
-        stream_last = stream_count == stream_column;
-        stream_interlock = stream_last && stream_row == stream_column && stream_column != 6'd0;
+        stream_last = stream_count == stream_length;
+        stream_interlock = stream_row == stream_column
+                           && ((stream_last && stream_final && stream_column != 6'd0)
+                               || (stream_count == 6'd0 && stream_base != 6'd0));
       end
       STEP_FORWARD: begin
         stream_last = stream_count == stream_row;
@@ -810,7 +835,7 @@ module kse_solver (
                               && !r_write_pending && !scale_revolution)) begin
       stream_ready = 1'b0;
     end
-    if (step == STEP_CHOLESKY && stream_last && stream_row != stream_column && !r_valid) begin
+    if (step == STEP_CHOLESKY && stream_last && stream_final && stream_row != stream_column && !r_valid) begin
       stream_ready = 1'b0;
     end
   end
@@ -827,10 +852,13 @@ module kse_solver (
       rev_column <= '0;
       rev_row <= '0;
       rev_count <= '0;
+      rev_base <= '0;
       rev_last <= 1'b0;
+      rev_final <= 1'b0;
       stream_column <= '0;
       stream_row <= '0;
       stream_count <= '0;
+      stream_base <= '0;
       stream_finished <= 1'b0;
       due_valid <= '0;
       for (int entry = 0; entry < 3; entry++) begin
@@ -895,6 +923,7 @@ module kse_solver (
             rev_kind <= REV_TRACE;
             phase <= '0;
             rev_count <= '0;
+            rev_base <= '0;
             rev_last <= 1'b0;
             pending_writes <= '0;
             r_valid <= 1'b0;
@@ -946,6 +975,7 @@ module kse_solver (
             stream_column <= '0;
             stream_row <= '0;
             stream_count <= '0;
+            stream_base <= '0;
             stream_finished <= 1'b0;
           end
         end
@@ -999,8 +1029,10 @@ module kse_solver (
               rev_column <= stream_column;
               rev_row <= stream_row;
               rev_count <= stream_count;
+              rev_base <= stream_base;
               rev_last <= stream_last;
-              if (stream_last) begin
+              rev_final <= step != STEP_CHOLESKY || stream_final;
+              if (stream_last && (step != STEP_CHOLESKY || stream_final)) begin
                 if (step == STEP_CHOLESKY && stream_row == stream_column) begin
                   held_pending <= 1'b1;
                   held_column <= stream_column;
@@ -1018,12 +1050,16 @@ module kse_solver (
                 stream_count <= '0;
                 case (step)
                   STEP_CHOLESKY: begin
-                    if (stream_row >= 6'd44) begin
+                    if (stream_row >= 6'd44 && !stream_final) begin
+                      stream_base <= stream_base + 6'(CHUNK);
+                      stream_row <= stream_column;
+                    end else if (stream_row >= 6'd44) begin
                       if (stream_column == 6'(LAST)) begin
                         stream_finished <= 1'b1;
                       end
                       stream_column <= stream_column + 6'd1;
                       stream_row <= stream_column + 6'd1;
+                      stream_base <= '0;
                     end else begin
                       stream_row <= stream_row + 6'd4;
                     end
