@@ -16,5 +16,7 @@ rtl/kse_lane_round.sv
 rtl/kse_lane.sv
 rtl/kse_cal.sv
 rtl/kse_ne_store.sv
+rtl/kse_solver_weight.sv
+rtl/kse_solver.sv
 rtl/kse_out.sv
 rtl/kse.sv
