@@ -53,7 +53,8 @@ module kse_solver #(
   localparam logic [31:0] ONE_48TH = 32'h3CAA_AAAB;
   localparam int LAST = 47;
   localparam int STAGES = 16;
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 2;
+  localparam int RECENT = 6;
   localparam int WORDS = CHUNK + 3;
   localparam logic [5:0] HELD = 6'(CHUNK);
 
@@ -95,6 +96,7 @@ module kse_solver #(
     V_REGISTER,
     V_SCALAR,
     V_SUM,
+    V_PRODUCT,
     V_ZERO
   } v_source_t;
 
@@ -253,6 +255,7 @@ module kse_solver #(
   logic [63:0] u_operand;
   logic [63:0] v_operand;
   logic [63:0] sum_word;
+  logic [63:0] product_word;
 
   assign operand_op = stage_op[3];
   assign operand_valid = stage_valid[3];
@@ -274,6 +277,7 @@ module kse_solver #(
       V_REGISTER: v_operand = register_q;
       V_SCALAR: v_operand = {32'd0, scalar};
       V_SUM: v_operand = sum_word;
+      V_PRODUCT: v_operand = product_word;
       default: v_operand = '0;
     endcase
   end
@@ -367,6 +371,13 @@ module kse_solver #(
   assign product_op = stage_op[11];
   assign product_valid = stage_valid[11];
 
+  // Back substitution takes W(i + 1, t) for its first terms from here, one
+  // revolution after the scaling that makes them, instead of waiting for the
+  // store write.
+  always_ff @(posedge gclk) begin
+    product_word <= {product_im, product_re};
+  end
+
   // c14: sums leave the ring
   op_t sum_op;
   logic sum_valid;
@@ -411,6 +422,9 @@ module kse_solver #(
   assign stream_length = stream_final ? stream_column - stream_base : 6'(CHUNK);
 
   logic [2:0] due_valid;
+  logic [RECENT-1:0] recent_valid;
+  logic [5:0] recent_row [RECENT];
+  logic recent_match;
   logic [5:0] due_column [3];
   logic [5:0] due_row [3];
 
@@ -607,12 +621,12 @@ module kse_solver #(
               end
             end else begin
               op_next_valid = 1'b1;
-              op_next.read = 1'b1;
+              op_next.read = !(step == STEP_BACK && rev_count == 6'd1);
               op_next.bank = b_bank(sub_j, target);
               op_next.row = b_row(sub_j, target);
               op_next.u_source = U_HOLD;
               op_next.conjugate = step == STEP_BACK;
-              op_next.v_source = V_STORE;
+              op_next.v_source = op_next.read ? V_STORE : V_PRODUCT;
               op_next.a_source = A_RING;
               op_next.accumulate = 1'b1;
             end
@@ -809,9 +823,8 @@ module kse_solver #(
     case (step)
       STEP_CHOLESKY: begin
         stream_last = stream_count == stream_length;
-        stream_interlock = stream_row == stream_column
-                           && ((stream_last && stream_final && stream_column != 6'd0)
-                               || (stream_count == 6'd0 && stream_base != 6'd0));
+        stream_interlock = stream_last && stream_final && stream_row == stream_column
+                           && stream_column != 6'd0;
       end
       STEP_FORWARD: begin
         stream_last = stream_count == stream_row;
@@ -819,7 +832,6 @@ module kse_solver #(
       end
       STEP_BACK: begin
         stream_last = stream_row + stream_count == 6'(LAST);
-        stream_interlock = stream_count == 6'd1;
       end
       default: begin
       end
@@ -830,7 +842,22 @@ module kse_solver #(
     scale_row = step == STEP_CHOLESKY ? due_row[2] : due_row[1];
     due_empty = due_valid == '0;
 
+    // partial sums of the previous chunk still on their way to the store
+    recent_match = 1'b0;
+    for (int entry = 0; entry < RECENT; entry++) begin
+      if (recent_valid[entry] && recent_row[entry] == stream_row) begin
+        recent_match = 1'b1;
+      end
+    end
+
     stream_ready = !stream_finished;
+    if (step == STEP_BACK && stream_count == 6'd1 && rev_kind != REV_ROW_SCALE) begin
+      stream_ready = 1'b0;
+    end
+    if (step == STEP_CHOLESKY && stream_count == 6'd0 && stream_base != 6'd0 && recent_match
+        && pending_writes != '0) begin
+      stream_ready = 1'b0;
+    end
     if (stream_interlock && !(due_empty && !held_pending && pending_writes == '0
                               && !r_write_pending && !scale_revolution)) begin
       stream_ready = 1'b0;
@@ -861,6 +888,10 @@ module kse_solver #(
       stream_base <= '0;
       stream_finished <= 1'b0;
       due_valid <= '0;
+      recent_valid <= '0;
+      for (int entry = 0; entry < RECENT; entry++) begin
+        recent_row[entry] <= '0;
+      end
       for (int entry = 0; entry < 3; entry++) begin
         due_column[entry] <= '0;
         due_row[entry] <= '0;
@@ -1006,6 +1037,10 @@ module kse_solver #(
             end
           end else if (boundary) begin
             due_valid <= {due_valid[1:0], 1'b0};
+            recent_valid <= {recent_valid[RECENT-2:0], 1'b0};
+            for (int entry = 1; entry < RECENT; entry++) begin
+              recent_row[entry] <= recent_row[entry - 1];
+            end
             due_column[1] <= due_column[0];
             due_column[2] <= due_column[1];
             due_row[1] <= due_row[0];
@@ -1032,6 +1067,10 @@ module kse_solver #(
               rev_base <= stream_base;
               rev_last <= stream_last;
               rev_final <= step != STEP_CHOLESKY || stream_final;
+              if (step == STEP_CHOLESKY && stream_last && !stream_final) begin
+                recent_valid[0] <= 1'b1;
+                recent_row[0] <= stream_row;
+              end
               if (stream_last && (step != STEP_CHOLESKY || stream_final)) begin
                 if (step == STEP_CHOLESKY && stream_row == stream_column) begin
                   held_pending <= 1'b1;
