@@ -339,6 +339,8 @@ module kse_solver #(
   assign ring_re = ring_op.ring9 ? ring_delay[4][31:0] : sum_re;
   assign ring_im = ring_op.ring9 ? ring_delay[4][63:32] : sum_im;
 
+  // A start value enters as -0 - (-1 x v), which is v with the input flush
+  // that every later use of it applies anyway, so sums stay exact.
   always_comb begin
     accumulator_re = ring_re;
     accumulator_im = ring_im;
@@ -786,7 +788,10 @@ module kse_solver #(
   logic rsqrt_valid;
   logic [31:0] rsqrt_out;
 
+  // d >= floor as real values: a NaN floor stops every solve, a negative or
+  // flushed one passes every positive normal d
   assign floor_nan = floor[30:23] == 8'hFF && floor[22:0] != 23'd0;
+
   always_comb begin
     pivot_ok = !scalar[31] && scalar[30:23] != 8'd0 && scalar[30:23] != 8'hFF && !floor_nan;
     if (!floor[31] && floor[30:23] != 8'd0 && scalar[30:0] < floor[30:0]) begin
@@ -842,7 +847,9 @@ module kse_solver #(
     scale_row = step == STEP_CHOLESKY ? due_row[2] : due_row[1];
     due_empty = due_valid == '0;
 
-    // partial sums of the previous chunk still on their way to the store
+    // A chunk starts a group from the partial sums that the previous chunk
+    // wrote. The last six partial-sum revolutions are remembered, and a start
+    // on one of their groups waits until the writes are out.
     recent_match = 1'b0;
     for (int entry = 0; entry < RECENT; entry++) begin
       if (recent_valid[entry] && recent_row[entry] == stream_row) begin
@@ -851,6 +858,8 @@ module kse_solver #(
     end
 
     stream_ready = !stream_finished;
+
+    // the first terms of a back-substitution row follow right on the scaling
     if (step == STEP_BACK && stream_count == 6'd1 && rev_kind != REV_ROW_SCALE) begin
       stream_ready = 1'b0;
     end
@@ -858,11 +867,15 @@ module kse_solver #(
         && pending_writes != '0) begin
       stream_ready = 1'b0;
     end
+    // The last revolution of a column's pivot group reads L(i, k - 1), and of
+    // a substitution row Y(i - 1, t): every write before must be out.
     if (stream_interlock && !(due_empty && !held_pending && pending_writes == '0
                               && !r_write_pending && !scale_revolution)) begin
       stream_ready = 1'b0;
     end
-    if (step == STEP_CHOLESKY && stream_last && stream_final && stream_row != stream_column && !r_valid) begin
+    // a direct scaling three revolutions on needs the column's reciprocal root
+    if (step == STEP_CHOLESKY && stream_last && stream_final && stream_row != stream_column
+        && !r_valid) begin
       stream_ready = 1'b0;
     end
   end
@@ -1036,6 +1049,10 @@ module kse_solver #(
               endcase
             end
           end else if (boundary) begin
+            // A group's sums leave the ring three revolutions after its last
+            // one, where a direct scaling takes them straight from the adders;
+            // a substitution row's sums wait two revolutions in the register
+            // file. Priority: due scaling, held pivot group, the stream.
             due_valid <= {due_valid[1:0], 1'b0};
             recent_valid <= {recent_valid[RECENT-2:0], 1'b0};
             for (int entry = 1; entry < RECENT; entry++) begin
