@@ -1,7 +1,8 @@
 # Unit tests of the FP32 units and the solver on the simulator (Poppy).
 #
 #   make -f tools/sim_solver.mk sim-fp       adder, multiplier, integer conversion against model vectors
-#   make -f tools/sim_solver.mk sim-solver   one solve and one pivot abort against the case files
+#   make -f tools/sim_solver.mk sim-solver   solves and pivot aborts against the case files, then
+#                                            against a case with flushed, infinite and NaN words
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -e -c
@@ -34,3 +35,6 @@ sim-solver: $(SOLVER_CASES)/store.hex
 	@mkdir -p $(SOLVER_BUILD)
 	$(SIMULATE) -f tests/unit/solver/solver.f --top solver_tb +cases=$(SOLVER_CASES) | tee $(SOLVER_BUILD)/solver.log | grep -vE "^poppy: warning|second writer"
 	@grep -q "SOLVER TEST PASS" $(SOLVER_BUILD)/solver.log
+	python3 tests/unit/solver/special_case.py $(SOLVER_BUILD)/special 3 --infinite
+	$(SIMULATE) -f tests/unit/solver/solver.f --top solver_tb +cases=$(SOLVER_BUILD)/special | tee $(SOLVER_BUILD)/special.log | grep -vE "^poppy: warning|second writer"
+	@grep -q "SOLVER TEST PASS" $(SOLVER_BUILD)/special.log
