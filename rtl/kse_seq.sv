@@ -137,12 +137,26 @@ module kse_seq (
   logic       head_drop;
   logic       head_set;
 
-  // Decisions when a line has loaded
+  // Decisions when a line has loaded, prepared at its first beat
   logic [8:0] q;
   logic [8:0] p;
+  logic       plan_drop;
+  logic       plan_missing;
+  logic       plan_gap;
+  logic       plan_triple;
+  logic       plan_closing;
+  logic       plan_last;
+  logic       plan_frame_skip;
+  logic [7:0] plan_gap_count;
   logic       seq_drop;
   logic       accepted;
   logic       in_frame;
+  logic       missing_planned;
+  logic       gap_planned;
+  logic       triple_planned;
+  logic       closing_planned;
+  logic       last_planned;
+  logic       frame_skip_planned;
   logic       missing;
   logic       triple;
   logic       closing;
@@ -188,25 +202,59 @@ module kse_seq (
   end
 
   // First beat: slot, set of a new frame, and the wait for a first solve
-  assign new_frame = !newest_valid || (line_num <= newest_line);
+  assign new_frame = !in_frame;
   assign wait_solve = !any_valid && ((queue_solve != 3'd0) || solver_active);
   // A line queues at most one job of its own, a solve marker when it closes calibration, and line 255
   assign room_needed = 3'd1 + 3'(!line_cal && newest_valid && newest_cal) + 3'(!line_cal && (line_num == 8'd254));
   assign grant_now = line_req && !line_grant && !loading && run && any_free && !wait_solve && ((queue_count + room_needed) <= 3'(QUEUE));
   assign waiting_now = waiting || (solve_done && any_valid);
 
-  // Line loaded
-  assign q = {1'b0, cur_line};
+  // Line numbers are compared at the first beat: the newest lines cannot change before this
+  // line has loaded, and the load then only applies the plan
+  assign q = {1'b0, line_num};
   assign p = {1'b0, newest_line};
-  assign seq_drop = (cur_line[0] && !cur_cal) || ((cur_line == 8'd255) && newest_valid && (newest_line == 8'd254) && !newest_cal);
-  assign accepted = line_end && line_ok && !seq_drop;
   assign in_frame = newest_valid && (q > p);
-  assign missing = accepted && in_frame && (q == p + 9'd2) && !p[0];
-  assign gap = accepted && in_frame && (q > p + 9'd2);
-  assign triple = accepted && cur_cal && in_frame && newest_cal && (q == p + 9'd1) && second_valid && second_cal && ({1'b0, second_line} + 9'd2 == q);
-  assign closing = accepted && !cur_cal && newest_valid && newest_cal;
-  assign last_line = accepted && !cur_cal && (cur_line == 8'd254);
-  assign frame_skip = accepted && newest_valid && (q <= p) && !p[0] && ((p < 9'd254) || ((p == 9'd254) && newest_cal));
+  assign plan_drop = (line_num[0] && !line_cal) || ((line_num == 8'd255) && newest_valid && (newest_line == 8'd254) && !newest_cal);
+  assign plan_missing = in_frame && (q == p + 9'd2) && !p[0];
+  assign plan_gap = in_frame && (q > p + 9'd2);
+  assign plan_triple = line_cal && in_frame && newest_cal && (q == p + 9'd1) && second_valid && second_cal && ({1'b0, second_line} + 9'd2 == q);
+  assign plan_closing = !line_cal && newest_valid && newest_cal;
+  assign plan_last = !line_cal && (line_num == 8'd254);
+  assign plan_frame_skip = newest_valid && (q <= p) && !p[0] && ((p < 9'd254) || ((p == 9'd254) && newest_cal));
+
+  // Odd lines strictly between p and q
+  assign plan_gap_count = 8'(line_num[7:1]) - 8'((p + 9'd1) >> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_drop <= 1'b0;
+      missing_planned <= 1'b0;
+      gap_planned <= 1'b0;
+      triple_planned <= 1'b0;
+      closing_planned <= 1'b0;
+      last_planned <= 1'b0;
+      frame_skip_planned <= 1'b0;
+      gap_count <= '0;
+    end else if (grant_now) begin
+      seq_drop <= plan_drop;
+      missing_planned <= plan_missing;
+      gap_planned <= plan_gap;
+      triple_planned <= plan_triple;
+      closing_planned <= plan_closing;
+      last_planned <= plan_last;
+      frame_skip_planned <= plan_frame_skip;
+      gap_count <= plan_gap_count;
+    end
+  end
+
+  // Line loaded
+  assign accepted = line_end && line_ok && !seq_drop;
+  assign missing = accepted && missing_planned;
+  assign gap = accepted && gap_planned;
+  assign triple = accepted && triple_planned;
+  assign closing = accepted && closing_planned;
+  assign last_line = accepted && last_planned;
+  assign frame_skip = accepted && frame_skip_planned;
 
   // Without a valid set, a missing line waits for a solve that is queued or running
   assign solve_coming = closing || (queue_solve != 3'd0) || solver_active || solve_done;
@@ -218,8 +266,6 @@ module kse_seq (
   assign skip_last = last_line && !push_last;
   assign push_count = 2'(push_missing) + 2'(push_triple) + 2'(push_solve) + 2'(push_last);
 
-  // Odd lines strictly between p and q
-  assign gap_count = 8'(cur_line[7:1]) - 8'((p + 9'd1) >> 1);
   assign skipped = (gap ? gap_count : 8'd0) + 8'(skip_missing) + 8'(skip_last) + 8'(frame_skip) + 8'(head_drop);
 
   // Head of the queue
