@@ -315,6 +315,8 @@ module input_tb;
     for (int n = 1; n < 6; n++) begin
       queue_line(4 + 2 * n, n[0], n % 4);
     end
+    wait (stream.size() == 0);
+    $display("input_tb: 6 lines at full rate with reads on half the cycles, %0d stall cycles", stall_cycles);
     wait_stream();
     expect_counts("clean lines", 6, 0);
     if (accepted_beats != 6 * 512) begin
