@@ -1,9 +1,9 @@
 // Weight sets and the broadcast of weights and lane controls.
 // Each set lives in its own 512 x 32 macro with eight shifts beside it; the
 // solver writes the set that no job uses while synthesis reads the other.
-// A weight read leaves stage 2 and lands in a free-running capture register
-// two cycles later, so a small skid buffer keeps the weights of the items in
-// stages 3 and 4 while the engine stalls. From stage 5 on, one register group
+// A weight is read as its item leaves stage 2 and lands in a free-running
+// capture register two cycles later, so a small skid buffer keeps the weights
+// of the items in stages 3 and 4 while the engine stalls. From stage 5 on, one register group
 // drives every lane with the weight and the controls of stages 5 to 8.
 
 module kse_bcast (
@@ -81,19 +81,14 @@ module kse_bcast (
   logic [8:0]          address_2;
   logic [2:0]          target_2;
   logic [CONTROLS-1:0] controls_2;
-  logic                first_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_2 <= 1'b0;
       controls_2 <= '0;
-      first_2 <= 1'b0;
-    end else begin
-      first_2 <= !stall;
-      if (!stall) begin
-        read_2 <= item_read;
-        controls_2 <= item_controls;
-      end
+    end else if (!stall) begin
+      read_2 <= item_read;
+      controls_2 <= item_controls;
     end
   end
 
@@ -133,7 +128,8 @@ module kse_bcast (
     .rdata (rdata[1])
   );
 
-  // A stalled item is read again every cycle; only its first read is kept
+  // A stalled item is read again every cycle. Only the read in the cycle that
+  // it leaves stage 2 is kept, so at most the items in stages 3 and 4 wait.
   logic fetched_3;
   logic fetched_4;
   logic fetched_set_3;
@@ -145,7 +141,7 @@ module kse_bcast (
       fetched_3 <= 1'b0;
       fetched_4 <= 1'b0;
     end else begin
-      fetched_3 <= read_2 && first_2;
+      fetched_3 <= read_2 && !stall;
       fetched_4 <= fetched_3;
     end
   end
