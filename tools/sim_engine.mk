@@ -8,11 +8,12 @@ ENGINE_SOURCES = -f tests/unit/engine/engine.f
 ENGINE_VERILATE = poppy verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL -j 4 --x-assign unique --x-initial unique
 
-# plain run, output stalls with refused window reads, and the same in poppy
-ENGINE_RUNS = plain stall
+# plain run, output stalls that the output absorbs, and stalls long enough to stop the lanes
+ENGINE_RUNS = plain stall heavy
 
 ENGINE_ARGS_plain =
 ENGINE_ARGS_stall = +stall=60 +gap=10
+ENGINE_ARGS_heavy = +stall=90 +gap=20
 
 .PHONY: engine-check engine-verilator engine-poppy
 
