@@ -135,9 +135,11 @@ of these holds:
   line);
 - a queued or running job reads it (up to three jobs, a 2-bit count).
 
-A line that the sequencer drops (see below) is written nowhere and frees its
-slot at its last beat. A new line waits at its first beat (``s_axis_tready``
-low) while no slot is free.
+A line that is dropped (a tag error, or a sequence error below) is written
+into its slot like any other and frees it at its last beat. A new line waits
+at its first beat (``s_axis_tready`` low) while no slot is free, and while the
+job queue could not take the jobs that the line may add when it loads (a
+synthesis job, a solve marker and line 255).
 
 Jobs and schedules
 ------------------
@@ -170,23 +172,28 @@ with correct tags), with p the previous line that loaded, in the same frame:
      - sequence error; the line is dropped
    * - q = p + 2 (p even)
      - line p + 1 is missing: a synthesis job (p, q) is queued when a set is
-       valid, else the line is counted as skipped
+       valid or a solve is queued or running, else the line is counted as
+       skipped
    * - q = p + 1
      - nothing is missing
-   * - q > p + 2
-     - sequence error; every odd line between p and q is counted as skipped
+   * - q = p + 2 with p odd, or q > p + 2
+     - sequence error: an even line was lost; every odd line between p and q
+       is counted as skipped
    * - q not above p
      - a new frame starts; if p < 254, or p = 254 with cal = 1, the odd line
        p + 1 is counted as skipped when p is even
    * - q, q - 1 and q - 2 consecutive lines of one frame, all cal = 1
      - a calibration job (q - 2, q - 1, q) is queued
    * - cal = 0, and the previous line had cal = 1
-     - calibration closes and a solve marker is queued
+     - calibration closes and a solve marker is queued, ahead of the
+       synthesis job of the line below q
 
 When line 254 with cal = 0 has loaded, missing line 255 is queued as a
 synthesis job (254, zero line) when a set is valid, else counted as skipped.
-Skipped lines are counted in ``LINES_SKIPPED``, and a skip caused by the lack
-of a valid set also sets the sticky error ``no_weights``.
+A synthesis job queued while no set is valid takes the set that the queued or
+running solve makes; if that solve aborts, the job is dropped and the line is
+counted as skipped. Skipped lines are counted in ``LINES_SKIPPED``, and a skip
+caused by the lack of a valid set also sets the sticky error ``no_weights``.
 
 While no weight set is valid and a solve marker is queued or the solver runs,
 the first beat of every new line waits, after the line that closed
@@ -300,8 +307,10 @@ register file and u' = conj(u) where marked, is
 
 A solve also aborts at once when no triple has been accumulated since the
 store was last cleared; that sets ``no_triple``, and a pivot below the floor
-sets ``pivot``. An aborted solve keeps the weight sets as they are. Either way
-the next triple starts fresh.
+sets ``pivot``. An aborted solve keeps the weight sets as they are. Every
+solve, from its start, makes the next triple start fresh and forgets the
+triples accumulated so far, so a second solve marker with no new triple
+aborts at once.
 
 The solve takes about 40,000 cycles; the model's figure is in the cycle counts
 below. A completed solve writes its set only once no queued or
@@ -326,7 +335,8 @@ parity, which an exhaustive run of the RTL unit checks, and leaves the unit
 Weight sets and frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
-There are two sets, in two 512 x 32 macros. The set of a frame is chosen when
+There are two sets, in two 512 x 32 macros. The solver writes the set that
+the current frame does not use, and set 0 while no set is valid. The set of a frame is chosen when
 the frame's first beat is accepted: a completed solve that is waiting becomes
 active then. Every synthesis job carries its frame's set through its weight
 reads and its rounding, so a frame never mixes two sets, even when its last
