@@ -25,7 +25,7 @@ module kse_tb;
   // A solve and a calibration triple together stay under 100,000 cycles, and
   // the input may wait for both.
   localparam int QUIET_LIMIT = 250000;
-  localparam int RUN_LIMIT = 4000000;
+  localparam int RUN_LIMIT = 1500000;
 
   logic         clk;
   logic         rst_n;

@@ -1,0 +1,162 @@
+Verification
+============
+
+The top-level testbench (tb/kse_tb.sv) checks the engine only at its ports,
+against the interface and the specification. It instantiates ``kse`` once as
+``dut`` with its default parameters and surrounds it with three helpers:
+
+- ``kse_stream_source`` offers the input beats of a test case, with the gaps
+  that the case asks for and, in the stall run, random gaps of its own.
+- ``kse_stream_sink`` drives ``m_axis_tready`` (always high, or in random runs
+  of ready and stall) and compares every output beat, in order, with the
+  case's expected beats. A beat that differs, or comes after the last
+  expected one, is a mismatch.
+- ``kse_ring_driver`` is the control ring's master. It sends frames, collects
+  the answer of each frame at the node's output, and checks every byte that
+  the node passes on: the same byte 12 ring cycles later, the hop count less
+  one, and only the data and status bytes of a frame with hop count 0
+  replaced.
+
+The expected beats and the final register values come from the reference
+model through the case files in tests/cases/ (one directory per case, with
+in.hex, out.hex and meta.hex). For a case, the bench writes ``TIKHONOV`` and
+``PIVOT_FLOOR`` over the ring, sends the stream, waits until every expected
+beat is out and ``STATUS`` shows neither busy nor solving, and then reads and
+compares ``ERROR``, ``LINES_DONE``, ``LINES_SKIPPED``, ``SOLVES`` and
+``STATUS[7:3]``. It also counts, cycle by cycle, the cycles with a beat held
+on either stream and compares them with ``IN_STALLS`` and ``OUT_STALLS``, and
+checks ``irq`` against ``ERROR`` and ``IRQ_MASK``.
+
+``clk`` runs at the period given by ``+period_ns`` (8.928 ns by default) and
+``ring_clk`` at 40 ns with an offset of 3.17 ns. Since 40 / 8.928 is not an
+integer, the edges of the two clocks drift through every phase during a run.
+``scan_en`` and ``test_mode`` are held low. Inputs are driven, and outputs
+sampled, at the falling edge of their clock, so the bench is free of races
+with the design and with zero-delay netlists.
+
+Assertions check the stream rules throughout: a beat that is not taken stays
+on offer with its data unchanged (both streams), ``s_axis_tready``,
+``m_axis_tvalid`` and ``irq`` are low while the core is in reset and for the
+two edges of its reset synchronizer, and these outputs and every output beat
+are never unknown after the first reset.
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` shortly after its first
+mismatch, whose line names the beat or register, the value seen and the
+value expected. A watchdog ends a run whose stream has not moved for 250,000
+core cycles, and every run after 1,500,000 cycles.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
+(1 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Case ``workload``: calibration of lines 10 to 12, the solve, and missing
+       lines 13 to 25 from an input that never pauses. Prints
+       ``FIGURE line_cycles``, the longest interval between the last beats of
+       consecutive missing lines from the third line on, and the window
+       ``synthesis_from_ns`` to ``synthesis_to_ns`` for the power activity.
+     - R3, R6, R7 (first set used at once), S2; cycles of a missing line
+   * - ``stalls``
+     - Case ``workload`` with random output stalls, some of 100 to 355 cycles
+       (longer than a pair, so the lanes must stop), and random input gaps.
+       Content and order must be unchanged and ``OUT_STALLS`` and
+       ``IN_STALLS`` exact. Ring reads of ``ID`` and ``LINES_DONE`` run
+       alongside the traffic.
+     - R6; output stall longer than a pair
+   * - ``reset_core``
+     - Case ``reset_core_a`` up to the input beat that its meta word 10 names,
+       then a core reset. The output seen so far must be a prefix of the
+       expected output. During the reset the next input beat stays on offer,
+       and a ring write and read answer status 1. The first cycle after the
+       reset offers the first beat of ``reset_core_b`` and a ring read of
+       ``TIKHONOV``, which must show its reset value once the core answers.
+       ``reset_core_b`` is then checked in full.
+     - R1, R5 (core side)
+   * - ``reset_ring``
+     - Twelve ring writes cut by a ring reset at bytes 1 to 12 of the frame.
+       A write cut at byte 5 or earlier must have no effect; a later one may
+       complete. ``PIVOT_FLOOR``, ``IRQ_MASK``, ``CTRL``, ``ERROR`` and
+       ``IN_STALLS`` keep their values, and an access in the first cycle in
+       which the node is out of reset answers status 0.
+     - R5 (ring side)
+   * - ``ring``
+     - Reset values of all registers, read-write registers with their unused
+       bits, writes to read-only registers (no effect), unmapped addresses
+       (status 2, read data 0), reads directly after writes in back-to-back
+       frames, hop counts other than 0 (passed on unexecuted), writes cut by a
+       new frame strobe, ``ERROR`` write-one-to-clear with ``IRQ_MASK`` and
+       ``irq`` (tag and sequence errors from generated lines), and
+       ``CTRL.run`` at 0 holding a line at its first beat.
+     - control ring and register tables, 12-cycle latency
+   * - ``errors``
+     - Cases ``err_tag``, ``err_seq``, ``err_pivot``, ``err_no_triple`` and
+       ``err_no_weights``, each from a core reset, then masking and clearing
+       the bits that the case set.
+     - sticky errors, R1 (``no_weights``)
+   * - ``edges``
+     - Case ``edges``: an ACS block of even length in mid-frame, the frame's
+       end and line 255, and the last partial group of lanes.
+     - R2, S6
+   * - ``swap``
+     - Case ``swap``: a solve that ends in the middle of the next frame's
+       synthesis; that frame keeps its set and the frame after it takes the
+       new one.
+     - R7, S4
+   * - ``frames``
+     - Case ``frames``: short frames that stop at line 100, an ACS block at
+       full input rate, and the line 255 rules.
+     - S1, S2, S6
+   * - ``cal_twice``
+     - Case ``cal_twice``: calibration right after reset and a second one after
+       a solve, whose set differs and is used by the next frame.
+     - R4
+   * - ``short_reset``
+     - A core reset of three core cycles at 34 points of a ring write, 3 core
+       cycles apart, across the request and the status byte. The write
+       answers status 0 or 1, and ``TIKHONOV`` must hold its reset value
+       afterwards: the reset restores it, so any other value means the write
+       landed after the reset. Both answers must occur in the sweep.
+     - S3, R5
+
+Interpretations
+---------------
+
+These points are read from the interface where it leaves a choice, and the
+bench holds the design to them:
+
+- The ring latency is counted from the rising edge that takes a byte into the
+  node to the rising edge at which the next node takes it from
+  ``ring_out_data``: 12 edges.
+- A reset ends when its synchronizer releases, so the third rising edge after
+  the reset input rises is the first at which the logic behind it takes
+  anything. The "first cycle after the reset" accesses of ``reset_core`` and
+  ``reset_ring`` are offered for that edge, and the stall counters count from
+  it.
+- A write whose frame strobe is cut at byte 5 or earlier has no effect. The
+  data bytes of a read frame that is cut short are not checked.
+- In ``short_reset`` status 3 counts as a failure: with the 32-cycle wait after
+  a core reset, a write can only complete before the reset or be refused.
+
+Running
+-------
+
+tools/sim_bench.mk has the commands: ``bench-verilator`` builds the bench as
+sign-off does and runs every run with its time, ``bench-poppy`` runs them in
+the four-state simulator, and ``bench-unit`` runs the bench's own check.
+That check builds the bench around a behavioural stand-in of the engine's
+ports (tests/unit/bench/kse.sv), which answers the ring and checks input
+tags. The ``ring``, ``reset_ring`` and ``short_reset`` runs must pass on it,
+and each of four seeded faults must fail at least one of them: a corrupted
+register write, a hop count passed unchanged, a handshake left hanging by a
+core reset, and a write that lands after a core reset.
+
+Runs that fail for a known reason are listed in tb/pending with the reason.
