@@ -10,7 +10,8 @@
 // wider than the register file runs in chunks of CHUNK terms, each chunk
 // writing its partial sums back over A(i, k) for the next one to start from.
 module kse_solver #(
-  parameter int CHUNK = 16
+  // terms of a chunk, 5 to 45; the register file holds CHUNK + 3 words
+  parameter int CHUNK = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
