@@ -785,6 +785,8 @@ module kse_solver #(
 
   // pivot check and reciprocal square root
   logic pivot_ok;
+  logic pivot_pass;
+  logic pivot_fail;
   logic floor_nan;
   logic rsqrt_valid;
   logic [31:0] rsqrt_out;
@@ -800,10 +802,13 @@ module kse_solver #(
     end
   end
 
+  assign pivot_pass = pivot_check && step == STEP_CHOLESKY && pivot_ok;
+  assign pivot_fail = pivot_check && step == STEP_CHOLESKY && !pivot_ok;
+
   kse_rsqrt u_rsqrt (
     .clk       (gclk),
     .rst_n     (rst_n),
-    .in_valid  (pivot_check && pivot_ok),
+    .in_valid  (pivot_pass),
     .d         (scalar),
     .out_valid (rsqrt_valid),
     .r         (rsqrt_out)
@@ -931,7 +936,7 @@ module kse_solver #(
       // writes still to reach the store
       pending_writes <= pending_writes
                         + ((op_next_valid && (op_next.write_product || op_next.write_sum)) ? 9'd1 : 9'd0)
-                        + ((pivot_check && pivot_ok) ? 9'd1 : 9'd0)
+                        + (pivot_pass ? 9'd1 : 9'd0)
                         - (st_wr_valid ? 9'd1 : 9'd0);
 
       // reciprocal square root of the pivot
@@ -944,14 +949,8 @@ module kse_solver #(
         r_write_pending <= 1'b1;
         r_write_column <= held_column;
       end
-      if (pivot_check) begin
-        if (pivot_ok) begin
-          r_waiting <= 1'b1;
-        end else begin
-          step <= STEP_END;
-          solve_abort <= 1'b1;
-          kill <= 1'b1;
-        end
+      if (pivot_pass) begin
+        r_waiting <= 1'b1;
       end
 
       // revolutions
@@ -976,6 +975,7 @@ module kse_solver #(
             r_write_pending <= 1'b0;
             held_pending <= 1'b0;
             due_valid <= '0;
+            recent_valid <= '0;
           end
         end
 
@@ -1188,6 +1188,12 @@ module kse_solver #(
           step <= STEP_IDLE;
         end
       endcase
+
+      if (pivot_fail) begin
+        step <= STEP_END;
+        solve_abort <= 1'b1;
+        kill <= 1'b1;
+      end
     end
   end
 
