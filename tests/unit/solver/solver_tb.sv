@@ -329,6 +329,16 @@ module solver_tb;
     $display("%s: aborted after %0d cycles", name, solve_cycles);
   endtask
 
+  // R(k) is written up to the column before the abort and not at it
+  task automatic check_abort_column(input int column);
+    for (int k = 0; k <= column; k++) begin
+      if ((bank_word(2'(k % 4), 9'(400 + k / 4)) === {32'd0, expected_rsqrt[k]}) != (k < column)) begin
+        $display("R(%0d) after the abort at column %0d: %016x", k, column, bank_word(2'(k % 4), 9'(400 + k / 4)));
+        errors++;
+      end
+    end
+  endtask
+
   string cases;
   logic completed;
 
@@ -378,6 +388,7 @@ module solver_tb;
       errors++;
     end
     check_abort($sformatf("floor of column %0d", parameters[3]));
+    check_abort_column(int'(parameters[3]));
 
     // a second complete solve after the aborts
     run_solve(parameters[1], 1, completed);
