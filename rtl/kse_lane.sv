@@ -94,17 +94,26 @@ module kse_lane (
 
   assign x_out = x;
 
-  // Partial products
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  // Partial products: the sample is split into a signed high and an unsigned
+  // low byte so that the multiply spans two stages
+  logic signed [23:0] high_rr;
+  logic signed [23:0] high_ii;
+  logic signed [23:0] high_ri;
+  logic signed [23:0] high_ir;
+  logic signed [23:0] low_rr;
+  logic signed [23:0] low_ii;
+  logic signed [23:0] low_ri;
+  logic signed [23:0] low_ir;
 
   always_ff @(posedge gclk) begin
-    product_rr <= $signed(operand[15:0]) * $signed(x[15:0]);
-    product_ii <= $signed(operand[31:16]) * $signed(x[31:16]);
-    product_ri <= $signed(operand[15:0]) * $signed(x[31:16]);
-    product_ir <= $signed(operand[31:16]) * $signed(x[15:0]);
+    high_rr <= $signed(operand[15:0]) * $signed(x[15:8]);
+    high_ii <= $signed(operand[31:16]) * $signed(x[31:24]);
+    high_ri <= $signed(operand[15:0]) * $signed(x[31:24]);
+    high_ir <= $signed(operand[31:16]) * $signed(x[15:8]);
+    low_rr <= $signed(operand[15:0]) * $signed({1'b0, x[7:0]});
+    low_ii <= $signed(operand[31:16]) * $signed({1'b0, x[23:16]});
+    low_ri <= $signed(operand[15:0]) * $signed({1'b0, x[23:16]});
+    low_ir <= $signed(operand[31:16]) * $signed({1'b0, x[7:0]});
   end
 
   // Accumulate
@@ -112,19 +121,28 @@ module kse_lane (
   logic signed [47:0] acc_im [2];
   logic signed [47:0] base_re;
   logic signed [47:0] base_im;
+  logic signed [47:0] product_rr;
+  logic signed [47:0] product_ii;
+  logic signed [47:0] product_ri;
+  logic signed [47:0] product_ir;
   logic signed [47:0] sum_re;
   logic signed [47:0] sum_im;
+
+  assign product_rr = (48'(high_rr) <<< 8) + 48'(low_rr);
+  assign product_ii = (48'(high_ii) <<< 8) + 48'(low_ii);
+  assign product_ri = (48'(high_ri) <<< 8) + 48'(low_ri);
+  assign product_ir = (48'(high_ir) <<< 8) + 48'(low_ir);
 
   assign base_re = acc_replace ? 48'sd0 : acc_re[acc_select];
   assign base_im = acc_replace ? 48'sd0 : acc_im[acc_select];
 
   always_comb begin
     if (acc_conj) begin
-      sum_re = base_re + 48'(product_rr) + 48'(product_ii);
-      sum_im = base_im + 48'(product_ri) - 48'(product_ir);
+      sum_re = base_re + product_rr + product_ii;
+      sum_im = base_im + product_ri - product_ir;
     end else begin
-      sum_re = base_re + 48'(product_rr) - 48'(product_ii);
-      sum_im = base_im + 48'(product_ri) + 48'(product_ir);
+      sum_re = base_re + product_rr - product_ii;
+      sum_im = base_im + product_ri + product_ir;
     end
   end
 
