@@ -8,6 +8,7 @@ calibration, and solve_cycles() for the solver.
 """
 
 import argparse
+import math
 import sys
 from dataclasses import dataclass, field
 
@@ -66,11 +67,7 @@ def b_index(i, t):
 def store_place(word):
     """Bank and row of a packed store word (A, then B)."""
     if word < RHS_BASE:
-        i = int((np.sqrt(8 * word + 1) - 1) // 2)
-        while a_index(i + 1, 0) <= word:
-            i += 1
-        while a_index(i, 0) > word:
-            i -= 1
+        i = (math.isqrt(8 * word + 1) - 1) // 2
         j = word - a_index(i, 0)
         pair = i >> 1
         return 2 * (j & 1) + (i & 1), pair * (pair + 1) // 2 + (j >> 1)
@@ -825,7 +822,7 @@ class Kse:
         records = split_lines(beats)
         index = 0
         ready = beats[0].gap if beats else 0
-        loading = None                # (record, line, drop time, last time)
+        loading = None                # (record, line, time of its last beat, next beat ready)
         while True:
             self.start_jobs()
             times = []
@@ -848,10 +845,9 @@ class Kse:
             elif kind == 1:
                 self.solver_finished()
             elif kind == 2:
-                record, line = loading[0], loading[1]
+                record, line, _, ready = loading
                 loading = None
                 self.line_loaded(record, line)
-                ready = loading_next
             else:
                 record = records[index]
                 index += 1
@@ -862,8 +858,8 @@ class Kse:
                 drop_time = time
                 for position in range(record.drop + 1, record.last + 1):
                     time += 1 + beats[position].gap
-                loading_next = time + 1 + (beats[record.last + 1].gap if record.last + 1 < len(beats) else 0)
-                loading = (record, line, drop_time)
+                following = time + 1 + (beats[record.last + 1].gap if record.last + 1 < len(beats) else 0)
+                loading = (record, line, drop_time, following)
 
         if index < len(records):
             raise RuntimeError("input hangs at line %d (record %d)" % (records[index].number, index))
