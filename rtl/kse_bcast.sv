@@ -3,8 +3,9 @@
 // solver writes the set that no job uses while synthesis reads the other.
 // A weight is read as its item leaves stage 2 and lands in a free-running
 // capture register two cycles later, so a small skid buffer keeps the weights
-// of the items in stages 3 and 4 while the engine stalls. From stage 5 on, one register group
-// drives every lane with the weight and the controls of stages 5 to 8.
+// of the items in stages 3 and 4 while the engine stalls. From stage 5 on, one
+// register group drives every lane with the weight and the controls of stages
+// 5 and 6, and with those of stages 7 and 8 a stage early for the lanes to keep.
 
 module kse_bcast (
   input  logic        clk,
@@ -237,27 +238,23 @@ module kse_bcast (
     end
   end
 
-  // Stages 5 to 8: the lane bus
+  // Stages 5 to 7: the lane bus
   logic [CONTROLS-1:0] controls_5;
   logic [CONTROLS-1:0] controls_6;
   logic [CONTROLS-1:0] controls_7;
-  logic [CONTROLS-1:0] controls_8;
   logic [3:0]          select_5;
   logic [3:0]          select_6;
-  logic [3:0]          select_7;
-  logic [5:0]          shift_8;
+  logic [5:0]          shift_7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       controls_5 <= '0;
       controls_6 <= '0;
       controls_7 <= '0;
-      controls_8 <= '0;
     end else if (!stall) begin
       controls_5 <= controls_4;
       controls_6 <= controls_5;
       controls_7 <= controls_6;
-      controls_8 <= controls_7;
     end
   end
 
@@ -265,8 +262,7 @@ module kse_bcast (
     if (!stall) begin
       select_5 <= select_4;
       select_6 <= select_5;
-      select_7 <= select_6;
-      shift_8 <= shifts[select_7[3]][select_7[2:0]];
+      shift_7 <= shifts[select_6[3]][select_6[2:0]];
     end
   end
 
@@ -280,12 +276,12 @@ module kse_bcast (
   assign held_select = controls_5[HELD_SELECT];
   assign held_load0 = controls_6[HELD_LOAD0];
   assign held_load1 = controls_6[HELD_LOAD1];
-  assign acc_enable = controls_7[ACC_ENABLE];
-  assign acc_select = controls_7[ACC_SELECT];
-  assign acc_replace = controls_7[ACC_REPLACE];
-  assign acc_conj = controls_7[ACC_CONJ];
-  assign round_enable = controls_8[ROUND];
-  assign round_select = controls_8[ACC_SELECT];
-  assign round_shift = shift_8;
+  assign acc_enable = controls_6[ACC_ENABLE];
+  assign acc_select = controls_6[ACC_SELECT];
+  assign acc_replace = controls_6[ACC_REPLACE];
+  assign acc_conj = controls_6[ACC_CONJ];
+  assign round_enable = controls_7[ROUND];
+  assign round_select = controls_7[ACC_SELECT];
+  assign round_shift = shift_7;
 
 endmodule

@@ -27,13 +27,13 @@ module kse_lane (
   input  logic        held_load0,
   input  logic        held_load1,
 
-  // accumulate, stage 7
+  // accumulate, registered here in stage 6
   input  logic        acc_enable,
   input  logic        acc_select,
   input  logic        acc_replace,
   input  logic        acc_conj,
 
-  // rounding, stage 8
+  // rounding, registered here in stage 7
   input  logic        round_enable,
   input  logic        round_select,
   input  logic [5:0]  round_shift,
@@ -116,6 +116,25 @@ module kse_lane (
     low_ir <= $signed(operand[31:16]) * $signed({1'b0, x[7:0]});
   end
 
+  // Controls of stages 7 and 8, kept in the lane so that their fan-out stays local
+  logic       acc_enable_7;
+  logic       acc_select_7;
+  logic       acc_replace_7;
+  logic       acc_conj_7;
+  logic       round_enable_8;
+  logic       round_select_8;
+  logic [5:0] round_shift_8;
+
+  always_ff @(posedge gclk) begin
+    acc_enable_7 <= acc_enable;
+    acc_select_7 <= acc_select;
+    acc_replace_7 <= acc_replace;
+    acc_conj_7 <= acc_conj;
+    round_enable_8 <= round_enable;
+    round_select_8 <= round_select;
+    round_shift_8 <= round_shift;
+  end
+
   // Accumulate
   logic signed [47:0] acc_re [2];
   logic signed [47:0] acc_im [2];
@@ -133,11 +152,11 @@ module kse_lane (
   assign product_ri = (48'(high_ri) <<< 8) + 48'(low_ri);
   assign product_ir = (48'(high_ir) <<< 8) + 48'(low_ir);
 
-  assign base_re = acc_replace ? 48'sd0 : acc_re[acc_select];
-  assign base_im = acc_replace ? 48'sd0 : acc_im[acc_select];
+  assign base_re = acc_replace_7 ? 48'sd0 : acc_re[acc_select_7];
+  assign base_im = acc_replace_7 ? 48'sd0 : acc_im[acc_select_7];
 
   always_comb begin
-    if (acc_conj) begin
+    if (acc_conj_7) begin
       sum_re = base_re + product_rr + product_ii;
       sum_im = base_im + product_ri - product_ir;
     end else begin
@@ -148,7 +167,7 @@ module kse_lane (
 
   always_ff @(posedge gclk) begin
     for (int index = 0; index < 2; index++) begin
-      if (acc_enable && acc_select == 1'(index)) begin
+      if (acc_enable_7 && acc_select_7 == 1'(index)) begin
         acc_re[index] <= sum_re;
         acc_im[index] <= sum_im;
       end
@@ -163,14 +182,14 @@ module kse_lane (
   logic [15:0] rounded_im;
 
   kse_lane_round u_round_re (
-    .value  (acc_re[round_select]),
-    .shift  (round_shift),
+    .value  (acc_re[round_select_8]),
+    .shift  (round_shift_8),
     .result (rounded_re)
   );
 
   kse_lane_round u_round_im (
-    .value  (acc_im[round_select]),
-    .shift  (round_shift),
+    .value  (acc_im[round_select_8]),
+    .shift  (round_shift_8),
     .result (rounded_im)
   );
 
@@ -180,8 +199,8 @@ module kse_lane (
   logic        load0;
   logic        load1;
 
-  assign load0 = advance && round_enable && !round_select;
-  assign load1 = advance && round_enable && round_select;
+  assign load0 = advance && round_enable_8 && !round_select_8;
+  assign load1 = advance && round_enable_8 && round_select_8;
 
   always_ff @(posedge clk) begin
     if (load0) begin

@@ -291,8 +291,8 @@ module kse_sched #(
   end
 
   // Issue side
-  localparam logic [1:0] ISSUE_HOLD = 2'd0;
-  localparam logic [1:0] ISSUE_PAIRS = 2'd1;
+  localparam logic [1:0] ISSUE_HELD = 2'd0;
+  localparam logic [1:0] ISSUE_COLUMNS = 2'd1;
   localparam logic [1:0] ISSUE_TARGETS = 2'd2;
 
   logic [GROUP_BITS-1:0] issue_group;
@@ -319,18 +319,8 @@ module kse_sched #(
   // Calibration steps start on even cycles
   assign issue_go = issue_active && !stall && !(issue_type == CALIBRATION && !issue_half && phase_odd);
 
-  always_comb begin
-    inner_end = 1'b0;
-    if (issue_type == SYNTHESIS) begin
-      inner_end = issue_half && issue_inner == 6'd47;
-    end else begin
-      case (issue_phase)
-        ISSUE_HOLD: inner_end = 1'b0;
-        ISSUE_PAIRS: inner_end = 1'b0;
-        default: inner_end = issue_half && issue_inner == 6'd7;
-      endcase
-    end
-  end
+  assign inner_end = issue_half && (issue_type == SYNTHESIS ? issue_inner == 6'd47
+                                                             : issue_phase == ISSUE_TARGETS && issue_inner == 6'd7);
 
   assign outer_end = inner_end && (issue_type == SYNTHESIS ? issue_outer[1:0] == 2'd3 : issue_outer == 5'd23);
   assign issue_end = issue_go && outer_end && issue_last_group;
@@ -342,7 +332,7 @@ module kse_sched #(
       issue_outer <= 5'd0;
       issue_inner <= 6'd0;
       issue_inner_mod3 <= 2'd0;
-      issue_phase <= ISSUE_HOLD;
+      issue_phase <= ISSUE_HELD;
       issue_half <= 1'b0;
       issue_row_mod3 <= 2'd0;
     end else if (issue_go) begin
@@ -353,12 +343,12 @@ module kse_sched #(
           issue_inner_mod3 <= (inner_end || issue_inner_mod3 == 2'd2) ? 2'd0 : issue_inner_mod3 + 2'd1;
         end else begin
           case (issue_phase)
-            ISSUE_HOLD: begin
-              issue_phase <= ISSUE_PAIRS;
+            ISSUE_HELD: begin
+              issue_phase <= ISSUE_COLUMNS;
               issue_inner <= 6'd0;
               issue_inner_mod3 <= 2'd0;
             end
-            ISSUE_PAIRS: begin
+            ISSUE_COLUMNS: begin
               if (issue_inner == row_last) begin
                 issue_phase <= ISSUE_TARGETS;
                 issue_inner <= 6'd0;
@@ -371,7 +361,7 @@ module kse_sched #(
               issue_inner <= inner_end ? 6'd0 : issue_inner + 6'd1;
               issue_inner_mod3 <= 2'd0;
               if (inner_end) begin
-                issue_phase <= ISSUE_HOLD;
+                issue_phase <= ISSUE_HELD;
               end
             end
           endcase
@@ -420,12 +410,12 @@ module kse_sched #(
       next_shift = !issue_half && issue_inner_mod3 != 2'd0;
     end else begin
       case (issue_phase)
-        ISSUE_HOLD: begin
+        ISSUE_HELD: begin
           next_load = !issue_half || issue_row_mod3 == 2'd2;
           next_shift = issue_half && issue_row_mod3 != 2'd2;
           next_pair_check = !issue_half && issue_row_mod3 == 2'd2;
         end
-        ISSUE_PAIRS: begin
+        ISSUE_COLUMNS: begin
           next_load = !issue_half && issue_inner_mod3 == 2'd0;
           next_shift = !issue_half && issue_inner_mod3 != 2'd0;
           next_update = issue_half || issue_inner != row_last;
@@ -456,8 +446,8 @@ module kse_sched #(
       valid_1 <= issue_go;
       item_read <= issue_go && issue_type == SYNTHESIS;
       item_use_held <= issue_go && next_use_held;
-      item_held_load0 <= issue_go && issue_type == CALIBRATION && issue_phase == ISSUE_HOLD && !issue_half;
-      item_held_load1 <= issue_go && issue_type == CALIBRATION && issue_phase == ISSUE_HOLD && issue_half;
+      item_held_load0 <= issue_go && issue_type == CALIBRATION && issue_phase == ISSUE_HELD && !issue_half;
+      item_held_load1 <= issue_go && issue_type == CALIBRATION && issue_phase == ISSUE_HELD && issue_half;
       item_acc_enable <= issue_go && (issue_type == SYNTHESIS || next_update);
       item_round <= issue_go && issue_type == SYNTHESIS && issue_inner == 6'd47;
     end
