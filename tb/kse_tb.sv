@@ -443,14 +443,79 @@ module kse_tb;
     u_source.start(meta[0], with_stalls);
   endtask
 
+  // Register reads alongside the traffic. Counters never fall, sticky error
+  // bits can only be those of the case's end, and STATUS[7] is set exactly
+  // when neither set is valid. With disturb set, TIKHONOV and PIVOT_FLOOR are
+  // overwritten once a solve runs, which must not change that solve.
+  logic monitor_stop;
+  logic monitor_running;
+  int   monitor_solves_seen;
+
+  task automatic monitor_registers(input string name, input logic [31:0] meta [16], input logic disturb);
+    logic [31:0] data;
+    logic [31:0] last_done;
+    logic [31:0] last_skipped;
+    logic [31:0] last_solves;
+    logic [7:0]  status;
+    logic        disturbed;
+
+    last_done = 32'd0;
+    last_skipped = 32'd0;
+    last_solves = 32'd0;
+    disturbed = 1'b0;
+    monitor_solves_seen = 0;
+    monitor_running = 1'b1;
+    while (!monitor_stop) begin
+      u_ring.access(1'b0, STATUS, 32'd0, data, status);
+      if (status != 8'd0)
+        fail($sformatf("case %s: STATUS read during traffic answered status %0d", name, status));
+      else if (data[31:8] != 24'd0 || data[7] != !(data[3] || data[4]))
+        fail($sformatf("case %s: STATUS reads 0x%08h during traffic", name, data));
+      if (status == 8'd0 && data[2]) begin
+        monitor_solves_seen++;
+        if (disturb && !disturbed) begin
+          write_register(TIKHONOV, 32'h7F000000);
+          write_register(PIVOT_FLOOR, 32'h7F000000);
+          disturbed = 1'b1;
+        end
+      end
+      u_ring.access(1'b0, ERROR, 32'd0, data, status);
+      if (status == 8'd0 && (data & ~meta[4]) != 32'd0)
+        fail($sformatf("case %s: ERROR reads 0x%08h during traffic, expected bits of 0x%08h only", name, data, meta[4]));
+      u_ring.access(1'b0, LINES_DONE, 32'd0, data, status);
+      if (status == 8'd0 && (data < last_done || data > meta[5]))
+        fail($sformatf("case %s: LINES_DONE reads %0d during traffic after %0d, %0d at the end", name, data, last_done, meta[5]));
+      last_done = data;
+      u_ring.access(1'b0, LINES_SKIPPED, 32'd0, data, status);
+      if (status == 8'd0 && (data < last_skipped || data > meta[6]))
+        fail($sformatf("case %s: LINES_SKIPPED reads %0d during traffic after %0d, %0d at the end", name, data, last_skipped, meta[6]));
+      last_skipped = data;
+      u_ring.access(1'b0, SOLVES, 32'd0, data, status);
+      if (status == 8'd0 && (data[15:0] < last_solves[15:0] || data[31:16] < last_solves[31:16]
+                             || data[15:0] > meta[7][15:0] || data[31:16] > meta[7][31:16]))
+        fail($sformatf("case %s: SOLVES reads 0x%08h during traffic after 0x%08h, 0x%08h at the end", name, data, last_solves, meta[7]));
+      last_solves = data;
+    end
+    if (disturb && !disturbed)
+      fail($sformatf("case %s: no solve was seen running, so the solve's copy of TIKHONOV and PIVOT_FLOOR went untested", name));
+    monitor_running = 1'b0;
+  endtask
+
   task automatic run_case(input string name, input logic with_stalls);
     logic [31:0] meta [16];
 
     load_case(name, meta);
     write_register(TIKHONOV, meta[2]);
     write_register(PIVOT_FLOOR, meta[3]);
+    monitor_stop = 1'b0;
+    monitor_running = 1'b1;
+    fork
+      monitor_registers(name, meta, with_stalls);
+    join_none
     start_stream(meta, with_stalls);
     wait_stream(name, meta);
+    monitor_stop = 1'b1;
+    wait (!monitor_running);
     check_case_end(name, meta, 1'b1);
     $display("[%0t] case %s: %0d beats in, %0d out, %0d lines", $realtime, name, meta[0], meta[1], meta[9]);
   endtask
@@ -469,6 +534,14 @@ module kse_tb;
     for (int beat = 0; beat < beats; beat++)
       u_source.put(beat, line_beat(line, cal, beat, beat == beats - 1));
     u_source.start(beats, 1'b0);
+  endtask
+
+  // Whole lines first, first + 1, ... with correct tags
+  task automatic send_lines(input int first, input int count, input logic cal);
+    for (int line = 0; line < count; line++)
+      for (int beat = 0; beat < 512; beat++)
+        u_source.put(512 * line + beat, line_beat(first + line, cal, beat, beat == 511));
+    u_source.start(512 * count, 1'b0);
   endtask
 
   task automatic wait_input(input int cycles, input string what);
@@ -507,28 +580,22 @@ module kse_tb;
   task automatic test_stalls();
     logic        done;
     logic [31:0] data;
-    logic [31:0] lines_done;
     logic [7:0]  status;
 
     reset_both();
     u_source.seed(seed);
     u_sink.seed(seed);
     done = 1'b0;
-    lines_done = 32'd0;
     fork
       begin
         run_case("workload", 1'b1);
         done = 1'b1;
       end
-      // ring reads in the middle of the traffic
+      // a second master of ring reads in the middle of the traffic
       while (!done) begin
         u_ring.access(1'b0, ID, 32'd0, data, status);
         if (status != 8'd0 || data !== ID_VALUE)
           fail($sformatf("ID read during traffic: status %0d, 0x%08h", status, data));
-        u_ring.access(1'b0, LINES_DONE, 32'd0, data, status);
-        if (status != 8'd0 || data < lines_done)
-          fail($sformatf("LINES_DONE read during traffic: status %0d, 0x%08h after 0x%08h", status, data, lines_done));
-        lines_done = data;
       end
     join
     if (u_sink.longest_stall < 200)
@@ -846,6 +913,24 @@ module kse_tb;
       expect_register(ERROR, 32'h0, $sformatf("case %s, cleared", names[i]));
       expect_irq(32'h0, $sformatf("case %s, cleared", names[i]));
     end
+
+    // CTRL.clear after a triple: the solve that line 14 starts has no triple
+    reset_core();
+    u_sink.start(0, 1'b0);
+    send_lines(10, 3, 1'b1);
+    wait_input(3000, "ACS lines 10 to 12");
+    repeat (45000) @(posedge clk);
+    write_register(CTRL, 32'h3);
+    send_lines(14, 1, 1'b0);
+    wait_input(QUIET_LIMIT, "line 14 after CTRL.clear");
+    wait_idle("CTRL.clear");
+    read_register(ERROR, error_bits);
+    if (!error_bits[3])
+      fail($sformatf("CTRL.clear after a triple: ERROR reads 0x%08h, no_triple not set", error_bits));
+    expect_register(SOLVES, 32'h00010000, "CTRL.clear after a triple");
+    expect_register(LINES_DONE, 32'h0, "CTRL.clear after a triple");
+    if (u_sink.received != 0)
+      fail($sformatf("CTRL.clear after a triple: %0d output beats", u_sink.received));
   endtask
 
   // +test=short_reset
