@@ -274,7 +274,11 @@ The solver runs on the store in place, one complex multiply-add a cycle, with
 four FP32 multipliers and four FP32 adders. Every dot product is a plain
 sequential sum in the order given; four or eight independent dot products are
 interleaved in the adder pipeline, so the pipeline depth does not change any
-result. A complex product u' v, where u comes from the solver's 48-word
+result. The register file holds 11 words: a Cholesky dot product longer than
+eight terms runs in chunks of eight, and each chunk writes its partial sum
+back over A(i, k) for the next chunk to continue from. That keeps the order of
+every sum, and costs about 2,600 cycles a solve against a 48-word file, which
+would add 0.2 mm2. A complex product u' v, where u comes from the solver's 48-word
 register file and u' = conj(u) where marked, is
 
    re = fsub(fmul(u'.re, v.re), fmul(u'.im, v.im)),
@@ -288,7 +292,9 @@ register file and u' = conj(u) where marked, is
    loaded into the register file. For each row i = k to 47,
    s = A(i, k) - sum over j = 0 to k - 1 of L(i, j) conj(L(k, j)), taken as
    s = fsub(s, q_j) in increasing j. For i = k, d = s.re is the pivot. If d is
-   not a positive normal number of at least ``PIVOT_FLOOR``, the solve aborts.
+   not a positive normal number of at least ``PIVOT_FLOOR``, the solve aborts
+   (a NaN floor aborts every solve; a floor of zero or below accepts every
+   positive normal pivot).
    Otherwise r = rsqrt(d) is stored as R(k), L(k, k) = {+0, fmul(d, r)} and,
    for i > k, L(i, k) = {fmul(s.im, r), fmul(s.re, r)}.
 3. Forward substitution, row i = 0 to 47, with row i of L in the register
@@ -302,8 +308,9 @@ register file and u' = conj(u) where marked, is
 5. Block floating point. For each target, E_t is the largest exponent field
    over the 96 parts of W(., t); k_t = 47 when E_t = 0, else
    k_t = clamp(141 - E_t, 0, 47). Each part becomes
-   sat16(round to nearest even of W x 2^k_t), and the weights and the eight
-   shifts are written to the set that no frame uses.
+   sat16(round to nearest even of W x 2^k_t), where an infinity saturates by
+   its sign and a NaN gives 0, and the weights and the eight shifts are
+   written to the set that no frame uses.
 
 A solve also aborts at once when no triple has been accumulated since the
 store was last cleared; that sets ``no_triple``, and a pivot below the floor
@@ -312,8 +319,8 @@ solve, from its start, makes the next triple start fresh and forgets the
 triples accumulated so far, so a second solve marker with no new triple
 aborts at once.
 
-The solve takes about 40,000 cycles; the model's figure is in the cycle counts
-below. A completed solve writes its set only once no queued or
+A solve takes 48,382 cycles (measured on the RTL), not counting a wait for
+its set to come free. A completed solve writes its set only once no queued or
 running job uses that set, so it never writes a set in use.
 
 Reciprocal square root
@@ -381,8 +388,8 @@ From the model at LANES = 12 (model/kse_model.py, ``--counts``):
      - 1,632 (1,560 updates)
    * - one calibration triple
      - 35,904
-   * - one solve
-     - model figure, ``--counts``
+   * - one solve (RTL, solver unit test)
+     - 48,382
 
 Timing budget
 -------------
