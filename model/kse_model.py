@@ -649,7 +649,8 @@ class Kse:
             if p is not None and p.number % 2 == 0 and (p.number < 254 or p.cal):
                 self.lines_skipped += 1
                 self.note("line %d skipped at a new frame" % (p.number + 1))
-        elif q > p.number + 2:
+        elif q > p.number + 2 or (q == p.number + 2 and p.number % 2):
+            # an even line was lost
             self.error |= ERROR_SEQ
             skipped = [m for m in range(p.number + 1, q) if m % 2]
             self.lines_skipped += len(skipped)

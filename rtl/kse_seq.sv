@@ -216,7 +216,7 @@ module kse_seq (
   assign in_frame = newest_valid && (q > p);
   assign plan_drop = (line_num[0] && !line_cal) || ((line_num == 8'd255) && newest_valid && (newest_line == 8'd254) && !newest_cal);
   assign plan_missing = in_frame && (q == p + 9'd2) && !p[0];
-  assign plan_gap = in_frame && (q > p + 9'd2);
+  assign plan_gap = in_frame && ((q > p + 9'd2) || ((q == p + 9'd2) && p[0]));
   assign plan_triple = line_cal && in_frame && newest_cal && (q == p + 9'd1) && second_valid && second_cal && ({1'b0, second_line} + 9'd2 == q);
   assign plan_closing = !line_cal && newest_valid && newest_cal;
   assign plan_last = !line_cal && (line_num == 8'd254);
