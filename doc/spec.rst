@@ -345,7 +345,9 @@ Weight sets and frames
 There are two sets, in two 512 x 32 macros. The solver writes the set that
 the current frame does not use, and set 0 while no set is valid. The set of a frame is chosen when
 the frame's first beat is accepted: a completed solve that is waiting becomes
-active then. Every synthesis job carries its frame's set through its weight
+active then, unless another solve is running, which may be rewriting that
+set; the frame then keeps the set it had, and the next frame takes the newer
+one. Every synthesis job carries its frame's set through its weight
 reads and its rounding, so a frame never mixes two sets, even when its last
 lines are synthesized after the next frame has started. When no set is valid,
 a completed solve becomes active at once and the current frame takes it. With

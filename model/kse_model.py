@@ -617,7 +617,8 @@ class Kse:
         if self.newest is None or record.number <= self.newest.number:
             self.frame += 1
             self.frame_starts.append(self.now)
-            if self.waiting:
+            # a waiting set that a running solve may be rewriting is taken by the next frame instead
+            if self.waiting and self.solver_state == "idle":
                 self.frame_set = 1 - self.frame_set
                 self.waiting = False
             self.note("frame %d starts at line %d with set %d" % (self.frame, record.number, self.frame_set))

@@ -497,7 +497,8 @@ module kse_seq (
       if (solve_done) begin
         set_valid[wr_set] <= 1'b1;
       end
-      if (grant_now && new_frame && waiting_now) begin
+      // A waiting set that a running solve may be rewriting is left to the next frame
+      if (grant_now && new_frame && waiting_now && !solver_active) begin
         frame_set <= !frame_set;
         waiting <= 1'b0;
       end else if (solve_done && !any_valid) begin
