@@ -247,10 +247,12 @@ def define_cases():
                   + frame3, {}))
 
     # full-rate ACS block at the frame end, line 255 rules, short frames that
-    # stop at 100, a restart at 0
-    cases.append(("frames", "ACS 252-255; frames 250-254, 96-100, 3 x 98-100, 0-2",
-                  lines(f, [252, 253, 254, 255], 1) + lines(f, [250, 252, 254]) + lines(f, [96, 98, 100])
-                  + lines(f, [98, 100]) + lines(f, [98, 100]) + lines(f, [98, 100])
+    # stop at 100, a restart at 0; the frame of a lone ACS line 254 loses 255,
+    # and the next frame's first line closes calibration with no triple while
+    # set 0 stays valid
+    cases.append(("frames", "ACS 252-255; frames 250-254, 254 (ACS), 96-100, 3 x 98-100, 0-2",
+                  lines(f, [252, 253, 254, 255], 1) + lines(f, [250, 252, 254]) + lines(f, [254], 1)
+                  + lines(f, [96, 98, 100]) + lines(f, [98, 100]) + lines(f, [98, 100]) + lines(f, [98, 100])
                   + lines(f, [0, 2]), {}))
 
     # core reset in mid-traffic; the second part starts from reset with no set

@@ -15,7 +15,7 @@ EXPECTED = {
     "edges": (0x00, 8, 0, 0x00002, 0x38, [253, 255, 245, 251, 253, 255, 253, 255]),
     "swap": (0x00, 12, 2, 0x00002, 0x38, [3, 1, 7, 9, 11, 13, 15, 17, 19, 21, 1, 3]),
     "cal_twice": (0x00, 3, 2, 0x00002, 0x38, [3, 5, 1]),
-    "frames": (0x00, 9, 4, 0x00001, 0x08, [251, 253, 255, 97, 99, 99, 99, 99, 1]),
+    "frames": (0x08, 9, 5, 0x10001, 0x08, [251, 253, 255, 97, 99, 99, 99, 99, 1]),
     "reset_core_a": (0x00, 5, 0, 0x00001, 0x08, [13, 15, 17, 19, 21]),
     "reset_core_b": (0x10, 2, 4, 0x00001, 0x08, [37, 39]),
     "err_tag": (0x01, 0, 1, 0x00000, 0x80, []),
@@ -61,7 +61,7 @@ def test_input_lines_count():
         assert sum((beat >> 140) & 1 for beat in inputs) == meta[9]
 
 
-@pytest.mark.parametrize("name", ["workload", "reset_core_b", "err_tag", "err_seq", "err_pivot",
+@pytest.mark.parametrize("name", ["workload", "frames", "reset_core_b", "err_tag", "err_seq", "err_pivot",
                                   "err_no_triple", "err_no_weights"])
 def test_committed_cases_are_current(name, tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--only", name])
