@@ -5,7 +5,8 @@
 // capture register two cycles later, so a small skid buffer keeps the weights
 // of the items in stages 3 and 4 while the engine stalls. From stage 5 on, one
 // register group drives every lane with the weight and the controls of stages
-// 5 and 6, and with those of stages 7 and 8 a stage early for the lanes to keep.
+// 5 and 6, and with those of stages 7 and 8 a stage early for the lanes to keep
+// (the target's shift two stages early).
 
 module kse_bcast (
   input  logic        clk,
@@ -243,8 +244,7 @@ module kse_bcast (
   logic [CONTROLS-1:0] controls_6;
   logic [CONTROLS-1:0] controls_7;
   logic [3:0]          select_5;
-  logic [3:0]          select_6;
-  logic [5:0]          shift_7;
+  logic [5:0]          shift_6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,8 +261,7 @@ module kse_bcast (
   always_ff @(posedge clk) begin
     if (!stall) begin
       select_5 <= select_4;
-      select_6 <= select_5;
-      shift_7 <= shifts[select_6[3]][select_6[2:0]];
+      shift_6 <= shifts[select_5[3]][select_5[2:0]];
     end
   end
 
@@ -282,6 +281,6 @@ module kse_bcast (
   assign acc_conj = controls_6[ACC_CONJ];
   assign round_enable = controls_7[ROUND];
   assign round_select = controls_7[ACC_SELECT];
-  assign round_shift = shift_7;
+  assign round_shift = shift_6;
 
 endmodule

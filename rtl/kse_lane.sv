@@ -33,7 +33,7 @@ module kse_lane (
   input  logic        acc_replace,
   input  logic        acc_conj,
 
-  // rounding, registered here in stage 7
+  // rounding, registered here in stage 7 (the shift in stage 6)
   input  logic        round_enable,
   input  logic        round_select,
   input  logic [5:0]  round_shift,
@@ -121,6 +121,7 @@ module kse_lane (
   logic       acc_select_7;
   logic       acc_replace_7;
   logic       acc_conj_7;
+  logic [5:0] round_shift_7;
   logic       round_enable_8;
   logic       round_select_8;
   logic [5:0] round_shift_8;
@@ -130,14 +131,16 @@ module kse_lane (
     acc_select_7 <= acc_select;
     acc_replace_7 <= acc_replace;
     acc_conj_7 <= acc_conj;
+    round_shift_7 <= round_shift;
     round_enable_8 <= round_enable;
     round_select_8 <= round_select;
-    round_shift_8 <= round_shift;
+    round_shift_8 <= round_shift_7;
   end
 
   // Accumulate
   logic signed [47:0] acc_re [2];
   logic signed [47:0] acc_im [2];
+  logic signed [47:0] half;
   logic signed [47:0] base_re;
   logic signed [47:0] base_im;
   logic signed [47:0] product_rr;
@@ -152,8 +155,12 @@ module kse_lane (
   assign product_ri = (48'(high_ri) <<< 8) + 48'(low_ri);
   assign product_ir = (48'(high_ir) <<< 8) + 48'(low_ir);
 
-  assign base_re = acc_replace_7 ? 48'sd0 : acc_re[acc_select_7];
-  assign base_im = acc_replace_7 ? 48'sd0 : acc_im[acc_select_7];
+  // A pair starts from half of the last place kept by its shift, so that the
+  // pair-end rounding is a plain shift: floor((acc + 2^(k - 1)) / 2^k) is
+  // floor(acc / 2^k) + acc[k - 1]. Calibration products start from zero.
+  assign half = (acc_conj_7 || round_shift_7 == 6'd0) ? 48'sd0 : 48'sd1 <<< (round_shift_7 - 6'd1);
+  assign base_re = acc_replace_7 ? half : acc_re[acc_select_7];
+  assign base_im = acc_replace_7 ? half : acc_im[acc_select_7];
 
   always_comb begin
     if (acc_conj_7) begin
