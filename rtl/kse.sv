@@ -282,7 +282,7 @@ module kse #(
   logic              item_acc_enable;
   logic              item_acc_select;
   logic              item_acc_replace;
-  logic              item_acc_conj;
+  logic              item_acc_calibration;
   logic              item_round;
   logic              stall;
   logic              lane_advance;
@@ -335,7 +335,7 @@ module kse #(
     .item_acc_enable  (item_acc_enable),
     .item_acc_select  (item_acc_select),
     .item_acc_replace (item_acc_replace),
-    .item_acc_conj    (item_acc_conj),
+    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
     .stall            (stall),
     .lane_advance     (lane_advance),
@@ -397,7 +397,7 @@ module kse #(
   logic        acc_enable;
   logic        acc_select;
   logic        acc_replace;
-  logic        acc_conj;
+  logic        acc_calibration;
   logic        round_enable;
   logic        round_select;
   logic [5:0]  round_shift;
@@ -417,7 +417,7 @@ module kse #(
     .item_acc_enable  (item_acc_enable),
     .item_acc_select  (item_acc_select),
     .item_acc_replace (item_acc_replace),
-    .item_acc_conj    (item_acc_conj),
+    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
     .w_wr_valid       (w_wr_valid),
     .w_wr_set         (w_wr_set),
@@ -435,7 +435,7 @@ module kse #(
     .acc_enable       (acc_enable),
     .acc_select       (acc_select),
     .acc_replace      (acc_replace),
-    .acc_conj         (acc_conj),
+    .acc_calibration         (acc_calibration),
     .round_enable     (round_enable),
     .round_select     (round_select),
     .round_shift      (round_shift)
@@ -481,7 +481,7 @@ module kse #(
       .acc_enable   (acc_enable),
       .acc_select   (acc_select),
       .acc_replace  (acc_replace),
-      .acc_conj     (acc_conj),
+      .acc_calibration     (acc_calibration),
       .round_enable (round_enable),
       .round_select (round_select),
       .round_shift  (round_shift),

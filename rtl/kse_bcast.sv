@@ -25,7 +25,7 @@ module kse_bcast (
   input  logic        item_acc_enable,
   input  logic        item_acc_select,
   input  logic        item_acc_replace,
-  input  logic        item_acc_conj,
+  input  logic        item_acc_calibration,
   input  logic        item_round,
 
   // solver writes
@@ -47,7 +47,7 @@ module kse_bcast (
   output logic        acc_enable,
   output logic        acc_select,
   output logic        acc_replace,
-  output logic        acc_conj,
+  output logic        acc_calibration,
   output logic        round_enable,
   output logic        round_select,
   output logic [5:0]  round_shift
@@ -61,7 +61,7 @@ module kse_bcast (
   localparam int ACC_ENABLE = 4;
   localparam int ACC_SELECT = 5;
   localparam int ACC_REPLACE = 6;
-  localparam int ACC_CONJ = 7;
+  localparam int ACC_CALIBRATION = 7;
   localparam int ROUND = 8;
   localparam int CONTROLS = 9;
 
@@ -74,7 +74,7 @@ module kse_bcast (
   assign item_controls[ACC_ENABLE] = item_acc_enable;
   assign item_controls[ACC_SELECT] = item_acc_select;
   assign item_controls[ACC_REPLACE] = item_acc_replace;
-  assign item_controls[ACC_CONJ] = item_acc_conj;
+  assign item_controls[ACC_CALIBRATION] = item_acc_calibration;
   assign item_controls[ROUND] = item_round;
 
   // Stage 2: read request
@@ -278,7 +278,7 @@ module kse_bcast (
   assign acc_enable = controls_6[ACC_ENABLE];
   assign acc_select = controls_6[ACC_SELECT];
   assign acc_replace = controls_6[ACC_REPLACE];
-  assign acc_conj = controls_6[ACC_CONJ];
+  assign acc_calibration = controls_6[ACC_CALIBRATION];
   assign round_enable = controls_7[ROUND];
   assign round_select = controls_7[ACC_SELECT];
   assign round_shift = shift_6;

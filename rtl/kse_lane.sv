@@ -31,7 +31,7 @@ module kse_lane (
   input  logic        acc_enable,
   input  logic        acc_select,
   input  logic        acc_replace,
-  input  logic        acc_conj,
+  input  logic        acc_calibration,
 
   // rounding, registered here in stage 7 (the shift in stage 6)
   input  logic        round_enable,
@@ -59,9 +59,8 @@ module kse_lane (
     .gclk    (gclk)
   );
 
-  // Operands
+  // Samples and held rows
   logic [31:0] x;
-  logic [31:0] operand;
   logic [31:0] held0;
   logic [31:0] held1;
 
@@ -70,16 +69,6 @@ module kse_lane (
       x <= x_load_data;
     end else if (x_shift) begin
       x <= x_shift_in;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!use_held) begin
-      operand <= weight;
-    end else if (held_select) begin
-      operand <= held1;
-    end else begin
-      operand <= held0;
     end
   end
 
@@ -94,33 +83,57 @@ module kse_lane (
 
   assign x_out = x;
 
-  // Partial products: the sample is split into a signed high and an unsigned
-  // low byte so that the multiply spans two stages
-  logic signed [23:0] high_rr;
-  logic signed [23:0] high_ii;
-  logic signed [23:0] high_ri;
-  logic signed [23:0] high_ir;
-  logic signed [23:0] low_rr;
-  logic signed [23:0] low_ii;
-  logic signed [23:0] low_ri;
-  logic signed [23:0] low_ir;
+  // Operand a, conjugated for calibration, with the sum of its parts for the
+  // three-multiply complex product:
+  //   k1 = xr (ar + ai), k2 = ar (xi - xr), k3 = ai (xr + xi),
+  //   re = k1 - k3, im = k1 + k2
+  logic [31:0]        selected;
+  logic signed [16:0] selected_imag;
+  logic signed [15:0] operand_real;
+  logic signed [16:0] operand_imag;
+  logic signed [16:0] operand_sum;
+
+  assign selected = !use_held ? weight : held_select ? held1 : held0;
+  assign selected_imag = use_held ? -17'(signed'(selected[31:16])) : 17'(signed'(selected[31:16]));
 
   always_ff @(posedge gclk) begin
-    high_rr <= $signed(operand[15:0]) * $signed(x[15:8]);
-    high_ii <= $signed(operand[31:16]) * $signed(x[31:24]);
-    high_ri <= $signed(operand[15:0]) * $signed(x[31:24]);
-    high_ir <= $signed(operand[31:16]) * $signed(x[15:8]);
-    low_rr <= $signed(operand[15:0]) * $signed({1'b0, x[7:0]});
-    low_ii <= $signed(operand[31:16]) * $signed({1'b0, x[23:16]});
-    low_ri <= $signed(operand[15:0]) * $signed({1'b0, x[23:16]});
-    low_ir <= $signed(operand[31:16]) * $signed({1'b0, x[7:0]});
+    operand_real <= selected[15:0];
+    operand_imag <= selected_imag;
+    operand_sum <= 17'(signed'(selected[15:0])) + selected_imag;
+  end
+
+  // Partial products, split into a signed high and an unsigned low byte of one
+  // factor so that each multiply spans two stages
+  logic signed [15:0] x_real;
+  logic signed [15:0] x_imag;
+  logic signed [16:0] x_difference;
+  logic signed [16:0] x_sum;
+  logic signed [24:0] high1;
+  logic signed [24:0] low1;
+  logic signed [24:0] high2;
+  logic signed [24:0] low2;
+  logic signed [25:0] high3;
+  logic signed [25:0] low3;
+
+  assign x_real = x[15:0];
+  assign x_imag = x[31:16];
+  assign x_difference = 17'(x_imag) - 17'(x_real);
+  assign x_sum = 17'(x_real) + 17'(x_imag);
+
+  always_ff @(posedge gclk) begin
+    high1 <= operand_sum * $signed(x_real[15:8]);
+    low1 <= operand_sum * $signed({1'b0, x_real[7:0]});
+    high2 <= x_difference * $signed(operand_real[15:8]);
+    low2 <= x_difference * $signed({1'b0, operand_real[7:0]});
+    high3 <= x_sum * $signed(operand_imag[16:8]);
+    low3 <= x_sum * $signed({1'b0, operand_imag[7:0]});
   end
 
   // Controls of stages 7 and 8, kept in the lane so that their fan-out stays local
   logic       acc_enable_7;
   logic       acc_select_7;
   logic       acc_replace_7;
-  logic       acc_conj_7;
+  logic       acc_calibration_7;
   logic [5:0] round_shift_7;
   logic       round_enable_8;
   logic       round_select_8;
@@ -130,7 +143,7 @@ module kse_lane (
     acc_enable_7 <= acc_enable;
     acc_select_7 <= acc_select;
     acc_replace_7 <= acc_replace;
-    acc_conj_7 <= acc_conj;
+    acc_calibration_7 <= acc_calibration;
     round_shift_7 <= round_shift;
     round_enable_8 <= round_enable;
     round_select_8 <= round_select;
@@ -143,34 +156,25 @@ module kse_lane (
   logic signed [47:0] half;
   logic signed [47:0] base_re;
   logic signed [47:0] base_im;
-  logic signed [47:0] product_rr;
-  logic signed [47:0] product_ii;
-  logic signed [47:0] product_ri;
-  logic signed [47:0] product_ir;
+  logic signed [47:0] product1;
+  logic signed [47:0] product2;
+  logic signed [47:0] product3;
   logic signed [47:0] sum_re;
   logic signed [47:0] sum_im;
 
-  assign product_rr = (48'(high_rr) <<< 8) + 48'(low_rr);
-  assign product_ii = (48'(high_ii) <<< 8) + 48'(low_ii);
-  assign product_ri = (48'(high_ri) <<< 8) + 48'(low_ri);
-  assign product_ir = (48'(high_ir) <<< 8) + 48'(low_ir);
+  assign product1 = (48'(high1) <<< 8) + 48'(low1);
+  assign product2 = (48'(high2) <<< 8) + 48'(low2);
+  assign product3 = (48'(high3) <<< 8) + 48'(low3);
 
   // A pair starts from half of the last place kept by its shift, so that the
   // pair-end rounding is a plain shift: floor((acc + 2^(k - 1)) / 2^k) is
   // floor(acc / 2^k) + acc[k - 1]. Calibration products start from zero.
-  assign half = (acc_conj_7 || round_shift_7 == 6'd0) ? 48'sd0 : 48'sd1 <<< (round_shift_7 - 6'd1);
+  assign half = (acc_calibration_7 || round_shift_7 == 6'd0) ? 48'sd0 : 48'sd1 <<< (round_shift_7 - 6'd1);
   assign base_re = acc_replace_7 ? half : acc_re[acc_select_7];
   assign base_im = acc_replace_7 ? half : acc_im[acc_select_7];
 
-  always_comb begin
-    if (acc_conj_7) begin
-      sum_re = base_re + product_rr + product_ii;
-      sum_im = base_im + product_ri - product_ir;
-    end else begin
-      sum_re = base_re + product_rr - product_ii;
-      sum_im = base_im + product_ri + product_ir;
-    end
-  end
+  assign sum_re = base_re + product1 - product3;
+  assign sum_im = base_im + product1 + product2;
 
   always_ff @(posedge gclk) begin
     for (int index = 0; index < 2; index++) begin

@@ -55,7 +55,7 @@ module kse_sched #(
   output logic              item_acc_enable,
   output logic              item_acc_select,
   output logic              item_acc_replace,
-  output logic              item_acc_conj,
+  output logic              item_acc_calibration,
   output logic              item_round,
 
   // pipeline control
@@ -461,7 +461,7 @@ module kse_sched #(
       item_held_select <= issue_half;
       item_acc_select <= issue_type == SYNTHESIS && issue_half;
       item_acc_replace <= issue_type == CALIBRATION || issue_inner == 6'd0;
-      item_acc_conj <= issue_type == CALIBRATION;
+      item_acc_calibration <= issue_type == CALIBRATION;
     end
   end
 

@@ -105,7 +105,7 @@ module engine_tb;
   logic              item_acc_enable;
   logic              item_acc_select;
   logic              item_acc_replace;
-  logic              item_acc_conj;
+  logic              item_acc_calibration;
   logic              item_round;
   logic              stall;
   logic              lane_advance;
@@ -158,7 +158,7 @@ module engine_tb;
     .item_acc_enable  (item_acc_enable),
     .item_acc_select  (item_acc_select),
     .item_acc_replace (item_acc_replace),
-    .item_acc_conj    (item_acc_conj),
+    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
     .stall            (stall),
     .lane_advance     (lane_advance),
@@ -218,7 +218,7 @@ module engine_tb;
   logic        acc_enable;
   logic        acc_select;
   logic        acc_replace;
-  logic        acc_conj;
+  logic        acc_calibration;
   logic        round_enable;
   logic        round_select;
   logic [5:0]  round_shift;
@@ -238,7 +238,7 @@ module engine_tb;
     .item_acc_enable  (item_acc_enable),
     .item_acc_select  (item_acc_select),
     .item_acc_replace (item_acc_replace),
-    .item_acc_conj    (item_acc_conj),
+    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
     .w_wr_valid       (w_wr_valid),
     .w_wr_set         (w_wr_set),
@@ -256,7 +256,7 @@ module engine_tb;
     .acc_enable       (acc_enable),
     .acc_select       (acc_select),
     .acc_replace      (acc_replace),
-    .acc_conj         (acc_conj),
+    .acc_calibration         (acc_calibration),
     .round_enable     (round_enable),
     .round_select     (round_select),
     .round_shift      (round_shift)
@@ -301,7 +301,7 @@ module engine_tb;
       .acc_enable   (acc_enable),
       .acc_select   (acc_select),
       .acc_replace  (acc_replace),
-      .acc_conj     (acc_conj),
+      .acc_calibration     (acc_calibration),
       .round_enable (round_enable),
       .round_select (round_select),
       .round_shift  (round_shift),
@@ -375,6 +375,19 @@ module engine_tb;
 
   always_ff @(posedge clk) begin
     m_axis_tready <= ($urandom_range(99) >= stall_percent);
+  end
+
+  // Stall cycles by cause
+  longint window_stalls = 0;
+  longint chain_stalls = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && u_sched.window_wait) begin
+      window_stalls <= window_stalls + 1;
+    end
+    if (rst_n && u_sched.chain_wait) begin
+      chain_stalls <= chain_stalls + 1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -496,6 +509,7 @@ module engine_tb;
       $display("line interval %0d: %0d cycles", index, line_cycles[index]);
     end
     $display("cycles %0d, beats %0d, jobs %0d", cycle, beat_count, done_count);
+    $display("stall cycles: %0d waiting for windows, %0d waiting for the output", window_stalls, chain_stalls);
     if (error_count != 0) begin
       $display("FAIL engine_tb: %0d mismatches", error_count);
       $error("mismatch");
