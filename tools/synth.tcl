@@ -12,6 +12,10 @@ unset_dont_use -quiet $env(CLOCK_GATE_CELL)
 read_lef {*}$env(LEF_FILES)
 
 # Registers pair by name with the RTL and keep their polarity, for the equivalence and RTL checks.
+# Each lane is built on its own, so that its gates carry the lane's name for the placement regions
+# and no register is shared between lanes.
+set_keep_hierarchy -across $env(KEEP_MODULES)
+set_flatten_separator .
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -42,7 +46,7 @@ set_tie_cells -high $env(TIE_HIGH) -low $env(TIE_LOW)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -stages $out/stages
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
 
 report_cell_usage -flat
 report_design_area
