@@ -67,6 +67,7 @@ $(IHP)/synth/$(DESIGN_NAME).v: export LEF_FILES = $(IHP_LEFS)
 $(IHP)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
 $(IHP)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd* sg13g2_antennanp
 $(IHP)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sg13g2_slgcp_1
+$(IHP)/synth/$(DESIGN_NAME).v: export KEEP_MODULES = kse_lane
 $(IHP)/synth/$(DESIGN_NAME).v: export TIE_HIGH = sg13g2_tiehi L_HI
 $(IHP)/synth/$(DESIGN_NAME).v: export TIE_LOW = sg13g2_tielo L_LO
 $(IHP)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth $(PLATFORM_DIR)/cells.tcl
@@ -89,6 +90,7 @@ $(SKY130)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
 $(SKY130)/synth/$(DESIGN_NAME).v: export PORT_DRIVER = sky130_fd_sc_hd__buf_2
 $(SKY130)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 $(SKY130)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_1
+$(SKY130)/synth/$(DESIGN_NAME).v: export KEEP_MODULES = kse_lane
 $(SKY130)/synth/$(DESIGN_NAME).v: export TIE_HIGH = sky130_fd_sc_hd__conb_1 HI
 $(SKY130)/synth/$(DESIGN_NAME).v: export TIE_LOW = sky130_fd_sc_hd__conb_1 LO
 $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
@@ -128,3 +130,6 @@ check-floorplan: $(IHP)/place.odb
 	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/check_floorplan.log
 
 FORCE:
+
+# Simulation targets of the units and the testbench
+include $(wildcard tools/sim_*.mk)

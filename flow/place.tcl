@@ -10,6 +10,10 @@ read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Until the tree exists the SRAM clocks are timed as early as their branch will make them, so that
+# repair leaves the read paths alone and gives paths into the SRAM pins their shorter budget.
+set_clock_latency [expr {-$sram_clock_advance}] [get_pins *u_macro/A_CLK]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -77,6 +81,9 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis here, but still need buffer trees for scan.
 repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 # Worst setup paths, one per endpoint: start, end, slack and logic levels
 
-set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -slack_max 0]
+set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
 puts "place: worst setup paths (slack ns, levels, start, end)"
 foreach path $paths {
   set levels 0

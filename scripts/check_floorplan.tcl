@@ -10,6 +10,9 @@ set utilization_target 62.0
 # about a fifth of the cell area later, so the placed figure may lie up to 7 points below.
 set utilization_below 7.0
 set utilization_above 2.0
+set die_limit 7.0
+set aspect_ratio 1.4
+set aspect_tolerance 0.05
 set keepout {0 0 280 280}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set top_layer TopMetal1
@@ -56,6 +59,12 @@ proc overlaps_keepout {box} {
 proc plain {name} {
   string map {\\ {}} $name
 }
+
+# Outline: a landscape rectangle of about 1.4:1 within the die limit
+set die_mm2 [expr {[um [$die dx]] * [um [$die dy]] / 1e6}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline_area [expr {$die_mm2 <= $die_limit}] [format "die %.1f x %.1f um, %.3f mm2 (at most %.1f)" [um [$die dx]] [um [$die dy]] $die_mm2 $die_limit]
+verdict outline_shape [expr {abs($aspect - $aspect_ratio) <= $aspect_tolerance}] [format "width over height %.3f (%.2f within %.2f)" $aspect $aspect_ratio $aspect_tolerance]
 
 # Macros by wrapper name
 set macros {}
