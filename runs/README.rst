@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.27 ns setup uncertainty, from placement parasitics and ideal
+clocks until the tree is built. Area is the die unless the stage is synthesis, where it is the
+cells and macros as synthesized. The RTL column gives the last commit under ``rtl/`` when the run
+started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - 96908aa
+     - IHP synthesis, flat
+     - estimate met
+     -
+     -
+     -
+     -
+     - 164,411 cells, 4.036 mm2
+     - synth_first.rst
+   * - place-1
+     - 215f6c3
+     - placement, no timing repair
+     - -8.238
+     - -4401.3
+     -
+     -
+     -
+     - 7.881 mm2
+     - place_first.rst
+   * - place-2
+     - bd256f9
+     - placement, no timing repair
+     - -16.459
+     - -6941.7
+     -
+     -
+     -
+     - 8.086 mm2
+     - place_first.rst
+   * - place-2r
+     - bd256f9
+     - place-2 with setup repair (trial)
+     - -1.682
+     - -417.1
+     -
+     -
+     -
+     - 8.086 mm2
+     - place_first.rst
+   * - sky130-1
+     - bd256f9
+     - sky130 reference synthesis
+     - estimate -3.95
+     -
+     -
+     -
+     -
+     - 126,035 cells, 8.574 mm2
+     - synth_first.rst
+   * - place-3
+     - 9f37e91
+     - placement with setup repair
+     - -0.028
+     - -0.028
+     - +0.386
+     -
+     -
+     - 7.900 mm2
+     - place_first.rst
