@@ -107,7 +107,9 @@ module kse_sched #(
   logic       issue_active;
   logic       issue_end;
 
-  assign job_ready = !queued[write_index];
+  // A triple is taken only when it can start at once, so that its fresh flag
+  // belongs to the cycle in which it starts
+  assign job_ready = !queued[write_index] && !(job_type == CALIBRATION && (queued[0] || queued[1]));
   assign job_accept = job_valid && job_ready;
   assign fetch_active = queued[fetch_index] && !fetched[fetch_index];
   assign issue_active = queued[issue_index];
