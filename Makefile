@@ -100,8 +100,8 @@ $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
 	grep -E "FLOW-040|Chip area" $(SKY130)/synth/synth.log
 
 # IHP layout
-floorplan: $(IHP)/floorplan.odb
-place: $(IHP)/place.odb
+floorplan: $(IHP)/floorplan/$(DESIGN_NAME).odb
+place: $(IHP)/place/$(DESIGN_NAME).odb
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl
@@ -112,22 +112,27 @@ $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
 $(BUILD)/keys/place: FORCE $(BUILD)/keys/floorplan
 	$(call key,$@,$(BUILD)/keys/floorplan $(PLACE_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
 
-$(IHP)/floorplan.odb: export NETLIST = $(IHP)/synth/$(DESIGN_NAME).v
-$(IHP)/floorplan.odb: export SDC_FILE = constraints/kse_func.sdc
-$(IHP)/floorplan.odb: export RESULTS = $(IHP)
-$(IHP)/floorplan.odb: $(BUILD)/keys/floorplan $(IHP)/synth/$(DESIGN_NAME).v
-	$(LAYOUT) flow/floorplan.tcl > $(IHP)/floorplan.log 2>&1 || { tail -30 $(IHP)/floorplan.log; exit 1; }
-	grep "^floorplan:\|^scan:" $(IHP)/floorplan.log
+$(IHP)/floorplan/$(DESIGN_NAME).odb: export NETLIST = $(IHP)/synth/$(DESIGN_NAME).v
+$(IHP)/floorplan/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/floorplan/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/floorplan
+$(IHP)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/keys/floorplan $(IHP)/synth/$(DESIGN_NAME).v
+	rm -rf $(IHP)/floorplan
+	mkdir -p $(IHP)/floorplan
+	$(LAYOUT) flow/floorplan.tcl > $(IHP)/floorplan/floorplan.log 2>&1 || { tail -30 $(IHP)/floorplan/floorplan.log; exit 1; }
+	grep "^floorplan:\\|^scan:" $(IHP)/floorplan/floorplan.log
 
-$(IHP)/place.odb: export SDC_FILE = constraints/kse_func.sdc
-$(IHP)/place.odb: export RESULTS = $(IHP)
-$(IHP)/place.odb: $(BUILD)/keys/place $(IHP)/floorplan.odb
-	$(LAYOUT) flow/place.tcl > $(IHP)/place.log 2>&1 || { tail -30 $(IHP)/place.log; exit 1; }
-	grep "^place:" $(IHP)/place.log
+$(IHP)/place/$(DESIGN_NAME).odb: export FLOORPLAN = $(IHP)/floorplan/$(DESIGN_NAME).odb
+$(IHP)/place/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/place/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/place
+$(IHP)/place/$(DESIGN_NAME).odb: $(BUILD)/keys/place $(IHP)/floorplan/$(DESIGN_NAME).odb
+	rm -rf $(IHP)/place
+	mkdir -p $(IHP)/place
+	$(LAYOUT) flow/place.tcl > $(IHP)/place/place.log 2>&1 || { tail -30 $(IHP)/place/place.log; exit 1; }
+	grep "^place:" $(IHP)/place/place.log | head -12
 
-check-floorplan: $(IHP)/place.odb
-	DEF_FILE=$(IHP)/place.def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/check_floorplan.log; exit 1; }
-	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/check_floorplan.log
+check-floorplan: $(IHP)/place/$(DESIGN_NAME).odb
+	DEF_FILE=$(IHP)/place/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/place/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/place/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/place/check_floorplan.log
 
 FORCE:
 

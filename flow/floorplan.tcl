@@ -177,5 +177,5 @@ swap_scan_flops
 # Power grid
 source flow/pdn.tcl
 
-write_db $env(RESULTS)/floorplan.odb
-write_def $env(RESULTS)/floorplan.def
+write_db $env(RESULTS)/$env(DESIGN_NAME).odb
+write_def $env(RESULTS)/$env(DESIGN_NAME).def

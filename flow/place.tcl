@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/scan.tcl
 
-read_db $env(RESULTS)/floorplan.odb
+read_db $env(FLOORPLAN)
 read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -87,8 +87,8 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 
-write_db $env(RESULTS)/place.odb
-write_def $env(RESULTS)/place.def
+write_db $env(RESULTS)/$env(DESIGN_NAME).odb
+write_def $env(RESULTS)/$env(DESIGN_NAME).def
 
 # Timing at the slow corner
 report_worst_slack -max -digits 3
