@@ -239,6 +239,10 @@ set text [read $routing_setting]
 close $routing_setting
 verdict layers_flow [regexp -line "^set_routing_layers -signal \\S+-$top_layer\\M" $text] "the flow's signal layers end at $top_layer"
 
+# Filling: decap cells break rule M1.b beside some cells, so the flow fills with fill cells only
+source $platform/cells.tcl
+verdict fill_cells [expr {[llength $fill_cells] > 0 && [lsearch -glob $fill_cells *decap*] < 0}] "fill cells $fill_cells"
+
 # Scan chains, traced back from each scan_out through the SCD pins
 set lengths {}
 set broken {}
