@@ -40,6 +40,11 @@ on offer with its data unchanged (both streams), ``s_axis_tready``,
 two edges of its reset synchronizer, and these outputs and every output beat
 are never unknown after the first reset.
 
+In every case run, a second process reads ``STATUS``, ``ERROR`` and the
+line and solve counters over the ring while the stream runs: counters never
+fall or pass their final values, ``ERROR`` holds no bit that the case does not
+end with, and ``STATUS[7]`` is set exactly when neither set is valid.
+
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` shortly after its first
 mismatch, whose line names the beat or register, the value seen and the
 value expected. A watchdog ends a run whose stream has not moved for 250,000
@@ -67,11 +72,14 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
      - R3, R6, R7 (first set used at once), S2; cycles of a missing line
    * - ``stalls``
      - Case ``workload`` with random output stalls, some of 100 to 355 cycles
-       (longer than a pair, so the lanes must stop), and random input gaps.
-       Content and order must be unchanged and ``OUT_STALLS`` and
-       ``IN_STALLS`` exact. Ring reads of ``ID`` and ``LINES_DONE`` run
-       alongside the traffic.
-     - R6; output stall longer than a pair
+       (longer than a pair, so the lanes must stop), one stall of 20,000
+       cycles, and random input gaps. Content and order must be unchanged and
+       ``OUT_STALLS`` and ``IN_STALLS`` exact. ``CTRL.run`` is set to 0 for
+       30,000 cycles in mid-synthesis, and ``TIKHONOV`` and ``PIVOT_FLOOR``
+       are overwritten while the solve runs, which must not change it. A
+       second master reads ``ID`` alongside the traffic.
+     - R6; output stall longer than a pair; parameters written while a solve
+       runs; ``CTRL.run``
    * - ``reset_core``
      - Case ``reset_core_a`` up to the input beat that its meta word 10 names,
        then a core reset. The output seen so far must be a prefix of the
@@ -100,8 +108,10 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
    * - ``errors``
      - Cases ``err_tag``, ``err_seq``, ``err_pivot``, ``err_no_triple`` and
        ``err_no_weights``, each from a core reset, then masking and clearing
-       the bits that the case set.
-     - sticky errors, R1 (``no_weights``)
+       the bits that the case set. Last, three generated ACS lines, a
+       ``CTRL.clear`` once their triple is done, and a closing line: the solve
+       must abort with ``no_triple``.
+     - sticky errors, R1 (``no_weights``), ``CTRL.clear``
    * - ``edges``
      - Case ``edges``: an ACS block of even length in mid-frame, the frame's
        end and line 255, and the last partial group of lanes.
@@ -143,6 +153,10 @@ bench holds the design to them:
   it.
 - A write whose frame strobe is cut at byte 5 or earlier has no effect. The
   data bytes of a read frame that is cut short are not checked.
+- ``CTRL.run`` at 0 lets the running job finish, and the job after it may
+  already have been started, because missing lines follow each other with no
+  idle cycle. The stall run allows up to two lines of output after the write
+  and none after that.
 - In ``short_reset`` status 3 counts as a failure: with the 32-cycle wait after
   a core reset, a write can only complete before the reset or be refused.
 

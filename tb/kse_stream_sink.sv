@@ -21,6 +21,8 @@ module kse_stream_sink (
   int   stalls;
   int   stall_run;
   int   longest_stall;
+  int   long_stalls;
+  int   blocked_left;
   int   cycle;
   int   hold_left;
   int   lines;
@@ -39,6 +41,8 @@ module kse_stream_sink (
     stalls = 0;
     stall_run = 0;
     longest_stall = 0;
+    long_stalls = 0;
+    blocked_left = 0;
     cycle = 0;
     hold_left = 0;
     lines = 0;
@@ -76,14 +80,20 @@ module kse_stream_sink (
   // registers, so what is seen now is what that edge takes.
   always @(negedge clk) begin
     cycle++;
-    if (random_ready)
+    if (blocked_left > 0) begin
+      blocked_left--;
+      m_axis_tready = 1'b0;
+    end else if (random_ready) begin
       choose_ready();
-    else
+    end else begin
       m_axis_tready = 1'b1;
+    end
 
     if (rst_n && m_axis_tvalid && !m_axis_tready) begin
       stalls++;
       stall_run++;
+      if (stall_run == 100)
+        long_stalls++;
       if (stall_run > longest_stall)
         longest_stall = stall_run;
     end else begin
@@ -124,6 +134,11 @@ module kse_stream_sink (
     lines = 0;
     random_ready = with_stalls;
     hold_left = 0;
+  endtask
+
+  // Holds m_axis_tready low for a number of cycles
+  task automatic block(input int cycles);
+    blocked_left = cycles;
   endtask
 
   task automatic seed(input int value);

@@ -597,10 +597,45 @@ module kse_tb;
         if (status != 8'd0 || data !== ID_VALUE)
           fail($sformatf("ID read during traffic: status %0d, 0x%08h", status, data));
       end
+      // CTRL.run at 0 in mid-synthesis, then one output stall longer than a line
+      begin
+        while (u_sink.lines < 2)
+          @(posedge clk);
+        pause_synthesis();
+        while (u_sink.lines < 4)
+          @(posedge clk);
+        u_sink.block(20000);
+      end
     join
-    if (u_sink.longest_stall < 200)
-      fail($sformatf("stalls: the longest output stall was %0d cycles, too short to stop the lanes", u_sink.longest_stall));
-    $display("stalls: %0d output stall cycles (longest %0d), %0d input stall cycles", u_sink.stalls, u_sink.longest_stall, u_source.stalls);
+    if (u_sink.long_stalls < 5)
+      fail($sformatf("stalls: only %0d random output stalls of 100 cycles or more, too few to stop the lanes", u_sink.long_stalls));
+    $display("stalls: %0d output stall cycles, %0d of them 100 cycles or longer, the longest %0d; %0d input stall cycles",
+             u_sink.stalls, u_sink.long_stalls, u_sink.longest_stall, u_source.stalls);
+  endtask
+
+  // With CTRL.run at 0 the running job finishes and no queued job starts. The
+  // job after the running one may already have been handed to the lanes, since
+  // lines follow with no idle cycle, so up to two lines of beats may still
+  // come. The input stops at a line boundary.
+  task automatic pause_synthesis();
+    int received [3];
+    int accepted [3];
+
+    write_register(CTRL, 32'h0);
+    received[0] = u_sink.received;
+    accepted[0] = u_source.accepted;
+    repeat (20000) @(posedge clk);
+    received[1] = u_sink.received;
+    accepted[1] = u_source.accepted;
+    repeat (10000) @(posedge clk);
+    received[2] = u_sink.received;
+    accepted[2] = u_source.accepted;
+    if (received[1] - received[0] > 2 * 1024 + 48 || received[2] != received[1])
+      fail($sformatf("CTRL.run at 0: %0d output beats in the first 20,000 cycles and %0d in the next 10,000",
+                     received[1] - received[0], received[2] - received[1]));
+    if (accepted[2] != accepted[1] || accepted[1] % 512 != 0)
+      fail($sformatf("CTRL.run at 0: the input stopped after beat %0d and took %0d more", accepted[1], accepted[2] - accepted[1]));
+    write_register(CTRL, 32'h1);
   endtask
 
   // +test=reset_core
