@@ -80,3 +80,13 @@ started.
      -
      - 7.900 mm2
      - place_first.rst
+   * - place-4
+     - 46d0db9
+     - placement with setup repair
+     - -0.439
+     - -2.711
+     -
+     -
+     -
+     - 7.900 mm2
+     - place_first.rst

@@ -74,6 +74,12 @@ after repair (13,781 buffers), a placed utilization of 57.2% against the core le
 and 16 chains of 1,058 or 1,059 flops. The floorplan check passes every rule but the die area
 (7.900 mm2 against 7 mm2).
 
+A later placement (place-4, RTL at 46d0db9) read -0.439 ns and -2.711 ns, led by the weight
+controls from ``u_bcast`` into ``g_lane[4].u_lane.operand_sum`` (39 levels); the same path sat at
++0.151 ns in place-3, so a placement can move this figure by 0.4 ns or more. An early sign-off run
+on the DEF of place-4 (``signoff run signoff/kse.toml --early``) passed the lock, sdc, constrained
+and exceptions checks in both modes, with rst_n and ring_rst_n timed by their maximum delay alone.
+
 Not checked
 -----------
 
