@@ -59,17 +59,21 @@ module kse_lane (
     .gclk    (gclk)
   );
 
-  // Samples and held rows
-  logic [31:0] x;
-  logic [31:0] held0;
-  logic [31:0] held1;
+  // Samples and held rows. The sum and difference of the sample's parts are
+  // kept beside it for the multiplies of the next stage.
+  logic [31:0]        x;
+  logic [31:0]        x_next;
+  logic signed [16:0] x_difference;
+  logic signed [16:0] x_sum;
+  logic [31:0]        held0;
+  logic [31:0]        held1;
+
+  assign x_next = x_load ? x_load_data : x_shift ? x_shift_in : x;
 
   always_ff @(posedge gclk) begin
-    if (x_load) begin
-      x <= x_load_data;
-    end else if (x_shift) begin
-      x <= x_shift_in;
-    end
+    x <= x_next;
+    x_difference <= 17'(signed'(x_next[31:16])) - 17'(signed'(x_next[15:0]));
+    x_sum <= 17'(signed'(x_next[15:0])) + 17'(signed'(x_next[31:16]));
   end
 
   always_ff @(posedge gclk) begin
@@ -105,9 +109,6 @@ module kse_lane (
   // Partial products, split into a signed high and an unsigned low byte of one
   // factor so that each multiply spans two stages
   logic signed [15:0] x_real;
-  logic signed [15:0] x_imag;
-  logic signed [16:0] x_difference;
-  logic signed [16:0] x_sum;
   logic signed [24:0] high1;
   logic signed [24:0] low1;
   logic signed [24:0] high2;
@@ -116,9 +117,6 @@ module kse_lane (
   logic signed [25:0] low3;
 
   assign x_real = x[15:0];
-  assign x_imag = x[31:16];
-  assign x_difference = 17'(x_imag) - 17'(x_real);
-  assign x_sum = 17'(x_real) + 17'(x_imag);
 
   always_ff @(posedge gclk) begin
     high1 <= operand_sum * $signed(x_real[15:8]);
