@@ -1,12 +1,4 @@
-# kse on IHP SG13G2, with a synthesized sky130 reference
-#
-#   make synth          IHP netlist at the slow corner
-#   make synth-sky130   sky130 reference netlist at ss, 1.60 V, 100 C
-#   make floorplan      outline, macros, pins, power grid and scan flops
-#   make place          timing-driven placement
-#   make check-floorplan  floorplan, pin and scan rules on the placed design
-#
-# Everything is written under build/. A stage runs again when the content of its inputs changes.
+# kse on IHP SG13G2, with a synthesized sky130 reference; everything is built under build/
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -31,7 +23,6 @@ SKY130_KIT_FILES = $(shell cat rtl/kit/sky130.f)
 
 IHP_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 IHP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-IHP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 IHP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(IHP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # $(call key,FILE,INPUTS,SETTINGS) rewrites FILE only when the content of INPUTS or SETTINGS changes,

@@ -1,5 +1,4 @@
-# Floorplan of kse: outline from the measured cell area, macros and pins from the data flow,
-# keep-out, scan flops and power grid
+# Floorplan of kse
 
 source flow/settings.tcl
 source flow/libraries.tcl

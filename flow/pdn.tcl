@@ -1,5 +1,4 @@
-# Power grid: Metal1 rails, horizontal Metal5 straps, vertical TopMetal1 straps as the block's
-# supply pins, and Metal5 stripes across the SRAMs' Metal4 supply pins. Nothing on TopMetal2.
+# Power grid. TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

@@ -1,5 +1,4 @@
-# Placement of kse: a first global placement, scan chains stitched by place, lane regions, and the
-# timing-driven placement, repair and legalization
+# Placement of kse
 
 source flow/settings.tcl
 source flow/libraries.tcl

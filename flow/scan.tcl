@@ -1,6 +1,5 @@
-# Mux-D scan: flops are swapped for their scan versions after the floorplan and stitched into
-# chains by place after a first global placement. The chip tool has no scan commands, so this
-# works on the database directly.
+# Mux-D scan, worked on the database directly: the flow's own scan commands crash on this kit once
+# the grid exists and add no lockup latch.
 
 set scan_versions {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
