@@ -253,8 +253,11 @@ of two cycles:
 point is above 255 count as zero, so the fit does not depend on LANES),
 converts the sum of each of I and Q to FP32 and adds it to the store word in a
 read-modify-write with an odd latency from read to write. A group makes 1,560
-updates in 1,632 cycles; a triple takes 35,904 cycles at 12 lanes. When the
-aligner is not ready a whole step waits, so the row parity still alternates
+updates in 1,632 cycles, so a triple takes 35,904 cycles at 12 lanes without
+waits. The first row pairs of a group need more than one window read a cycle
+(row pair 2 needs up to 27 reads in 26 cycles), so some steps wait, and the
+RTL takes about 37,300 cycles a triple. When the aligner is not ready a whole
+step waits, so the row parity still alternates
 every cycle and a read never meets a write in one bank.
 
 The first update of each word writes instead of adding. That is group 0 of the
@@ -389,7 +392,7 @@ From the model at LANES = 12 (model/kse_model.py, ``--counts``):
    * - one calibration group
      - 1,632 (1,560 updates)
    * - one calibration triple
-     - 35,904
+     - 35,904 without waits (RTL about 37,300)
    * - one solve (RTL, solver unit test)
      - 48,382
 
