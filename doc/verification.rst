@@ -98,20 +98,23 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
      - R5 (ring side)
    * - ``ring``
      - Reset values of all registers, read-write registers with their unused
-       bits, writes to read-only registers (no effect), unmapped addresses
-       (status 2, read data 0), reads directly after writes in back-to-back
-       frames, hop counts other than 0 (passed on unexecuted), writes cut by a
-       new frame strobe, ``ERROR`` write-one-to-clear with ``IRQ_MASK`` and
+       bits, writes to read-only registers (no effect), every unmapped address
+       0x0C to 0x7F (status 2, read data 0, no register changed), reads
+       directly after writes in back-to-back frames, hop counts other than 0
+       (passed on unexecuted), writes and reads cut by a new frame strobe
+       (every byte passed on unchanged), ``ERROR`` write-one-to-clear with ``IRQ_MASK`` and
        ``irq`` (tag and sequence errors from generated lines), and
        ``CTRL.run`` at 0 holding a line at its first beat.
      - control ring and register tables, 12-cycle latency
    * - ``errors``
      - Cases ``err_tag``, ``err_seq``, ``err_pivot``, ``err_no_triple`` and
        ``err_no_weights``, each from a core reset, then masking and clearing
-       the bits that the case set. Last, three generated ACS lines, a
+       the bits that the case set. Then three generated ACS lines, a
        ``CTRL.clear`` once their triple is done, and a closing line: the solve
-       must abort with ``no_triple``.
-     - sticky errors, R1 (``no_weights``), ``CTRL.clear``
+       must abort with ``no_triple``. Last, the same lines with
+       ``PIVOT_FLOOR`` at NaN and at infinity: the solve must abort with
+       ``pivot``.
+     - sticky errors, R1 (``no_weights``), ``CTRL.clear``, pivot floor
    * - ``edges``
      - Case ``edges``: an ACS block of even length in mid-frame, the frame's
        end and line 255, and the last partial group of lanes.
@@ -137,6 +140,13 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        landed after the reset. Both answers must occur in the sweep.
      - S3, R5
 
+The case runs ``edges``, ``swap``, ``frames`` and ``cal_twice`` first send
+their case up to 50, 70, 30 and 60% of its input beats, reset the core, and
+then run the case in full. The output before the reset must be a prefix of
+the expected output, and the second pass must not depend on anything left by
+the first: the SRAMs keep their contents through a core reset, and the
+accumulated store, the slots and the weight sets must start afresh.
+
 Interpretations
 ---------------
 
@@ -151,8 +161,8 @@ bench holds the design to them:
   anything. The "first cycle after the reset" accesses of ``reset_core`` and
   ``reset_ring`` are offered for that edge, and the stall counters count from
   it.
-- A write whose frame strobe is cut at byte 5 or earlier has no effect. The
-  data bytes of a read frame that is cut short are not checked.
+- A frame cut short by a new strobe (before its byte 6) passes on with no
+  byte replaced, and a write cut at byte 5 or earlier has no effect.
 - ``CTRL.run`` at 0 lets the running job finish, and the job after it may
   already have been started, because missing lines follow each other with no
   idle cycle. The stall run allows up to two lines of output after the write

@@ -37,6 +37,7 @@ module kse_ring_driver #(
   logic [2:0] position;
   logic       execute;
   logic       write;
+  int         frame_first_edge;
 
   // transmit queue: {frame, byte} and the frame's tag on its first byte
   logic [8:0] transmit_queue [$];
@@ -57,6 +58,7 @@ module kse_ring_driver #(
     position = 3'd7;
     execute = 1'b0;
     write = 1'b0;
+    frame_first_edge = 0;
     next_tag = 0;
     for (int i = 0; i < TAGS; i++) begin
       frame_start[i] = -1;
@@ -129,9 +131,15 @@ module kse_ring_driver #(
       execute = 1'b0;
       write = 1'b0;
     end else if (entry[8]) begin
+      // A frame cut short by this strobe passes on unexecuted: none of its
+      // bytes may be replaced. Its bytes leave the node later than now.
+      if (position < 3'd6)
+        for (int e = frame_first_edge; e < edge_count; e++)
+          in_execute_log[e % DEPTH] = 1'b0;
       position = 3'd0;
       execute = entry[7:0] == 8'd0;
       write = 1'b0;
+      frame_first_edge = edge_count;
     end else if (position != 3'd7) begin
       position = position + 3'd1;
       if (position == 3'd1)

@@ -76,11 +76,14 @@ module kse_stream_source (
       s_axis_tvalid = 1'b0;
       if (accepted < count)
         gap_left = gap_before(accepted);
-    end else if (s_axis_tvalid && since_release >= 3) begin
+    end else if (s_axis_tvalid && since_release >= 3 && rst_n) begin
+      // a reset since that edge has cleared the core's count
       stalls++;
     end
 
-    if (running && !s_axis_tvalid && accepted < count) begin
+    if (!running)
+      s_axis_tvalid = 1'b0;
+    else if (!s_axis_tvalid && accepted < count) begin
       if (gap_left > 0) begin
         gap_left--;
       end else begin
@@ -118,7 +121,7 @@ module kse_stream_source (
     running = 1'b1;
   endtask
 
-  // Stops offering beats; a beat on offer stays until the next start
+  // Withdraws the beat on offer at the next falling edge
   task automatic stop();
     running = 1'b0;
   endtask

@@ -779,7 +779,6 @@ module kse_tb;
     logic        dropped;
     int          tags [4];
     logic [6:0]  read_only [7];
-    logic [6:0]  unmapped [6];
 
     reset_both();
 
@@ -822,17 +821,19 @@ module kse_tb;
       expect_register(read_only[i], value, "write to a read-only register");
     end
 
-    // unmapped addresses
-    unmapped = '{7'h0C, 7'h0D, 7'h0F, 7'h10, 7'h40, 7'h7F};
-    for (int i = 0; i < 6; i++) begin
-      u_ring.access(1'b1, unmapped[i], 32'hFFFFFFFF, data, status);
+    // every unmapped address, and no register that it could alias changes
+    for (int address = 7'h0C; address <= 7'h7F; address++) begin
+      u_ring.access(1'b1, 7'(address), 32'hFFFFFFFF, data, status);
       if (status != 8'd2)
-        fail($sformatf("write to unmapped 0x%02h answered status %0d, not 2", unmapped[i], status));
-      u_ring.access(1'b0, unmapped[i], 32'd0, data, status);
+        fail($sformatf("write to unmapped 0x%02h answered status %0d, not 2", address, status));
+      u_ring.access(1'b0, 7'(address), 32'd0, data, status);
       if (status != 8'd2 || data !== 32'd0)
-        fail($sformatf("read of unmapped 0x%02h answered status %0d with 0x%08h, not 2 with 0", unmapped[i], status, data));
+        fail($sformatf("read of unmapped 0x%02h answered status %0d with 0x%08h, not 2 with 0", address, status, data));
     end
+    expect_register(CTRL, 32'h1, "after unmapped writes");
     expect_register(TIKHONOV, 32'h5A5A5A5A, "after unmapped writes");
+    expect_register(PIVOT_FLOOR, 32'hA5A5A5A5, "after unmapped writes");
+    expect_register(ERROR, 32'h0, "after unmapped writes");
     expect_register(IRQ_MASK, 32'h0, "after unmapped writes");
 
     // reads directly after writes, in back-to-back frames
@@ -870,14 +871,18 @@ module kse_tb;
     u_ring.wait_frame(tags[0], bytes, dropped);
     expect_register(TIKHONOV, value, "after frames for other nodes");
 
-    // a strobe in the middle of a write starts a new frame; the write is lost
-    for (int cut = 1; cut <= 5; cut++) begin
-      u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, 32'h7F7F0000 + cut, 8'h00, cut, tags[0]);
+    // A strobe in the middle of a frame starts a new one, and the old one
+    // passes on unexecuted: a write is lost, a read returns no data. The
+    // checker holds every byte of a cut frame to its input.
+    for (int cut = 1; cut <= 6; cut++) begin
+      if (cut <= 5)
+        u_ring.send_frame(8'd0, {1'b1, TIKHONOV}, 32'h7F7F0000 + cut, 8'h00, cut, tags[0]);
+      u_ring.send_frame(8'd0, {1'b0, TIKHONOV}, 32'h6E6E0000 + cut, 8'h00, cut, tags[2]);
       u_ring.send_frame(8'd0, {1'b0, TIKHONOV}, 32'h0, 8'h00, 7, tags[1]);
       u_ring.wait_frame(tags[1], bytes, dropped);
       data = {bytes[5], bytes[4], bytes[3], bytes[2]};
       if (bytes[6] != 8'd0 || data !== value)
-        fail($sformatf("write cut after %0d bytes: the next read answered status %0d with 0x%08h, expected 0x%08h", cut, bytes[6], data, value));
+        fail($sformatf("frames cut after %0d bytes: the next read answered status %0d with 0x%08h, expected 0x%08h", cut, bytes[6], data, value));
     end
 
     // sticky errors, write-one-to-clear and the interrupt mask
@@ -966,6 +971,53 @@ module kse_tb;
     expect_register(LINES_DONE, 32'h0, "CTRL.clear after a triple");
     if (u_sink.received != 0)
       fail($sformatf("CTRL.clear after a triple: %0d output beats", u_sink.received));
+
+    // No pivot is at least a NaN or an infinite floor
+    for (int i = 0; i < 2; i++) begin
+      reset_core();
+      u_sink.start(0, 1'b0);
+      write_register(PIVOT_FLOOR, i == 0 ? 32'h7FC00000 : 32'h7F800000);
+      send_lines(10, 3, 1'b1);
+      wait_input(3000, "ACS lines 10 to 12");
+      send_lines(14, 1, 1'b0);
+      wait_input(QUIET_LIMIT, "line 14 after a triple");
+      wait_idle("PIVOT_FLOOR above every pivot");
+      read_register(ERROR, error_bits);
+      if (error_bits[3:2] != 2'b01)
+        fail($sformatf("PIVOT_FLOOR 0x%08h: ERROR reads 0x%08h, expected pivot and not no_triple", i == 0 ? 32'h7FC00000 : 32'h7F800000, error_bits));
+      expect_register(SOLVES, 32'h00010000, "PIVOT_FLOOR above every pivot");
+    end
+  endtask
+
+  // +test=edges, swap, frames, cal_twice: the case up to a share of its input,
+  // a core reset, and the whole case again. The output before the reset is
+  // checked as a prefix, and the second pass must not see anything of the
+  // first (the SRAMs keep their contents through the reset).
+
+  task automatic test_rerun(input string name, input int percent);
+    logic [31:0] meta [16];
+    int          point;
+
+    reset_both();
+    load_case(name, meta);
+    write_register(TIKHONOV, meta[2]);
+    write_register(PIVOT_FLOOR, meta[3]);
+    start_stream(meta, 1'b0);
+    point = meta[0] * percent / 100;
+    for (int cycle = 0; u_source.accepted < point; cycle++) begin
+      if (cycle > QUIET_LIMIT) begin
+        fail($sformatf("case %s: %0d of %0d input beats taken after %0d cycles", name, u_source.accepted, point, QUIET_LIMIT));
+        finish_fail();
+      end
+      @(posedge clk);
+    end
+    $display("[%0t] case %s: core reset after %0d input beats and %0d output beats", $realtime, name, u_source.accepted, u_sink.received);
+    core_reset_on();
+    u_source.stop();
+    repeat (12) @(posedge clk);
+    core_reset_off();
+    wait_core_ready();
+    run_case(name, 1'b0);
   endtask
 
   // +test=short_reset
@@ -1042,10 +1094,10 @@ module kse_tb;
       "reset_ring":  test_reset_ring();
       "ring":        test_ring();
       "errors":      test_errors();
-      "edges":       begin reset_both(); run_case("edges", 1'b0); end
-      "swap":        begin reset_both(); run_case("swap", 1'b0); end
-      "frames":      begin reset_both(); run_case("frames", 1'b0); end
-      "cal_twice":   begin reset_both(); run_case("cal_twice", 1'b0); end
+      "edges":       test_rerun("edges", 50);
+      "swap":        test_rerun("swap", 70);
+      "frames":      test_rerun("frames", 30);
+      "cal_twice":   test_rerun("cal_twice", 60);
       "short_reset": test_short_reset();
       default:       fail($sformatf("no run named %s", test));
     endcase
