@@ -458,7 +458,7 @@ module seq_tb;
     expect_status("swap", 8'hF8, 8'h38);
   endtask
 
-  // A frame takes the waiting set while a solve runs: the solver then waits for the old frame's jobs
+  // A frame that starts while a solve runs keeps its set, and the solver rewrites the waiting set at once
   task automatic scenario_target_in_use();
     start_scenario("target_in_use");
     send_lines(10, 12, 1, 1'b1);
@@ -480,22 +480,22 @@ module seq_tb;
       end
       begin
         repeat (SOLVE_CYCLES + 200) @(negedge clk);
-        if (solver_writes.size() != 2) begin
-          fail("target_in_use: the solver wrote a set still in use");
+        // The frame that starts during the solve keeps set 0, so the solver rewrites the
+        // waiting set 1 at once and does not wait for the held set-0 jobs
+        if (solver_writes.size() != 3) begin
+          fail("target_in_use: the solver waited for a set that no job uses");
         end
         lanes_hold = 1'b0;
       end
     join
     wait_idle();
     expect_jobs("target_in_use", '{"c11f", "s13/0", "s15/0", "s1/0", "c4f", "s7/0", "s9/0", "s11/0", "s13/0", "s15/0",
-      "s17/0", "s19/0", "c22f", "s25/0", "s27/0", "s1/1"});
+      "s17/0", "s19/0", "c22f", "s25/0", "s27/0", "s1/0"});
     expect_counts("target_in_use", 13, 2, 0, 0, 0, 3, 0);
-    if ((solver_sets.size() != 3) || (solver_sets[1] != 1) || (solver_sets[2] != 0)) begin
+    if ((solver_sets.size() != 3) || (solver_sets[1] != 1) || (solver_sets[2] != 1)) begin
       fail("target_in_use: solver targets");
-    end else if (solver_writes[2] <= started[14].done_at) begin
-      fail("target_in_use: set 0 written before its last job was done");
     end
-    expect_status("target_in_use", 8'hF8, 8'h78);
+    expect_status("target_in_use", 8'hF8, 8'h58);
   endtask
 
   // Fresh flag: after reset, after a solve, and after CTRL.clear; a solve abort keeps the sets
