@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every check of a landing in order and closes with one summary line.
+# A step passes only when its command exits 0; its log is kept in build/ci/.
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log_dir=build/ci
+passed=0
+failed=0
+failed_steps=()
+
+run_step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -15 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# function: lock, design and the testbench on the RTL, then mutants once it passes
+run_step function signoff run signoff/kse.toml --only lock,design,bench --out build/signoff/ci-function -j "${NUM_CORES:-8}"
+if [[ ! " ${failed_steps[*]-} " =~ " function " ]]; then
+    run_step mutants signoff run signoff/kse.toml --only mutants --out build/signoff/ci-mutants -j "${NUM_CORES:-8}"
+fi
+
+# own tests of the model and the arithmetic units
+run_step model python3 -m pytest -q tests/model
+run_step rsqrt make rsqrt-check
+run_step units make unit-check
+
+# synthesis and the flow at full size, as far as it goes
+run_step synth make synth
+run_step place make place
+run_step early signoff run signoff/kse.toml --early build/ihp/place/kse.def --out build/signoff/ci-early -j "${NUM_CORES:-8}"
+run_step floorplan make check-floorplan
+run_step equivalence make eqcheck
+
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
