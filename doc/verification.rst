@@ -179,8 +179,9 @@ the four-state simulator, and ``bench-unit`` runs the bench's own check.
 That check builds the bench around a behavioural stand-in of the engine's
 ports (tests/unit/bench/kse.sv), which answers the ring and checks input
 tags. The ``ring``, ``reset_ring`` and ``short_reset`` runs must pass on it,
-and each of four seeded faults must fail at least one of them: a corrupted
+and each of five seeded faults must fail at least one of them: a corrupted
 register write, a hop count passed unchanged, a handshake left hanging by a
-core reset, and a write that lands after a core reset.
+core reset, a write that lands after a core reset, and a read answered
+although a new strobe cut it short.
 
 Runs that fail for a known reason are listed in tb/pending with the reason.

@@ -254,11 +254,12 @@ module kse #(
       pipe_execute[0] <= in_execute;
       pipe_slot[0] <= in_slot;
       pipe_write[0] <= in_write;
+      // a frame cut short by a new strobe passes on unexecuted
       for (int i = 1; i < LATENCY; i++) begin
         pipe_data[i] <= pipe_data[i - 1];
         pipe_frame[i] <= pipe_frame[i - 1];
         pipe_position[i] <= pipe_position[i - 1];
-        pipe_execute[i] <= pipe_execute[i - 1];
+        pipe_execute[i] <= pipe_execute[i - 1] && !(ring_in_frame && position < 3'd6 && pipe_slot[i - 1] == slot && fault != 5);
         pipe_slot[i] <= pipe_slot[i - 1];
         pipe_write[i] <= pipe_write[i - 1];
       end
