@@ -1,7 +1,9 @@
-// FP32 multiplier, three stages from the operands to the registered product.
-// The 24 x 24 significand product is built from two 24 x 12 partial products
-// in the first stage and summed and normalized in the second; the third
-// rounds to nearest even and flushes results below 2^-126 to zero.
+// FP32 multiplier, two stages from the operands to the registered product.
+// The first stage forms the 24 x 24 significand product and keeps only its
+// top 26 bits; whether any bit below them is set follows from the trailing
+// zeros of the operands, so that part of the product is never summed. The
+// second stage normalizes, rounds to nearest even and flushes results below
+// 2^-126 to zero.
 module kse_fp_mul (
   input  logic        clk,
   input  logic [31:0] a,
@@ -10,6 +12,17 @@ module kse_fp_mul (
 );
 
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
+  function automatic logic [4:0] trailing_zeros(input logic [22:0] fraction);
+    logic [4:0] count;
+    count = 5'd23;
+    for (int bit_index = 22; bit_index >= 0; bit_index--) begin
+      if (fraction[bit_index]) begin
+        count = 5'(bit_index);
+      end
+    end
+    return count;
+  endfunction
 
   // operand classes
   logic a_zero;
@@ -30,9 +43,17 @@ module kse_fp_mul (
   assign a_mantissa = {1'b1, a[22:0]};
   assign b_mantissa = {1'b1, b[22:0]};
 
-  // stage 1: partial products
-  logic [35:0] high_1;
-  logic [35:0] low_1;
+  // The low 22 bits of the product are zero exactly when the operands have
+  // 22 or more trailing zeros together.
+  logic [47:0] full;
+  logic [5:0] zeros;
+
+  assign full = a_mantissa * b_mantissa;
+  assign zeros = {1'b0, trailing_zeros(a[22:0])} + {1'b0, trailing_zeros(b[22:0])};
+
+  // stage 1: top of the product
+  logic [25:0] top_1;
+  logic low_1;
   logic [9:0] exponent_1;
   logic sign_1;
   logic zero_1;
@@ -40,8 +61,8 @@ module kse_fp_mul (
   logic special_nan_1;
 
   always_ff @(posedge clk) begin
-    high_1 <= a_mantissa * b_mantissa[23:12];
-    low_1 <= a_mantissa * b_mantissa[11:0];
+    top_1 <= full[47:22];
+    low_1 <= zeros < 6'd22;
     exponent_1 <= {2'd0, a[30:23]} + {2'd0, b[30:23]} - 10'd127;
     sign_1 <= a[31] ^ b[31];
     zero_1 <= a_zero || b_zero;
@@ -49,58 +70,42 @@ module kse_fp_mul (
     special_nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
   end
 
-  // full product and normalization by one place
-  logic [47:0] full;
-
-  assign full = {high_1, 12'd0} + {12'd0, low_1};
-
-  // stage 2: significand with guard and sticky
-  logic [23:0] kept_2;
-  logic guard_2;
-  logic sticky_2;
-  logic [9:0] exponent_2;
-  logic sign_2;
-  logic zero_2;
-  logic special_2;
-  logic special_nan_2;
-
-  always_ff @(posedge clk) begin
-    if (full[47]) begin
-      kept_2 <= full[47:24];
-      guard_2 <= full[23];
-      sticky_2 <= full[22:0] != 23'd0;
-      exponent_2 <= exponent_1 + 10'd1;
-    end else begin
-      kept_2 <= full[46:23];
-      guard_2 <= full[22];
-      sticky_2 <= full[21:0] != 22'd0;
-      exponent_2 <= exponent_1;
-    end
-    sign_2 <= sign_1;
-    zero_2 <= zero_1;
-    special_2 <= special_1;
-    special_nan_2 <= special_nan_1;
-  end
-
-  // rounding
+  // normalization by one place and rounding
+  logic [23:0] kept;
+  logic guard;
+  logic sticky;
+  logic [9:0] exponent_normalized;
   logic round_up;
   logic [24:0] rounded;
   logic [9:0] exponent_rounded;
 
-  assign round_up = guard_2 && (sticky_2 || kept_2[0]);
-  assign rounded = {1'b0, kept_2} + {24'd0, round_up};
-  assign exponent_rounded = rounded[24] ? exponent_2 + 10'd1 : exponent_2;
-
-  // stage 3: packed result
-  always_ff @(posedge clk) begin
-    if (special_2) begin
-      product <= special_nan_2 ? QUIET_NAN : {sign_2, 8'hFF, 23'd0};
-    end else if (zero_2 || exponent_rounded[9] || exponent_rounded == 10'd0) begin
-      product <= {sign_2, 31'd0};
-    end else if (exponent_rounded >= 10'd255) begin
-      product <= {sign_2, 8'hFF, 23'd0};
+  always_comb begin
+    if (top_1[25]) begin
+      kept = top_1[25:2];
+      guard = top_1[1];
+      sticky = top_1[0] || low_1;
+      exponent_normalized = exponent_1 + 10'd1;
     end else begin
-      product <= {sign_2, exponent_rounded[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
+      kept = top_1[24:1];
+      guard = top_1[0];
+      sticky = low_1;
+      exponent_normalized = exponent_1;
+    end
+    round_up = guard && (sticky || kept[0]);
+    rounded = {1'b0, kept} + {24'd0, round_up};
+    exponent_rounded = rounded[24] ? exponent_normalized + 10'd1 : exponent_normalized;
+  end
+
+  // stage 2: packed result
+  always_ff @(posedge clk) begin
+    if (special_1) begin
+      product <= special_nan_1 ? QUIET_NAN : {sign_1, 8'hFF, 23'd0};
+    end else if (zero_1 || exponent_rounded[9] || exponent_rounded == 10'd0) begin
+      product <= {sign_1, 31'd0};
+    end else if (exponent_rounded >= 10'd255) begin
+      product <= {sign_1, 8'hFF, 23'd0};
+    end else begin
+      product <= {sign_1, exponent_rounded[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
     end
   end
 

@@ -53,7 +53,17 @@ module kse_solver #(
   localparam logic [31:0] MINUS_ONE = 32'hBF80_0000;
   localparam logic [31:0] ONE_48TH = 32'h3CAA_AAAB;
   localparam int LAST = 47;
-  localparam int STAGES = 16;
+  localparam int OPERAND_STAGE = 3;
+  localparam int PRODUCT_STAGE = OPERAND_STAGE + 3;
+  localparam int RING_STAGE = PRODUCT_STAGE + 4;
+  localparam int SUM_STAGE = RING_STAGE + 4;
+  // A direct scaling reads its group's sums at its operand stage three
+  // revolutions of 4 after the group, and the register file takes emitted
+  // sums in the same phase, which keeps them apart from the loads of phase 0.
+  // The sums wait SUM_DELAY cycles after the ring for that.
+  localparam int EMIT_STAGE = OPERAND_STAGE + 12;
+  localparam int SUM_DELAY = EMIT_STAGE - SUM_STAGE;
+  localparam int STAGES = EMIT_STAGE + 1;
   localparam int FIFO_DEPTH = 2;
   localparam int RECENT = 6;
   localparam int WORDS = CHUNK + 3;
@@ -97,7 +107,6 @@ module kse_solver #(
     V_REGISTER,
     V_SCALAR,
     V_SUM,
-    V_PRODUCT,
     V_ZERO
   } v_source_t;
 
@@ -115,7 +124,8 @@ module kse_solver #(
   } emit_t;
 
   // One operation. index is the register file address read in c1, loaded in
-  // c2 or written by the emission in c14, and the weight's source s.
+  // c2 or written by the emission when the sum leaves the ring, and the
+  // weight's source s.
   typedef struct packed {
     logic        read;
     logic [1:0]  bank;
@@ -210,6 +220,8 @@ module kse_solver #(
   logic [63:0] u_hold;
   logic [63:0] register_q;
   logic [63:0] register_file [WORDS];
+  logic [63:0] ring_delay [5];
+  logic [63:0] late_sum;
 
   // operation pipeline: stage 0 is registered from the sequencer, stage 1
   // drives the read, stage c + 1 holds the operation in its cycle c
@@ -256,10 +268,9 @@ module kse_solver #(
   logic [63:0] u_operand;
   logic [63:0] v_operand;
   logic [63:0] sum_word;
-  logic [63:0] product_word;
 
-  assign operand_op = stage_op[3];
-  assign operand_valid = stage_valid[3];
+  assign operand_op = stage_op[OPERAND_STAGE];
+  assign operand_valid = stage_valid[OPERAND_STAGE];
   assign sum_word = {sum_im, sum_re};
 
   always_comb begin
@@ -277,8 +288,7 @@ module kse_solver #(
       V_STORE: v_operand = st_rd_data;
       V_REGISTER: v_operand = register_q;
       V_SCALAR: v_operand = {32'd0, scalar};
-      V_SUM: v_operand = sum_word;
-      V_PRODUCT: v_operand = product_word;
+      V_SUM: v_operand = late_sum;
       default: v_operand = '0;
     endcase
   end
@@ -301,7 +311,7 @@ module kse_solver #(
     end
   end
 
-  // c3 to c5: u' v products
+  // c3 and c4: u' v products
   logic [31:0] product_0;
   logic [31:0] product_1;
   logic [31:0] product_2;
@@ -312,22 +322,21 @@ module kse_solver #(
   kse_fp_mul u_mul_2 (.clk(gclk), .a(u_re_3), .b(v_im_3), .product(product_2));
   kse_fp_mul u_mul_3 (.clk(gclk), .a(u_im_3), .b(v_re_3), .product(product_3));
 
-  // c6 to c9: q = u' v, or one product passed on exactly
+  // c5 to c8: q = u' v, or one product passed on exactly
   logic force_product;
   logic [31:0] product_1_term;
   logic [31:0] product_3_term;
 
-  assign force_product = stage_valid[7] && stage_op[7].force_product;
+  assign force_product = stage_valid[PRODUCT_STAGE] && stage_op[PRODUCT_STAGE].force_product;
   assign product_1_term = force_product ? NEGATIVE_ZERO : product_1 ^ SIGN;
   assign product_3_term = force_product ? NEGATIVE_ZERO : product_3;
 
   kse_fp_add u_add_re (.clk(gclk), .a(product_0), .b(product_1_term), .sum(product_re));
   kse_fp_add u_add_im (.clk(gclk), .a(product_2), .b(product_3_term), .sum(product_im));
 
-  // c10 to c13: s = s - q in the ring; a pass adds -0, which keeps any sum
+  // c9 to c12: s = s - q in the ring; a pass adds -0, which keeps any sum
   op_t ring_op;
   logic ring_valid;
-  logic [63:0] ring_delay [5];
   logic [31:0] ring_re;
   logic [31:0] ring_im;
   logic [31:0] accumulator_re;
@@ -335,8 +344,8 @@ module kse_solver #(
   logic [31:0] term_re;
   logic [31:0] term_im;
 
-  assign ring_op = stage_op[11];
-  assign ring_valid = stage_valid[11];
+  assign ring_op = stage_op[RING_STAGE];
+  assign ring_valid = stage_valid[RING_STAGE];
   assign ring_re = ring_op.ring9 ? ring_delay[4][31:0] : sum_re;
   assign ring_im = ring_op.ring9 ? ring_delay[4][63:32] : sum_im;
 
@@ -367,34 +376,33 @@ module kse_solver #(
     end
   end
 
-  // c10: products for writing, scalar and exponents
+  // c9: products for writing, scalar and exponents
   op_t product_op;
   logic product_valid;
 
-  assign product_op = stage_op[11];
-  assign product_valid = stage_valid[11];
+  assign product_op = stage_op[RING_STAGE];
+  assign product_valid = stage_valid[RING_STAGE];
 
-  // Back substitution takes W(i + 1, t) for its first terms from here, one
-  // revolution after the scaling that makes them, instead of waiting for the
-  // store write.
-  always_ff @(posedge gclk) begin
-    product_word <= {product_im, product_re};
-  end
-
-  // c14: sums leave the ring
+  // c13: sums leave the ring
   op_t sum_op;
   logic sum_valid;
+
+  assign sum_op = stage_op[SUM_STAGE];
+  assign sum_valid = stage_valid[SUM_STAGE];
+
+  // c14: emission into the register file
+  op_t emit_op;
   logic emit_register;
   logic load_register;
 
-  assign sum_op = stage_op[15];
-  assign sum_valid = stage_valid[15];
-  assign emit_register = sum_valid && sum_op.emit == EMIT_REGISTER;
+  assign late_sum = ring_delay[SUM_DELAY - 1];
+  assign emit_op = stage_op[EMIT_STAGE];
+  assign emit_register = stage_valid[EMIT_STAGE] && emit_op.emit == EMIT_REGISTER;
   assign load_register = operand_valid && operand_op.load;
 
   always_ff @(posedge gclk) begin
     if (emit_register) begin
-      register_file[sum_op.index] <= sum_word;
+      register_file[emit_op.index] <= late_sum;
     end else if (load_register) begin
       register_file[operand_op.index] <= st_rd_data;
     end
@@ -624,12 +632,12 @@ module kse_solver #(
               end
             end else begin
               op_next_valid = 1'b1;
-              op_next.read = !(step == STEP_BACK && rev_count == 6'd1);
+              op_next.read = 1'b1;
               op_next.bank = b_bank(sub_j, target);
               op_next.row = b_row(sub_j, target);
               op_next.u_source = U_HOLD;
               op_next.conjugate = step == STEP_BACK;
-              op_next.v_source = op_next.read ? V_STORE : V_PRODUCT;
+              op_next.v_source = V_STORE;
               op_next.a_source = A_RING;
               op_next.accumulate = 1'b1;
             end
@@ -865,18 +873,19 @@ module kse_solver #(
 
     stream_ready = !stream_finished;
 
-    // the first terms of a back-substitution row follow right on the scaling
-    if (step == STEP_BACK && stream_count == 6'd1 && rev_kind != REV_ROW_SCALE) begin
-      stream_ready = 1'b0;
-    end
     if (step == STEP_CHOLESKY && stream_count == 6'd0 && stream_base != 6'd0 && recent_match
         && pending_writes != '0) begin
       stream_ready = 1'b0;
     end
     // The last revolution of a column's pivot group reads L(i, k - 1), and of
-    // a substitution row Y(i - 1, t): every write before must be out.
+    // a forward row Y(i - 1, t): every write before must be out.
     if (stream_interlock && !(due_empty && !held_pending && pending_writes == '0
                               && !r_write_pending && !scale_revolution)) begin
+      stream_ready = 1'b0;
+    end
+    // The first terms of a back row read W(i + 1, t) from the scaling. One
+    // revolution without reads after the scaling lets its writes out.
+    if (step == STEP_BACK && stream_count == 6'd1 && !(due_empty && !scale_revolution)) begin
       stream_ready = 1'b0;
     end
     // a direct scaling three revolutions on needs the column's reciprocal root
@@ -1204,7 +1213,7 @@ module kse_solver #(
     k_wr_shift <= shift_of(largest[rev_count[2:0]]);
   end
 
-  // c2 and c10 side effects: factor, scalar, exponents
+  // c2 and c9 side effects: factor, scalar, exponents
   always_ff @(posedge gclk) begin
     if (step == STEP_IDLE && solve_start) begin
       factor <= tikhonov;
@@ -1274,5 +1283,35 @@ module kse_solver #(
   assert property (@(posedge gclk) disable iff (!rst_n)
                    !(product_valid && product_op.write_product && sum_valid && sum_op.write_sum))
     else $error("two store writes from the datapath in one cycle");
+
+  // a read must not overtake a write of the same word
+  function automatic logic write_waiting(input logic [1:0] bank, input logic [8:0] row);
+    logic found;
+    found = 1'b0;
+    for (int stage = 2; stage <= SUM_STAGE; stage++) begin
+      if (stage_valid[stage] && stage_op[stage].write_bank == bank && stage_op[stage].write_row == row
+          && (stage_op[stage].write_sum || (stage <= RING_STAGE && stage_op[stage].write_product))) begin
+        found = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (32'(entry) < 32'(fifo_count) && fifo_bank[fifo_head + entry[0]] == bank
+          && fifo_row[fifo_head + entry[0]] == row) begin
+        found = 1'b1;
+      end
+    end
+    if (r_write_pending && r_write_column[1:0] == bank && 9'd400 + {5'd0, r_write_column[5:2]} == row) begin
+      found = 1'b1;
+    end
+    return found;
+  endfunction
+
+  // immediate, so that the function sees the values before the edge
+  always_ff @(posedge gclk) begin
+    if (rst_n) begin
+      assert (!(st_rd_valid && write_waiting(st_rd_bank, st_rd_row)))
+        else $error("store read of a word whose write is still waiting");
+    end
+  end
 
 endmodule

@@ -42,7 +42,7 @@ module fp_tb;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE");
     end
-    latency = op == "add" ? 4 : op == "mul" ? 3 : 2;
+    latency = op == "add" ? 4 : op == "mul" ? 2 : 2;
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
