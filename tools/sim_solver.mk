@@ -1,6 +1,7 @@
 # Unit tests of the FP32 units and the solver on the simulator (Poppy).
 #
-#   make -f tools/sim_solver.mk sim-fp       adder, multiplier, integer conversion against model vectors
+#   make -f tools/sim_solver.mk sim-fp       adder, multiplier, integer conversion against model vectors,
+#                                            and sums and products of short significands
 #   make -f tools/sim_solver.mk sim-solver   solves and pivot aborts against the case files, then
 #                                            against a case with flushed, infinite and NaN words
 
@@ -9,6 +10,7 @@ SHELL := /bin/bash
 
 SOLVER_BUILD ?= build/solver
 FP_VECTORS ?= 200000
+FP_SHORT_VECTORS ?= 50000
 FP_SEED ?= 7
 SIMULATE = poppy sim
 
@@ -20,6 +22,7 @@ sim-fp:
 	@mkdir -p $(SOLVER_BUILD)
 	@for op in add mul i2f; do \
 	  python3 -m model.fp32 vectors --op $$op --n $(FP_VECTORS) --seed $(FP_SEED) > $(SOLVER_BUILD)/$$op.vec; \
+	  if [ $$op != i2f ]; then python3 tests/unit/fp/short_vectors.py $$op $(FP_SHORT_VECTORS) $(FP_SEED) >> $(SOLVER_BUILD)/$$op.vec; fi; \
 	  $(SIMULATE) $(FP_FILES) --top fp_tb +op=$$op +vectors=$(SOLVER_BUILD)/$$op.vec | tee $(SOLVER_BUILD)/fp_$$op.log | grep -E "vectors|MISMATCH"; \
 	  grep -q "FP TEST PASS" $(SOLVER_BUILD)/fp_$$op.log; \
 	done
