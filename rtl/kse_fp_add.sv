@@ -1,8 +1,12 @@
-// FP32 adder, four stages from the operands to the registered sum. Operands
-// with a zero exponent field count as zeros, the exact sum is rounded to 24
-// bits (nearest even) with guard, round and sticky bits, and a result below
-// 2^-126 after rounding becomes a zero of its sign.
-module kse_fp_add (
+// FP32 adder, four stages from the operands to the registered sum, or three
+// with the ordering and the alignment in one stage. Operands with a zero
+// exponent field count as zeros, the exact sum is rounded to 24 bits (nearest
+// even) with guard, round and sticky bits, and a result below 2^-126 after
+// rounding becomes a zero of its sign.
+module kse_fp_add #(
+  // 4 or 3
+  parameter int STAGES = 4
+) (
   input  logic        clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -39,6 +43,16 @@ module kse_fp_add (
   assign larger_zero = swap ? b_zero : a_zero;
   assign smaller_zero = swap ? a_zero : b_zero;
 
+  logic [23:0] larger_mantissa;
+  logic [23:0] smaller_mantissa;
+  logic [7:0] distance;
+  logic special_nan;
+
+  assign larger_mantissa = larger_zero ? 24'd0 : {1'b1, larger[22:0]};
+  assign smaller_mantissa = smaller_zero ? 24'd0 : {1'b1, smaller[22:0]};
+  assign distance = larger[30:23] - (smaller_zero ? larger[30:23] : smaller[30:23]);
+  assign special_nan = a_nan || b_nan || (a_special && b_special && (a[31] ^ b[31]));
+
   // stage 1: ordered operands
   logic [23:0] larger_mantissa_1;
   logic [23:0] smaller_mantissa_1;
@@ -50,16 +64,28 @@ module kse_fp_add (
   logic special_1;
   logic special_nan_1;
 
-  always_ff @(posedge clk) begin
-    larger_mantissa_1 <= larger_zero ? 24'd0 : {1'b1, larger[22:0]};
-    smaller_mantissa_1 <= smaller_zero ? 24'd0 : {1'b1, smaller[22:0]};
-    larger_exponent_1 <= larger[30:23];
-    distance_1 <= larger[30:23] - (smaller_zero ? larger[30:23] : smaller[30:23]);
-    sign_1 <= larger[31];
-    subtract_1 <= larger[31] ^ smaller[31];
-    zero_sign_1 <= a[31] & b[31];
-    special_1 <= a_special || b_special;
-    special_nan_1 <= a_nan || b_nan || (a_special && b_special && (a[31] ^ b[31]));
+  if (STAGES == 4) begin : g_ordered
+    always_ff @(posedge clk) begin
+      larger_mantissa_1 <= larger_mantissa;
+      smaller_mantissa_1 <= smaller_mantissa;
+      larger_exponent_1 <= larger[30:23];
+      distance_1 <= distance;
+      sign_1 <= larger[31];
+      subtract_1 <= larger[31] ^ smaller[31];
+      zero_sign_1 <= a[31] & b[31];
+      special_1 <= a_special || b_special;
+      special_nan_1 <= special_nan;
+    end
+  end else begin : g_ordered_through
+    assign larger_mantissa_1 = larger_mantissa;
+    assign smaller_mantissa_1 = smaller_mantissa;
+    assign larger_exponent_1 = larger[30:23];
+    assign distance_1 = distance;
+    assign sign_1 = larger[31];
+    assign subtract_1 = larger[31] ^ smaller[31];
+    assign zero_sign_1 = a[31] & b[31];
+    assign special_1 = a_special || b_special;
+    assign special_nan_1 = special_nan;
   end
 
   // alignment with guard, round and sticky

@@ -55,7 +55,7 @@ module kse_solver #(
   localparam int LAST = 47;
   localparam int OPERAND_STAGE = 3;
   localparam int PRODUCT_STAGE = OPERAND_STAGE + 3;
-  localparam int RING_STAGE = PRODUCT_STAGE + 4;
+  localparam int RING_STAGE = PRODUCT_STAGE + 3;
   localparam int SUM_STAGE = RING_STAGE + 4;
   // A direct scaling reads its group's sums at its operand stage three
   // revolutions of 4 after the group, and the register file takes emitted
@@ -322,7 +322,7 @@ module kse_solver #(
   kse_fp_mul u_mul_2 (.clk(gclk), .a(u_re_3), .b(v_im_3), .product(product_2));
   kse_fp_mul u_mul_3 (.clk(gclk), .a(u_im_3), .b(v_re_3), .product(product_3));
 
-  // c5 to c8: q = u' v, or one product passed on exactly
+  // c5 to c7: q = u' v, or one product passed on exactly
   logic force_product;
   logic [31:0] product_1_term;
   logic [31:0] product_3_term;
@@ -331,10 +331,10 @@ module kse_solver #(
   assign product_1_term = force_product ? NEGATIVE_ZERO : product_1 ^ SIGN;
   assign product_3_term = force_product ? NEGATIVE_ZERO : product_3;
 
-  kse_fp_add u_add_re (.clk(gclk), .a(product_0), .b(product_1_term), .sum(product_re));
-  kse_fp_add u_add_im (.clk(gclk), .a(product_2), .b(product_3_term), .sum(product_im));
+  kse_fp_add #(.STAGES(3)) u_add_re (.clk(gclk), .a(product_0), .b(product_1_term), .sum(product_re));
+  kse_fp_add #(.STAGES(3)) u_add_im (.clk(gclk), .a(product_2), .b(product_3_term), .sum(product_im));
 
-  // c9 to c12: s = s - q in the ring; a pass adds -0, which keeps any sum
+  // c8 to c11: s = s - q in the ring; a pass adds -0, which keeps any sum
   op_t ring_op;
   logic ring_valid;
   logic [31:0] ring_re;
@@ -376,14 +376,14 @@ module kse_solver #(
     end
   end
 
-  // c9: products for writing, scalar and exponents
+  // c8: products for writing, scalar and exponents
   op_t product_op;
   logic product_valid;
 
   assign product_op = stage_op[RING_STAGE];
   assign product_valid = stage_valid[RING_STAGE];
 
-  // c13: sums leave the ring
+  // c12: sums leave the ring
   op_t sum_op;
   logic sum_valid;
 
@@ -1213,7 +1213,7 @@ module kse_solver #(
     k_wr_shift <= shift_of(largest[rev_count[2:0]]);
   end
 
-  // c2 and c9 side effects: factor, scalar, exponents
+  // c2 and c8 side effects: factor, scalar, exponents
   always_ff @(posedge gclk) begin
     if (step == STEP_IDLE && solve_start) begin
       factor <= tikhonov;

@@ -1,5 +1,6 @@
-// Unit testbench of the FP32 adder, multiplier and integer conversion: one
-// vector a cycle from a file, each result compared after the unit's latency.
+// Unit testbench of the FP32 adder (four and three stages), multiplier and
+// integer conversion: one vector a cycle from a file, each result compared
+// after the unit's latency.
 module fp_tb;
 
   logic clk = 1'b0;
@@ -10,10 +11,12 @@ module fp_tb;
   logic [31:0] b;
   logic [39:0] value;
   logic [31:0] sum;
+  logic [31:0] sum_short;
   logic [31:0] product;
   logic [31:0] converted;
 
   kse_fp_add u_add (.clk(clk), .a(a), .b(b), .sum(sum));
+  kse_fp_add #(.STAGES(3)) u_add_short (.clk(clk), .a(a), .b(b), .sum(sum_short));
   kse_fp_mul u_mul (.clk(clk), .a(a), .b(b), .product(product));
   kse_fp_from_int #(.WIDTH(40)) u_from_int (.clk(clk), .value(value), .result(converted));
 
@@ -63,6 +66,12 @@ module fp_tb;
           if (errors <= 10) begin
             $display("MISMATCH %s: got %08x want %08x", op, got, expected[latency - 1]);
           end
+        end
+      end
+      if (op == "add" && pending[2] && sum_short !== expected[2]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("MISMATCH add in three stages: got %08x want %08x", sum_short, expected[2]);
         end
       end
       for (int stage = DEPTH - 1; stage > 0; stage--) begin
