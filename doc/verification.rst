@@ -103,8 +103,10 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        directly after writes in back-to-back frames, hop counts other than 0
        (passed on unexecuted), writes and reads cut by a new frame strobe
        (every byte passed on unchanged), ``ERROR`` write-one-to-clear with ``IRQ_MASK`` and
-       ``irq`` (tag and sequence errors from generated lines), and
-       ``CTRL.run`` at 0 holding a line at its first beat.
+       ``irq`` (tag and sequence errors from generated lines),
+       ``CTRL.run`` at 0 holding a line at its first beat, and a line with
+       ``s_axis_tlast`` on beat 519 instead of 511, which must be dropped
+       and not count as the previous line of the next.
      - control ring and register tables, 12-cycle latency
    * - ``errors``
      - Cases ``err_tag``, ``err_seq``, ``err_pivot``, ``err_no_triple`` and

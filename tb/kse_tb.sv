@@ -924,6 +924,22 @@ module kse_tb;
     expect_register(IN_STALLS, u_source.stalls, "line held by CTRL.run");
     expect_register(ERROR, 32'h0, "line held by CTRL.run");
     expect_register(LINES_SKIPPED, 32'h0, "line held by CTRL.run");
+
+    // Line 2 without tlast on beat 511 is dropped there, and its beats up to
+    // the one with tlast are discarded. It does not count as loaded, so line 4
+    // follows line 0: a sequence error, with lines 1 and 3 passed over.
+    for (int beat = 0; beat < 520; beat++)
+      u_source.put(beat, line_beat(2, 1'b0, beat < 512 ? beat : 511, beat == 519));
+    for (int beat = 0; beat < 512; beat++)
+      u_source.put(520 + beat, line_beat(4, 1'b0, beat, beat == 511));
+    u_source.start(1032, 1'b0);
+    wait_input(4000, "line 2 with tlast on beat 519, and line 4");
+    repeat (50) @(posedge clk);
+    read_register(ERROR, data);
+    if (data[1:0] != 2'b11)
+      fail($sformatf("line 2 with tlast on beat 519, then line 4: ERROR reads 0x%08h, expected tag and seq", data));
+    expect_register(LINES_SKIPPED, 32'h2, "line 2 with tlast on beat 519, then line 4");
+    expect_register(IN_STALLS, u_source.stalls, "line 2 with tlast on beat 519, then line 4");
   endtask
 
   // +test=errors
