@@ -280,10 +280,10 @@ module kse #(
   logic              item_held_load0;
   logic              item_held_load1;
   logic              item_acc_enable;
-  logic              item_acc_select;
+  logic              item_acc_swap;
   logic              item_acc_replace;
-  logic              item_acc_calibration;
   logic              item_round;
+  logic              item_round_select;
   logic              stall;
   logic              lane_advance;
   logic [1:0]        chain_empty;
@@ -333,10 +333,10 @@ module kse #(
     .item_held_load0  (item_held_load0),
     .item_held_load1  (item_held_load1),
     .item_acc_enable  (item_acc_enable),
-    .item_acc_select  (item_acc_select),
+    .item_acc_swap    (item_acc_swap),
     .item_acc_replace (item_acc_replace),
-    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
+    .item_round_select (item_round_select),
     .stall            (stall),
     .lane_advance     (lane_advance),
     .chain_empty      (chain_empty),
@@ -395,9 +395,8 @@ module kse #(
   logic        held_load0;
   logic        held_load1;
   logic        acc_enable;
-  logic        acc_select;
+  logic        acc_swap;
   logic        acc_replace;
-  logic        acc_calibration;
   logic        round_enable;
   logic        round_select;
   logic [5:0]  round_shift;
@@ -415,10 +414,10 @@ module kse #(
     .item_held_load0  (item_held_load0),
     .item_held_load1  (item_held_load1),
     .item_acc_enable  (item_acc_enable),
-    .item_acc_select  (item_acc_select),
+    .item_acc_swap    (item_acc_swap),
     .item_acc_replace (item_acc_replace),
-    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
+    .item_round_select (item_round_select),
     .w_wr_valid       (w_wr_valid),
     .w_wr_set         (w_wr_set),
     .w_wr_addr        (w_wr_addr),
@@ -433,9 +432,8 @@ module kse #(
     .held_load0       (held_load0),
     .held_load1       (held_load1),
     .acc_enable       (acc_enable),
-    .acc_select       (acc_select),
+    .acc_swap         (acc_swap),
     .acc_replace      (acc_replace),
-    .acc_calibration         (acc_calibration),
     .round_enable     (round_enable),
     .round_select     (round_select),
     .round_shift      (round_shift)
@@ -479,9 +477,8 @@ module kse #(
       .held_load0   (held_load0),
       .held_load1   (held_load1),
       .acc_enable   (acc_enable),
-      .acc_select   (acc_select),
+      .acc_swap     (acc_swap),
       .acc_replace  (acc_replace),
-      .acc_calibration     (acc_calibration),
       .round_enable (round_enable),
       .round_select (round_select),
       .round_shift  (round_shift),

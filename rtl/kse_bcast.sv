@@ -3,10 +3,9 @@
 // solver writes the set that no job uses while synthesis reads the other.
 // A weight is read as its item leaves stage 2 and lands in a free-running
 // capture register two cycles later, so a small skid buffer keeps the weights
-// of the items in stages 3 and 4 while the engine stalls. From stage 5 on, one
-// register group drives every lane with the weight and the controls of stages
-// 5 and 6, and with those of stages 7 and 8 a stage early for the lanes to keep
-// (the target's shift two stages early).
+// of the items in stages 3 and 4 while the engine stalls. One register group
+// drives every lane with the weight of stage 5 and the held-row loads of
+// stage 6; the other controls leave a stage early for each lane to keep.
 
 module kse_bcast (
   input  logic        clk,
@@ -23,10 +22,10 @@ module kse_bcast (
   input  logic        item_held_load0,
   input  logic        item_held_load1,
   input  logic        item_acc_enable,
-  input  logic        item_acc_select,
+  input  logic        item_acc_swap,
   input  logic        item_acc_replace,
-  input  logic        item_acc_calibration,
   input  logic        item_round,
+  input  logic        item_round_select,
 
   // solver writes
   input  logic        w_wr_valid,
@@ -45,9 +44,8 @@ module kse_bcast (
   output logic        held_load0,
   output logic        held_load1,
   output logic        acc_enable,
-  output logic        acc_select,
   output logic        acc_replace,
-  output logic        acc_calibration,
+  output logic        acc_swap,
   output logic        round_enable,
   output logic        round_select,
   output logic [5:0]  round_shift
@@ -59,10 +57,10 @@ module kse_bcast (
   localparam int HELD_LOAD0 = 2;
   localparam int HELD_LOAD1 = 3;
   localparam int ACC_ENABLE = 4;
-  localparam int ACC_SELECT = 5;
-  localparam int ACC_REPLACE = 6;
-  localparam int ACC_CALIBRATION = 7;
-  localparam int ROUND = 8;
+  localparam int ACC_REPLACE = 5;
+  localparam int ACC_SWAP = 6;
+  localparam int ROUND = 7;
+  localparam int ROUND_SELECT = 8;
   localparam int CONTROLS = 9;
 
   logic [CONTROLS-1:0] item_controls;
@@ -72,10 +70,10 @@ module kse_bcast (
   assign item_controls[HELD_LOAD0] = item_held_load0;
   assign item_controls[HELD_LOAD1] = item_held_load1;
   assign item_controls[ACC_ENABLE] = item_acc_enable;
-  assign item_controls[ACC_SELECT] = item_acc_select;
   assign item_controls[ACC_REPLACE] = item_acc_replace;
-  assign item_controls[ACC_CALIBRATION] = item_acc_calibration;
+  assign item_controls[ACC_SWAP] = item_acc_swap;
   assign item_controls[ROUND] = item_round;
+  assign item_controls[ROUND_SELECT] = item_round_select;
 
   // Stage 2: read request
   logic                read_2;
@@ -244,7 +242,8 @@ module kse_bcast (
   logic [CONTROLS-1:0] controls_6;
   logic [CONTROLS-1:0] controls_7;
   logic [3:0]          select_5;
-  logic [5:0]          shift_6;
+  logic [3:0]          select_6;
+  logic [5:0]          shift_7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +260,8 @@ module kse_bcast (
   always_ff @(posedge clk) begin
     if (!stall) begin
       select_5 <= select_4;
-      shift_6 <= shifts[select_5[3]][select_5[2:0]];
+      select_6 <= select_5;
+      shift_7 <= shifts[select_6[3]][select_6[2:0]];
     end
   end
 
@@ -271,16 +271,15 @@ module kse_bcast (
     end
   end
 
-  assign use_held = controls_5[USE_HELD];
-  assign held_select = controls_5[HELD_SELECT];
+  assign use_held = controls_4[USE_HELD];
+  assign held_select = controls_4[HELD_SELECT];
   assign held_load0 = controls_6[HELD_LOAD0];
   assign held_load1 = controls_6[HELD_LOAD1];
   assign acc_enable = controls_6[ACC_ENABLE];
-  assign acc_select = controls_6[ACC_SELECT];
   assign acc_replace = controls_6[ACC_REPLACE];
-  assign acc_calibration = controls_6[ACC_CALIBRATION];
+  assign acc_swap = controls_6[ACC_SWAP];
   assign round_enable = controls_7[ROUND];
-  assign round_select = controls_7[ACC_SELECT];
-  assign round_shift = shift_6;
+  assign round_select = controls_7[ROUND_SELECT];
+  assign round_shift = shift_7;
 
 endmodule

@@ -1,17 +1,27 @@
-// Pair-end rounding of one accumulator part: sat16(value / 2^shift), rounded down.
-// The accumulator already holds the half of the last place kept.
+// Pair-end rounding of one accumulator part:
+// sat16(floor(value / 2^shift) + value[shift - 1]), and sat16(value) for a shift of 0.
 
-module kse_lane_round (
-  input  logic [47:0] value,
-  input  logic [5:0]  shift,
-  output logic [15:0] result
+module kse_lane_round #(
+  parameter int WIDTH = 38
+) (
+  input  logic [WIDTH-1:0] value,
+  input  logic [5:0]       shift,
+  output logic [15:0]      result
 );
 
-  logic signed [47:0] shifted;
-  logic               fits;
+  // The bit below the last place kept drops out at the bottom of the shifted word.
+  logic signed [WIDTH:0]   shifted;
+  logic signed [WIDTH-1:0] kept;
+  logic                    round_bit;
+  logic                    fits;
+  logic                    at_top;
 
-  assign shifted = $signed(value) >>> shift;
-  assign fits = (&shifted[47:15]) || !(|shifted[47:15]);
-  assign result = fits ? shifted[15:0] : (shifted[47] ? 16'h8000 : 16'h7FFF);
+  assign shifted = $signed({value, 1'b0}) >>> shift;
+  assign kept = shifted[WIDTH:1];
+  assign round_bit = shifted[0];
+  assign fits = (&kept[WIDTH-1:15]) || !(|kept[WIDTH-1:15]);
+  assign at_top = kept[15:0] == 16'h7FFF;
+  assign result = (fits && !(at_top && round_bit)) ? kept[15:0] + 16'(round_bit)
+                : (kept[WIDTH-1] ? 16'h8000 : 16'h7FFF);
 
 endmodule

@@ -53,10 +53,10 @@ module kse_sched #(
   output logic              item_held_load0,
   output logic              item_held_load1,
   output logic              item_acc_enable,
-  output logic              item_acc_select,
+  output logic              item_acc_swap,
   output logic              item_acc_replace,
-  output logic              item_acc_calibration,
   output logic              item_round,
+  output logic              item_round_select,
 
   // pipeline control
   output logic              stall,
@@ -461,9 +461,9 @@ module kse_sched #(
       item_address <= next_address;
       item_target <= next_target;
       item_held_select <= issue_half;
-      item_acc_select <= issue_type == SYNTHESIS && issue_half;
+      item_acc_swap <= issue_type == SYNTHESIS;
+      item_round_select <= issue_half;
       item_acc_replace <= issue_type == CALIBRATION || issue_inner == 6'd0;
-      item_acc_calibration <= issue_type == CALIBRATION;
     end
   end
 

@@ -103,10 +103,10 @@ module engine_tb;
   logic              item_held_load0;
   logic              item_held_load1;
   logic              item_acc_enable;
-  logic              item_acc_select;
+  logic              item_acc_swap;
   logic              item_acc_replace;
-  logic              item_acc_calibration;
   logic              item_round;
+  logic              item_round_select;
   logic              stall;
   logic              lane_advance;
   logic [1:0]        chain_empty;
@@ -156,10 +156,10 @@ module engine_tb;
     .item_held_load0  (item_held_load0),
     .item_held_load1  (item_held_load1),
     .item_acc_enable  (item_acc_enable),
-    .item_acc_select  (item_acc_select),
+    .item_acc_swap    (item_acc_swap),
     .item_acc_replace (item_acc_replace),
-    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
+    .item_round_select (item_round_select),
     .stall            (stall),
     .lane_advance     (lane_advance),
     .chain_empty      (chain_empty),
@@ -216,9 +216,8 @@ module engine_tb;
   logic        held_load0;
   logic        held_load1;
   logic        acc_enable;
-  logic        acc_select;
+  logic        acc_swap;
   logic        acc_replace;
-  logic        acc_calibration;
   logic        round_enable;
   logic        round_select;
   logic [5:0]  round_shift;
@@ -236,10 +235,10 @@ module engine_tb;
     .item_held_load0  (item_held_load0),
     .item_held_load1  (item_held_load1),
     .item_acc_enable  (item_acc_enable),
-    .item_acc_select  (item_acc_select),
+    .item_acc_swap    (item_acc_swap),
     .item_acc_replace (item_acc_replace),
-    .item_acc_calibration    (item_acc_calibration),
     .item_round       (item_round),
+    .item_round_select (item_round_select),
     .w_wr_valid       (w_wr_valid),
     .w_wr_set         (w_wr_set),
     .w_wr_addr        (w_wr_addr),
@@ -254,9 +253,8 @@ module engine_tb;
     .held_load0       (held_load0),
     .held_load1       (held_load1),
     .acc_enable       (acc_enable),
-    .acc_select       (acc_select),
+    .acc_swap         (acc_swap),
     .acc_replace      (acc_replace),
-    .acc_calibration         (acc_calibration),
     .round_enable     (round_enable),
     .round_select     (round_select),
     .round_shift      (round_shift)
@@ -299,9 +297,8 @@ module engine_tb;
       .held_load0   (held_load0),
       .held_load1   (held_load1),
       .acc_enable   (acc_enable),
-      .acc_select   (acc_select),
+      .acc_swap     (acc_swap),
       .acc_replace  (acc_replace),
-      .acc_calibration     (acc_calibration),
       .round_enable (round_enable),
       .round_select (round_select),
       .round_shift  (round_shift),
