@@ -33,10 +33,15 @@ module kse_cal #(
   input  logic [63:0] rd_data
 );
 
+  // A product lies within 2^31, so n of them sum to within n x 2^31
   localparam int HALF = LANES / 2;
-  localparam int HALF_WIDTH = 33 + $clog2(HALF);
-  localparam int SUM_WIDTH = 40;
+  localparam int HALF_WIDTH = 32 + $clog2(HALF + 1);
+  localparam int SUM_WIDTH = 32 + $clog2(LANES + 1);
   localparam int STAGES = 8;
+
+  // Only the last group has lanes past point 255
+  localparam int GROUPS = (256 + LANES - 1) / LANES;
+  localparam int LAST_POINT = (GROUPS - 1) * LANES;
 
   logic gclk;
   logic busy;
@@ -52,8 +57,6 @@ module kse_cal #(
   logic       stage_valid [1:STAGES];
   logic       stage_fresh [1:STAGES];
   logic       stage_last [1:STAGES];
-  logic [1:0] stage_bank [2:STAGES];
-  logic [8:0] stage_row [2:STAGES];
 
   always_comb begin
     busy = 1'b0;
@@ -62,21 +65,27 @@ module kse_cal #(
     end
   end
 
-  // Stage 1: sums of each half of the lanes
+  // Stage 1: sums of each half of the lanes, past point 255 as zero
+  logic [LANES-1:0]             lane_valid;
+  logic signed [HALF_WIDTH-1:0] term_re [LANES];
+  logic signed [HALF_WIDTH-1:0] term_im [LANES];
   logic signed [HALF_WIDTH-1:0] partial_re [2];
   logic signed [HALF_WIDTH-1:0] partial_im [2];
   logic signed [HALF_WIDTH-1:0] half_re [2];
   logic signed [HALF_WIDTH-1:0] half_im [2];
 
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane] = (LAST_POINT + lane <= 255) || (cal_point != 8'(LAST_POINT));
+      term_re[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_re[lane])) : '0;
+      term_im[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_im[lane])) : '0;
+    end
     for (int part = 0; part < 2; part++) begin
       partial_re[part] = '0;
       partial_im[part] = '0;
       for (int lane = part * HALF; lane < (part + 1) * HALF; lane++) begin
-        if (9'(cal_point) + 9'(lane) <= 9'd255) begin
-          partial_re[part] = partial_re[part] + HALF_WIDTH'($signed(product_re[lane]));
-          partial_im[part] = partial_im[part] + HALF_WIDTH'($signed(product_im[lane]));
-        end
+        partial_re[part] = partial_re[part] + term_re[lane];
+        partial_im[part] = partial_im[part] + term_im[lane];
       end
     end
   end
@@ -112,67 +121,79 @@ module kse_cal #(
   );
 
   // Store words in the order of the calibration schedule, one per update:
-  // rows 2p and 2p + 1 of columns j = 0 to 2p + 1, then of the eight targets
-  logic [4:0] walk_pair;
-  logic       walk_targets;
-  logic [5:0] walk_column;
-  logic       walk_odd;
-  logic [8:0] walk_triangle;
-  logic [5:0] walk_last_column;
-  logic [1:0] walk_bank;
-  logic [8:0] walk_row;
+  // rows 2p and 2p + 1 of columns j = 0 to 2p + 1, then of the eight targets.
+  // The read side walks them in stage 1, the write side in stage 8.
+  localparam int READ = 0;
+  localparam int WRITE = 1;
 
-  assign walk_last_column = {walk_pair, 1'b1};
-  assign walk_bank = {walk_column[0], walk_odd};
-  assign walk_row = walk_targets ? 9'd300 + {2'd0, walk_pair, 2'd0} + 9'(walk_column[2:1])
-                                 : walk_triangle + 9'(walk_column[5:1]);
+  logic       walk_step [2];
+  logic [1:0] walk_bank [2];
+  logic [8:0] walk_row [2];
+  logic       walk_end [2];
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_pair <= 5'd0;
-      walk_targets <= 1'b0;
-      walk_column <= 6'd0;
-      walk_odd <= 1'b0;
-      walk_triangle <= 9'd0;
-    end else if (stage_valid[1]) begin
-      if (!walk_odd) begin
-        walk_odd <= 1'b1;
-      end else if (!walk_targets) begin
-        if (walk_column == walk_last_column) begin
-          walk_targets <= 1'b1;
-          walk_column <= 6'd0;
-          walk_odd <= 1'b0;
+  assign walk_step[READ] = stage_valid[1];
+  assign walk_step[WRITE] = stage_valid[STAGES];
+
+  for (genvar side = 0; side < 2; side++) begin : g_walk
+    logic [4:0] pair;
+    logic       targets;
+    logic [5:0] column;
+    logic       odd;
+    logic [8:0] triangle;
+    logic [5:0] last_column;
+
+    assign last_column = {pair, 1'b1};
+    assign walk_bank[side] = {column[0], odd};
+    assign walk_row[side] = targets ? 9'd300 + {2'd0, pair, 2'd0} + 9'(column[2:1])
+                                    : triangle + 9'(column[5:1]);
+    assign walk_end[side] = pair == 5'd23 && targets && column == 6'd7 && odd;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair <= 5'd0;
+        targets <= 1'b0;
+        column <= 6'd0;
+        odd <= 1'b0;
+        triangle <= 9'd0;
+      end else if (walk_step[side]) begin
+        if (!odd) begin
+          odd <= 1'b1;
+        end else if (!targets) begin
+          if (column == last_column) begin
+            targets <= 1'b1;
+            column <= 6'd0;
+            odd <= 1'b0;
+          end else begin
+            column <= column + 6'd1;
+            // the upper entry of the last column is skipped
+            odd <= (column + 6'd1 == last_column);
+          end
+        end else if (column != 6'd7) begin
+          column <= column + 6'd1;
+          odd <= 1'b0;
         end else begin
-          walk_column <= walk_column + 6'd1;
-          // the upper entry of the last column is skipped
-          walk_odd <= (walk_column + 6'd1 == walk_last_column);
-        end
-      end else if (walk_column != 6'd7) begin
-        walk_column <= walk_column + 6'd1;
-        walk_odd <= 1'b0;
-      end else begin
-        walk_targets <= 1'b0;
-        walk_column <= 6'd0;
-        walk_odd <= 1'b0;
-        if (walk_pair == 5'd23) begin
-          walk_pair <= 5'd0;
-          walk_triangle <= 9'd0;
-        end else begin
-          walk_pair <= walk_pair + 5'd1;
-          walk_triangle <= walk_triangle + 9'(walk_pair) + 9'd1;
+          targets <= 1'b0;
+          column <= 6'd0;
+          odd <= 1'b0;
+          if (pair == 5'd23) begin
+            pair <= 5'd0;
+            triangle <= 9'd0;
+          end else begin
+            pair <= pair + 5'd1;
+            triangle <= triangle + 9'(pair) + 9'd1;
+          end
         end
       end
     end
   end
 
-  assert property (@(posedge gclk) disable iff (!rst_n)
-                   (stage_valid[1] && stage_last[1]) |-> (walk_pair == 5'd23 && walk_targets && walk_column == 6'd7 && walk_odd))
+  assert property (@(posedge gclk) disable iff (!rst_n) (stage_valid[1] && stage_last[1]) |-> walk_end[READ])
     else $error("calibration walk out of step with the schedule");
 
   // Read in stage 1, write in stage 8
   assign cal_rd_valid = stage_valid[1] && !stage_fresh[1];
-  assign cal_rd_bank = walk_bank;
-  assign cal_rd_row = walk_row;
+  assign cal_rd_bank = walk_bank[READ];
+  assign cal_rd_row = walk_row[READ];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,15 +211,9 @@ module kse_cal #(
   always_ff @(posedge gclk) begin
     stage_fresh[1] <= cal_fresh;
     stage_last[1] <= cal_last;
-    stage_bank[2] <= walk_bank;
-    stage_row[2] <= walk_row;
     for (int stage = 2; stage <= STAGES; stage++) begin
       stage_fresh[stage] <= stage_fresh[stage - 1];
       stage_last[stage] <= stage_last[stage - 1];
-    end
-    for (int stage = 3; stage <= STAGES; stage++) begin
-      stage_bank[stage] <= stage_bank[stage - 1];
-      stage_row[stage] <= stage_row[stage - 1];
     end
   end
 
@@ -230,8 +245,8 @@ module kse_cal #(
   );
 
   assign cal_wr_valid = stage_valid[STAGES];
-  assign cal_wr_bank = stage_bank[STAGES];
-  assign cal_wr_row = stage_row[STAGES];
+  assign cal_wr_bank = walk_bank[WRITE];
+  assign cal_wr_row = walk_row[WRITE];
   assign cal_wr_data = {sum_im, sum_re};
   assign cal_done = stage_valid[STAGES] && stage_last[STAGES];
 
