@@ -26,8 +26,8 @@ run_step() {
     fi
 }
 
-# function: lock, design and the testbench on the RTL, then mutants once it passes
-run_step function signoff run signoff/kse.toml --only lock,design,bench --out build/signoff/ci-function -j "${NUM_CORES:-8}"
+# function: lock, design, the testbench and its coverage on the RTL, then mutants once it passes
+run_step function signoff run signoff/kse.toml --only lock,design,bench,coverage --out build/signoff/ci-function -j "${NUM_CORES:-8}"
 if [[ ! " ${failed_steps[*]-} " =~ " function " ]]; then
     run_step mutants signoff run signoff/kse.toml --only mutants --out build/signoff/ci-mutants -j "${NUM_CORES:-8}"
 fi
