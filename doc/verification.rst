@@ -187,3 +187,53 @@ core reset, a write that lands after a core reset, and a read answered
 although a new strobe cut it short.
 
 Runs that fail for a known reason are listed in tb/pending with the reason.
+
+Results
+-------
+
+When this table was made every run passed in Verilator and in poppy. The times
+below are Verilator's CPU seconds as sign-off builds the bench, on a shared
+machine, so they vary by about a third from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - seconds
+   * - ``workload``
+     - 147,900
+     - 2.0
+   * - ``stalls``
+     - 188,148
+     - 2.2
+   * - ``reset_core``
+     - 204,988
+     - 2.5
+   * - ``reset_ring``
+     - 7,774
+     - 0.1
+   * - ``ring``
+     - 32,915
+     - 0.3
+   * - ``errors``
+     - 311,463
+     - 3.5
+   * - ``edges``
+     - 365,727
+     - 4.8
+   * - ``swap``
+     - 389,231
+     - 4.9
+   * - ``frames``
+     - 328,402
+     - 4.1
+   * - ``cal_twice``
+     - 302,716
+     - 3.3
+   * - ``short_reset``
+     - 19,021
+     - 0.1
+
+The workload gives ``line_cycles`` = 8,448, one missing line every
+8 x 22 x 48 cycles with no idle cycle between lines.
