@@ -1,12 +1,13 @@
 // Source alignment between the line window and the lanes.
 // The scheduler hands over windows (one coil of one line at LANES + 2
-// consecutive readout points) ahead of their use. Each window takes one of
-// three entries, is read from the line window one 8-sample word at a time and
-// is written into the entry already aligned, so that position l of the entry
-// is the first sample of lane l. Words outside points 0 to 255 and windows of
-// the zero line are written with zeros without a read. A load moves the head
-// entry into the lanes' sample registers, and each shift after it moves the
-// samples down by one lane, fed from the two extra samples kept here.
+// consecutive readout points) ahead of their use. Each window takes one of two
+// entries, is read from the line window one 8-sample word at a time and is
+// written into the entry already aligned, so that position l of the entry is
+// the first sample of lane l. Words outside points 0 to 255 and windows of the
+// zero line are written with zeros without a read. A load moves the head entry
+// into the lanes' sample registers, together with a word of it that arrives in
+// the same cycle, and each shift after it moves the samples down by one lane,
+// fed from the two extra samples kept here.
 
 module kse_align #(
   parameter int LANES = 12
@@ -30,18 +31,20 @@ module kse_align #(
   input  logic               rd_ready,
   input  logic [255:0]       rd_data,
 
-  // stage 5 sample actions
+  // stage 5 sample actions, and whether they can go ahead in this cycle and the next
   input  logic               x_load,
   input  logic               x_shift,
   output logic               head_ready,
   output logic               next_ready,
+  output logic               head_ready_next,
+  output logic               next_ready_next,
 
   // lane samples
   output logic [31:0]        x_load_data [LANES],
   output logic [31:0]        x_top
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 2;
   localparam int POSITIONS = LANES + 2;
 
   // Entry state
@@ -56,50 +59,62 @@ module kse_align #(
   logic signed [6:0] next_word [ENTRIES];
   logic [31:0]       data [ENTRIES][POSITIONS];
 
-  logic [1:0] alloc_pointer;
-  logic [1:0] request_pointer;
-  logic [1:0] head_pointer;
-  logic [1:0] next_pointer;
-
-  function automatic logic [1:0] following(input logic [1:0] pointer);
-    return (pointer == 2'(ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
-
-  assign next_pointer = following(head_pointer);
+  logic alloc_pointer;
+  logic request_pointer;
+  logic head_pointer;
 
   // Words of a new window
   logic signed [9:0] last_point;
   logic signed [6:0] first_word;
   logic signed [6:0] last_word;
   logic [1:0]        word_count;
+  logic              allocate;
+  logic              consume;
+
+  assign consume = x_load && !stall;
 
   assign last_point = window_base + 10'(LANES - 1) + 10'(window_extra);
   assign first_word = 7'(window_base >>> 3);
   assign last_word = 7'(last_point >>> 3);
   assign word_count = 2'(last_word - first_word + 7'sd1);
 
-  assign window_ready = !busy[alloc_pointer];
+  // The head entry takes a new window in the cycle in which it is loaded
+  assign window_ready = !busy[alloc_pointer] || (consume && alloc_pointer == head_pointer);
+  assign allocate = window_valid && window_ready;
 
-  // Request
-  logic       request_pending;
-  logic       request_real;
-  logic       request_taken;
-  logic [1:0] request_entry;
+  // Request, of the first word of a window already in the cycle in which it
+  // is taken, when the earlier windows have all their words requested
+  logic              request_new;
+  logic              request_pending;
+  logic              request_real;
+  logic              request_taken;
+  logic              request_entry;
+  logic [1:0]        request_index;
+  logic [1:0]        request_count;
   logic signed [6:0] request_word;
+  logic [1:0]        request_slot;
+  logic [2:0]        request_coil;
+  logic              request_zero;
 
   assign request_entry = request_pointer;
-  assign request_word = next_word[request_entry];
-  assign request_pending = busy[request_entry] && (requested[request_entry] != words[request_entry]);
-  assign request_real = !zero[request_entry] && (request_word >= 7'sd0) && (request_word <= 7'sd31);
+  assign request_new = allocate && (request_pointer == alloc_pointer);
+  assign request_index = request_new ? 2'd0 : requested[request_entry];
+  assign request_count = request_new ? word_count : words[request_entry];
+  assign request_word = request_new ? first_word : next_word[request_entry];
+  assign request_slot = request_new ? window_slot : slot[request_entry];
+  assign request_coil = request_new ? window_coil : coil[request_entry];
+  assign request_zero = request_new ? window_zero : zero[request_entry];
+  assign request_pending = request_new || (busy[request_entry] && (requested[request_entry] != words[request_entry]));
+  assign request_real = !request_zero && (request_word >= 7'sd0) && (request_word <= 7'sd31);
   assign request_taken = request_pending && (!request_real || rd_ready);
 
   assign rd_valid = request_pending && request_real;
-  assign rd_addr = {slot[request_entry], coil[request_entry], request_word[4:0]};
+  assign rd_addr = {request_slot, request_coil, request_word[4:0]};
 
   // Returning words, two cycles after the read
   logic       return_valid [2];
   logic       return_real [2];
-  logic [1:0] return_entry [2];
+  logic       return_entry [2];
   logic [1:0] return_word [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +130,7 @@ module kse_align #(
   always_ff @(posedge clk) begin
     return_real[0] <= request_real;
     return_entry[0] <= request_entry;
-    return_word[0] <= requested[request_entry];
+    return_word[0] <= request_index;
     return_real[1] <= return_real[0];
     return_entry[1] <= return_entry[0];
     return_word[1] <= return_word[0];
@@ -123,80 +138,110 @@ module kse_align #(
 
   // Rotate the word so that sample n goes to every position k with k mod 8 = n
   logic [2:0]  write_offset;
+  logic [31:0] word_sample [8];
   logic [31:0] rotated [8];
 
   assign write_offset = offset[return_entry[1]];
 
   always_comb begin
     for (int sample = 0; sample < 8; sample++) begin
-      rotated[sample] = return_real[1] ? rd_data[32 * ((sample + int'(write_offset)) % 8) +: 32] : 32'd0;
+      word_sample[sample] = rd_data[32 * sample +: 32];
+    end
+    for (int sample = 0; sample < 8; sample++) begin
+      rotated[sample] = return_real[1] ? word_sample[3'(sample) + write_offset] : 32'd0;
     end
   end
+
+  logic written [ENTRIES][POSITIONS];
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     for (genvar position = 0; position < POSITIONS; position++) begin : g_position
       logic [4:0] point;
-      logic       write;
 
       assign point = 5'(position) + 5'(offset[entry]);
-      assign write = return_valid[1] && (return_entry[1] == 2'(entry)) && (point[4:3] == return_word[1]);
+      assign written[entry][position] = return_valid[1] && (return_entry[1] == 1'(entry))
+                                        && (point[4:3] == return_word[1]);
 
       always_ff @(posedge clk) begin
-        if (write) begin
+        if (written[entry][position]) begin
           data[entry][position] <= rotated[position % 8];
         end
       end
     end
   end
 
-  // Entry bookkeeping
-  logic consume;
+  // Entry bookkeeping, with the state of the next cycle worked out here so
+  // that the scheduler can register its stall
+  logic              busy_next [ENTRIES];
+  logic [1:0]        words_next [ENTRIES];
+  logic [1:0]        requested_next [ENTRIES];
+  logic [1:0]        arrived_next [ENTRIES];
+  logic              alloc_pointer_next;
+  logic              request_pointer_next;
+  logic              head_pointer_next;
 
-  assign consume = x_load && !stall;
+  always_comb begin
+    busy_next = busy;
+    words_next = words;
+    requested_next = requested;
+    arrived_next = arrived;
+    alloc_pointer_next = alloc_pointer;
+    request_pointer_next = request_pointer;
+    head_pointer_next = head_pointer;
+
+    if (return_valid[1]) begin
+      arrived_next[return_entry[1]] = arrived[return_entry[1]] + 2'd1;
+    end
+
+    if (consume) begin
+      busy_next[head_pointer] = 1'b0;
+      head_pointer_next = !head_pointer;
+    end
+
+    // after the load and the last word of the old window
+    if (allocate) begin
+      busy_next[alloc_pointer] = 1'b1;
+      words_next[alloc_pointer] = word_count;
+      requested_next[alloc_pointer] = 2'd0;
+      arrived_next[alloc_pointer] = 2'd0;
+      alloc_pointer_next = !alloc_pointer;
+    end
+
+    if (request_taken) begin
+      requested_next[request_entry] = request_index + 2'd1;
+      if (request_index + 2'd1 == request_count) begin
+        request_pointer_next = !request_pointer;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_pointer <= 2'd0;
-      request_pointer <= 2'd0;
-      head_pointer <= 2'd0;
+      alloc_pointer <= 1'b0;
+      request_pointer <= 1'b0;
+      head_pointer <= 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         busy[entry] <= 1'b0;
         requested[entry] <= 2'd0;
         arrived[entry] <= 2'd0;
       end
     end else begin
-      if (window_valid && window_ready) begin
-        busy[alloc_pointer] <= 1'b1;
-        requested[alloc_pointer] <= 2'd0;
-        arrived[alloc_pointer] <= 2'd0;
-        alloc_pointer <= following(alloc_pointer);
-      end
-
-      if (request_taken) begin
-        requested[request_entry] <= requested[request_entry] + 2'd1;
-        if (requested[request_entry] + 2'd1 == words[request_entry]) begin
-          request_pointer <= following(request_pointer);
-        end
-      end
-
-      if (return_valid[1]) begin
-        arrived[return_entry[1]] <= arrived[return_entry[1]] + 2'd1;
-      end
-
-      if (consume) begin
-        busy[head_pointer] <= 1'b0;
-        head_pointer <= next_pointer;
-      end
+      alloc_pointer <= alloc_pointer_next;
+      request_pointer <= request_pointer_next;
+      head_pointer <= head_pointer_next;
+      busy <= busy_next;
+      requested <= requested_next;
+      arrived <= arrived_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (window_valid && window_ready) begin
+    words <= words_next;
+    if (allocate) begin
       slot[alloc_pointer] <= window_slot;
       coil[alloc_pointer] <= window_coil;
       zero[alloc_pointer] <= window_zero;
       offset[alloc_pointer] <= window_base[2:0];
-      words[alloc_pointer] <= word_count;
       next_word[alloc_pointer] <= first_word;
     end
     if (request_taken) begin
@@ -204,22 +249,46 @@ module kse_align #(
     end
   end
 
-  assign head_ready = busy[head_pointer] && (arrived[head_pointer] == words[head_pointer]);
-  assign next_ready = busy[next_pointer] && (arrived[next_pointer] == words[next_pointer]);
+  // An entry is ready when all its words are in, or its last word arrives in
+  // this cycle and goes straight to the lanes
+  logic arriving [ENTRIES];
+  logic arriving_next [ENTRIES];
+  logic entry_ready [ENTRIES];
+  logic entry_ready_next [ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      arriving[entry] = return_valid[1] && (return_entry[1] == 1'(entry));
+      arriving_next[entry] = return_valid[0] && (return_entry[0] == 1'(entry));
+      entry_ready[entry] = busy[entry] && (arrived[entry] == words[entry]
+                                           || (arriving[entry] && arrived[entry] + 2'd1 == words[entry]));
+      entry_ready_next[entry] = busy_next[entry] && (arrived_next[entry] == words_next[entry]
+                                                     || (arriving_next[entry] && arrived_next[entry] + 2'd1 == words_next[entry]));
+    end
+  end
+
+  assign head_ready = entry_ready[head_pointer];
+  assign next_ready = entry_ready[!head_pointer];
+  assign head_ready_next = entry_ready_next[head_pointer_next];
+  assign next_ready_next = entry_ready_next[!head_pointer_next];
 
   // Lane samples and the two extra samples for the top lane
+  logic [31:0] loaded [POSITIONS];
   logic [31:0] extra [2];
 
   always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      loaded[position] = written[head_pointer][position] ? rotated[position % 8] : data[head_pointer][position];
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      x_load_data[lane] = data[head_pointer][lane];
+      x_load_data[lane] = loaded[lane];
     end
   end
 
   always_ff @(posedge clk) begin
     if (consume) begin
-      extra[0] <= data[head_pointer][LANES];
-      extra[1] <= data[head_pointer][LANES + 1];
+      extra[0] <= loaded[LANES];
+      extra[1] <= loaded[LANES + 1];
     end else if (x_shift && !stall) begin
       extra[0] <= extra[1];
     end

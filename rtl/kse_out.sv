@@ -24,6 +24,7 @@ module kse_out #(
   input  logic [31:0] chain_head1,
   output logic [1:0]  chain_shift,
   output logic [1:0]  chain_empty,
+  output logic [1:0]  chain_empty_next,
 
   // stream
   output logic [63:0] m_axis_tdata,
@@ -72,6 +73,22 @@ module kse_out #(
   assign chain_shift[1] = take && current;
   assign chain_empty[0] = !pending[0];
   assign chain_empty[1] = !pending[1];
+
+  // Chains empty in the next cycle, for the scheduler's stall register
+  logic pending_next [2];
+
+  always_comb begin
+    pending_next = pending;
+    if (out_load) begin
+      pending_next[out_chain] = 1'b1;
+    end
+    if (take && remaining[current] == COUNT_BITS'(1)) begin
+      pending_next[current] = 1'b0;
+    end
+  end
+
+  assign chain_empty_next[0] = !pending_next[0];
+  assign chain_empty_next[1] = !pending_next[1];
 
   // Points of a group past 255 stay in the chain
   logic [8:0]            points_left;

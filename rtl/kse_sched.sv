@@ -38,6 +38,8 @@ module kse_sched #(
   output logic [1:0]        window_extra,
   input  logic              head_ready,
   input  logic              next_ready,
+  input  logic              head_ready_next,
+  input  logic              next_ready_next,
 
   // stage 5 sample actions
   output logic              x_load,
@@ -64,6 +66,7 @@ module kse_sched #(
 
   // stage 8 results to the output
   input  logic [1:0]        chain_empty,
+  input  logic [1:0]        chain_empty_next,
   output logic              out_load,
   output logic              out_chain,
   output logic [7:0]        out_line,
@@ -538,26 +541,28 @@ module kse_sched #(
     end
   end
 
-  // Stalls
+  // Stalls. The stall of a cycle is worked out a cycle ahead, from the next
+  // state of the aligner, the output and the stages here, so that its wide
+  // fan-out starts at a flip-flop.
   logic window_wait;
   logic chain_wait;
   logic stall_odd;
+  logic load_5_next;
+  logic pair_check_5_next;
+  logic round_8_next;
+  logic half_8_next;
+  logic stall_next;
 
   assign window_wait = (stage_load[5] && !head_ready) || (stage_pair_check[5] && !next_ready);
   assign chain_wait = stage_round[STAGES] && !chain_empty[stage_half[STAGES]];
-  assign stall = window_wait || chain_wait || stall_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stall_odd <= 1'b0;
-      phase_odd <= 1'b0;
-    end else begin
-      stall_odd <= stall && !stall_odd;
-      if (!stall) begin
-        phase_odd <= !phase_odd;
-      end
-    end
-  end
+  assign load_5_next = stall ? stage_load[5] : stage_load[4];
+  assign pair_check_5_next = stall ? stage_pair_check[5] : stage_pair_check[4];
+  assign round_8_next = stall ? stage_round[STAGES] : stage_round[STAGES - 1];
+  assign half_8_next = stall ? stage_half[STAGES] : stage_half[STAGES - 1];
+
+  assign stall_next = (load_5_next && !head_ready_next) || (pair_check_5_next && !next_ready_next)
+                      || (round_8_next && !chain_empty_next[half_8_next]) || (stall && !stall_odd);
 
   // Lanes run while any item is in the pipeline
   logic pipeline_busy;
@@ -569,7 +574,25 @@ module kse_sched #(
     end
   end
 
-  assign lane_advance = pipeline_busy && !stall;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+      stall_odd <= 1'b0;
+      phase_odd <= 1'b0;
+      lane_advance <= 1'b0;
+    end else begin
+      stall <= stall_next;
+      stall_odd <= stall && !stall_odd;
+      if (!stall) begin
+        phase_odd <= !phase_odd;
+      end
+      // one cycle late to stop, which only lets the idle lanes take idle controls
+      lane_advance <= pipeline_busy && !stall_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) stall == (window_wait || chain_wait || stall_odd))
+    else $error("registered stall differs from the stall of the cycle");
 
   assign x_load = stage_load[5];
   assign x_shift = stage_shift[5];

@@ -91,7 +91,9 @@ module engine_tb;
   logic signed [9:0] window_base;
   logic [1:0]        window_extra;
   logic              head_ready;
+  logic              head_ready_next;
   logic              next_ready;
+  logic              next_ready_next;
   logic              x_load;
   logic              x_shift;
   logic              item_read;
@@ -110,6 +112,7 @@ module engine_tb;
   logic              stall;
   logic              lane_advance;
   logic [1:0]        chain_empty;
+  logic [1:0]        chain_empty_next;
   logic              out_load;
   logic              out_chain;
   logic [7:0]        out_line;
@@ -145,6 +148,8 @@ module engine_tb;
     .window_extra     (window_extra),
     .head_ready       (head_ready),
     .next_ready       (next_ready),
+    .head_ready_next  (head_ready_next),
+    .next_ready_next  (next_ready_next),
     .x_load           (x_load),
     .x_shift          (x_shift),
     .item_read        (item_read),
@@ -163,6 +168,7 @@ module engine_tb;
     .stall            (stall),
     .lane_advance     (lane_advance),
     .chain_empty      (chain_empty),
+    .chain_empty_next (chain_empty_next),
     .out_load         (out_load),
     .out_chain        (out_chain),
     .out_line         (out_line),
@@ -198,6 +204,8 @@ module engine_tb;
     .x_shift      (x_shift),
     .head_ready   (head_ready),
     .next_ready   (next_ready),
+    .head_ready_next (head_ready_next),
+    .next_ready_next (next_ready_next),
     .x_load_data  (x_load_data),
     .x_top        (x_top)
   );
@@ -354,6 +362,7 @@ module engine_tb;
     .chain_head1   (lane_chain1[0]),
     .chain_shift   (chain_shift),
     .chain_empty   (chain_empty),
+    .chain_empty_next (chain_empty_next),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),
