@@ -298,10 +298,15 @@ module kse_ring_node (
   assign out_filled = out_exec && entry_complete[out_seq];
   assign out_answered = (out_index == 3'd2) ? entry_valid[out_seq] : (out_write ? entry_valid[out_seq] : out_use);
 
+  // Data bytes 2 to 5 are bytes 0 to 3 of the answer
+  logic [1:0] out_data_byte;
+
+  assign out_data_byte = 2'(out_index - 3'd2);
+
   always_comb begin
     out_byte = pipe_data[DEPTH - 1];
     if (out_filled && (out_index >= 3'd2) && (out_index <= 3'd5) && !out_write) begin
-      out_byte = out_answered ? entry_data[out_seq][8 * (out_index - 3'd2) +: 8] : 8'd0;
+      out_byte = out_answered ? entry_data[out_seq][8 * out_data_byte +: 8] : 8'd0;
     end
     if (out_filled && (out_index == 3'd6)) begin
       out_byte = out_answered ? entry_status[out_seq] : STATUS_LATE;
