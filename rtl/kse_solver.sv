@@ -2,17 +2,14 @@
 // left-looking Cholesky, forward and back substitution, block floating point.
 // One operation a cycle flows through a read of the store, four multipliers
 // (u' v), two adders for the product and two accumulating adders whose
-// pipeline, closed into a ring of 4 (Cholesky rows) or 9 positions (eight
-// targets and a load slot), keeps independent sequential sums apart. The
+// pipeline, closed into a ring of 9 positions (a load slot and eight rows or
+// targets), keeps independent sequential sums apart. The load slot reads the
+// factor that the eight sums of a revolution share into a hold register. The
 // sequencer issues whole revolutions of the ring, so every position keeps its
-// own sum, and a revolution of scaling operations can be put in at any
-// boundary because those only pass the ring values through. A Cholesky column
-// wider than the register file runs in chunks of CHUNK terms, each chunk
-// writing its partial sums back over A(i, k) for the next one to start from.
-module kse_solver #(
-  // terms of a chunk, 5 to 45; the register file holds CHUNK + 3 words
-  parameter int CHUNK = 8
-) (
+// own sum. A group writes its sums back to the store, and a later revolution
+// reads them, scales them and writes the results, so that no sum waits in
+// registers.
+module kse_solver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -57,17 +54,8 @@ module kse_solver #(
   localparam int PRODUCT_STAGE = OPERAND_STAGE + 3;
   localparam int RING_STAGE = PRODUCT_STAGE + 3;
   localparam int SUM_STAGE = RING_STAGE + 4;
-  // A direct scaling reads its group's sums at its operand stage three
-  // revolutions of 4 after the group, and the register file takes emitted
-  // sums in the same phase, which keeps them apart from the loads of phase 0.
-  // The sums wait SUM_DELAY cycles after the ring for that.
-  localparam int EMIT_STAGE = OPERAND_STAGE + 12;
-  localparam int SUM_DELAY = EMIT_STAGE - SUM_STAGE;
-  localparam int STAGES = EMIT_STAGE + 1;
+  localparam int STAGES = SUM_STAGE + 1;
   localparam int FIFO_DEPTH = 2;
-  localparam int RECENT = 6;
-  localparam int WORDS = CHUNK + 3;
-  localparam logic [5:0] HELD = 6'(CHUNK);
 
   typedef enum logic [3:0] {
     STEP_IDLE,
@@ -88,25 +76,20 @@ module kse_solver #(
     REV_BUBBLE,
     REV_TRACE,
     REV_COLUMN,
-    REV_DIRECT_SCALE,
-    REV_HELD_SCALE,
+    REV_COLUMN_SCALE,
     REV_ROW,
     REV_ROW_SCALE
   } revolution_t;
 
-  typedef enum logic [2:0] {
-    U_REGISTER,
-    U_SELF,
+  typedef enum logic [1:0] {
     U_HOLD,
     U_MINUS_ONE,
     U_FACTOR
   } u_source_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     V_STORE,
-    V_REGISTER,
     V_SCALAR,
-    V_SUM,
     V_ZERO
   } v_source_t;
 
@@ -118,14 +101,11 @@ module kse_solver #(
 
   typedef enum logic [1:0] {
     EMIT_NONE,
-    EMIT_REGISTER,
     EMIT_SCALAR,
     EMIT_PIVOT
   } emit_t;
 
-  // One operation. index is the register file address read in c1, loaded in
-  // c2 or written by the emission when the sum leaves the ring, and the
-  // weight's source s.
+  // One operation. index is the source s of a weight.
   typedef struct packed {
     logic        read;
     logic [1:0]  bank;
@@ -137,7 +117,6 @@ module kse_solver #(
     v_source_t   v_source;
     logic [5:0]  index;
     logic        hold;
-    logic        load;
     logic        factor_load;
     logic        force_product;
     a_source_t   a_source;
@@ -218,10 +197,7 @@ module kse_solver #(
   logic [31:0] scalar;
   logic [31:0] factor;
   logic [63:0] u_hold;
-  logic [63:0] register_q;
-  logic [63:0] register_file [WORDS];
   logic [63:0] ring_delay [5];
-  logic [63:0] late_sum;
 
   // operation pipeline: stage 0 is registered from the sequencer, stage 1
   // drives the read, stage c + 1 holds the operation in its cycle c
@@ -257,11 +233,6 @@ module kse_solver #(
   assign st_rd_bank = stage_op[1].bank;
   assign st_rd_row = stage_op[1].row;
 
-  // c1: register file read
-  always_ff @(posedge gclk) begin
-    register_q <= register_file[stage_op[2].index];
-  end
-
   // c2: operands
   op_t operand_op;
   logic operand_valid;
@@ -275,8 +246,6 @@ module kse_solver #(
 
   always_comb begin
     case (operand_op.u_source)
-      U_REGISTER: u_operand = register_q;
-      U_SELF: u_operand = st_rd_data;
       U_HOLD: u_operand = u_hold;
       U_MINUS_ONE: u_operand = {32'd0, MINUS_ONE};
       default: u_operand = {32'd0, factor};
@@ -286,9 +255,7 @@ module kse_solver #(
     end
     case (operand_op.v_source)
       V_STORE: v_operand = st_rd_data;
-      V_REGISTER: v_operand = register_q;
       V_SCALAR: v_operand = {32'd0, scalar};
-      V_SUM: v_operand = late_sum;
       default: v_operand = '0;
     endcase
   end
@@ -390,24 +357,6 @@ module kse_solver #(
   assign sum_op = stage_op[SUM_STAGE];
   assign sum_valid = stage_valid[SUM_STAGE];
 
-  // c14: emission into the register file
-  op_t emit_op;
-  logic emit_register;
-  logic load_register;
-
-  assign late_sum = ring_delay[SUM_DELAY - 1];
-  assign emit_op = stage_op[EMIT_STAGE];
-  assign emit_register = stage_valid[EMIT_STAGE] && emit_op.emit == EMIT_REGISTER;
-  assign load_register = operand_valid && operand_op.load;
-
-  always_ff @(posedge gclk) begin
-    if (emit_register) begin
-      register_file[emit_op.index] <= late_sum;
-    end else if (load_register) begin
-      register_file[operand_op.index] <= st_rd_data;
-    end
-  end
-
   // sequencer state
   step_t step;
   logic draining;
@@ -416,31 +365,23 @@ module kse_solver #(
   logic [5:0] rev_column;
   logic [5:0] rev_row;
   logic [5:0] rev_count;
-  logic [5:0] rev_base;
   logic rev_last;
-  logic rev_final;
 
   logic [5:0] stream_column;
   logic [5:0] stream_row;
   logic [5:0] stream_count;
-  logic [5:0] stream_base;
   logic stream_finished;
-  logic stream_final;
-  logic [5:0] stream_length;
 
-  // the chunk that reaches j = k - 1 is the column's final one
-  assign stream_final = {1'b0, stream_base} + 7'(CHUNK) >= {1'b0, stream_column};
-  assign stream_length = stream_final ? stream_column - stream_base : 6'(CHUNK);
+  // substitution rows waiting for their scaling
+  logic [1:0] due_valid;
+  logic [5:0] due_row [2];
 
-  logic [2:0] due_valid;
-  logic [RECENT-1:0] recent_valid;
-  logic [5:0] recent_row [RECENT];
-  logic recent_match;
-  logic [5:0] due_column [3];
-  logic [5:0] due_row [3];
+  // Cholesky groups waiting for their scaling, oldest first
+  logic [2:0] scale_waiting;
+  logic [5:0] scale_column;
+  logic [5:0] scale_row;
 
-  logic held_pending;
-  logic [5:0] held_column;
+  logic [5:0] pivot_column;
   logic r_valid;
   logic r_waiting;
   logic pivot_check;
@@ -459,21 +400,21 @@ module kse_solver #(
   logic boundary;
   logic pipeline_empty;
 
-  assign ring9_step = step == STEP_FORWARD || step == STEP_BACK;
+  assign ring9_step = step == STEP_CHOLESKY || step == STEP_FORWARD || step == STEP_BACK;
   assign last_phase = ring9_step ? 4'd8 : 4'd3;
   assign boundary = phase == last_phase;
 
-  // rows and places of the current revolution
+  // rows and places of the current revolution; phase 0 is the load slot
+  logic [2:0] target;
   logic [5:0] slot_row;
   logic slot_row_valid;
   logic [5:0] column_j;
-  logic [2:0] target;
   logic [5:0] sub_j;
 
-  assign slot_row = rev_row + {4'd0, phase[1:0]};
-  assign slot_row_valid = {1'b0, rev_row} + {5'd0, phase[1:0]} <= 7'd47;
-  assign column_j = rev_base + rev_count - 6'd1;
   assign target = 3'(phase - 4'd1);
+  assign slot_row = rev_row + {3'd0, target};
+  assign slot_row_valid = phase != 4'd0 && {1'b0, rev_row} + {4'd0, target} <= 7'(LAST);
+  assign column_j = rev_count - 6'd1;
   assign sub_j = step == STEP_FORWARD ? rev_count - 6'd1 : rev_row + rev_count;
 
   // operation of this cycle
@@ -536,7 +477,15 @@ module kse_solver #(
       STEP_CHOLESKY: begin
         case (rev_kind)
           REV_COLUMN: begin
-            if (slot_row_valid) begin
+            if (phase == 4'd0) begin
+              if (rev_count != 6'd0) begin
+                op_next_valid = 1'b1;
+                op_next.read = 1'b1;
+                op_next.hold = 1'b1;
+                op_next.bank = a_bank(rev_column, column_j);
+                op_next.row = a_row(rev_column, column_j);
+              end
+            end else if (slot_row_valid) begin
               op_next_valid = 1'b1;
               op_next.read = 1'b1;
               op_next.v_source = V_STORE;
@@ -550,36 +499,21 @@ module kse_solver #(
               end else begin
                 op_next.bank = a_bank(slot_row, column_j);
                 op_next.row = a_row(slot_row, column_j);
+                op_next.u_source = U_HOLD;
                 op_next.conjugate = 1'b1;
                 op_next.a_source = A_RING;
-                op_next.index = rev_count - 6'd1;
-                if (rev_row != rev_column) begin
-                  op_next.u_source = U_REGISTER;
-                end else if (phase == 4'd0) begin
-                  op_next.u_source = U_SELF;
-                  op_next.hold = 1'b1;
-                  op_next.load = 1'b1;
-                end else begin
-                  op_next.u_source = U_HOLD;
-                end
               end
-              if (rev_last && !rev_final) begin
+              if (rev_last && slot_row == rev_column) begin
+                op_next.emit = EMIT_PIVOT;
+              end else if (rev_last) begin
                 op_next.write_sum = 1'b1;
                 op_next.write_bank = a_bank(slot_row, rev_column);
                 op_next.write_row = a_row(slot_row, rev_column);
-              end else if (rev_last && rev_row == rev_column) begin
-                if (phase == 4'd0) begin
-                  op_next.emit = EMIT_PIVOT;
-                end else begin
-                  op_next.emit = EMIT_REGISTER;
-                  op_next.index = HELD + {4'd0, phase[1:0]} - 6'd1;
-                end
               end
             end
           end
 
-          REV_DIRECT_SCALE,
-          REV_HELD_SCALE: begin
+          REV_COLUMN_SCALE: begin
             if (slot_row_valid) begin
               op_next_valid = 1'b1;
               op_next.u_source = U_FACTOR;
@@ -587,13 +521,13 @@ module kse_solver #(
               op_next.write_product = 1'b1;
               op_next.write_bank = a_bank(slot_row, rev_column);
               op_next.write_row = a_row(slot_row, rev_column);
-              op_next.index = HELD + {4'd0, phase[1:0]} - 6'd1;
-              if (rev_kind == REV_DIRECT_SCALE) begin
-                op_next.v_source = V_SUM;
-              end else if (phase == 4'd0) begin
+              if (slot_row == rev_column) begin
                 op_next.v_source = V_SCALAR;
               end else begin
-                op_next.v_source = V_REGISTER;
+                op_next.read = 1'b1;
+                op_next.bank = a_bank(slot_row, rev_column);
+                op_next.row = a_row(slot_row, rev_column);
+                op_next.v_source = V_STORE;
               end
             end
           end
@@ -642,8 +576,9 @@ module kse_solver #(
               op_next.accumulate = 1'b1;
             end
             if (rev_last && phase != 4'd0) begin
-              op_next.emit = EMIT_REGISTER;
-              op_next.index = {3'd0, target};
+              op_next.write_sum = 1'b1;
+              op_next.write_bank = b_bank(rev_row, target);
+              op_next.write_row = b_row(rev_row, target);
             end
           end
 
@@ -655,9 +590,11 @@ module kse_solver #(
               op_next.row = 9'd400 + {5'd0, rev_row[5:2]};
               op_next.factor_load = 1'b1;
             end else begin
+              op_next.read = 1'b1;
+              op_next.bank = b_bank(rev_row, target);
+              op_next.row = b_row(rev_row, target);
               op_next.u_source = U_FACTOR;
-              op_next.v_source = V_REGISTER;
-              op_next.index = {3'd0, target};
+              op_next.v_source = V_STORE;
               op_next.force_product = 1'b1;
               op_next.write_product = 1'b1;
               op_next.write_bank = b_bank(rev_row, target);
@@ -827,23 +764,26 @@ module kse_solver #(
   logic stream_interlock;
   logic stream_ready;
   logic scale_revolution;
-  logic [5:0] scale_column;
-  logic [5:0] scale_row;
+  logic column_scale_due;
   logic scale_due;
-  logic due_empty;
+  logic scales_done;
 
   assign pipeline_empty = stage_valid == '0 && pending_writes == '0 && !r_write_pending;
-  assign scale_revolution = rev_kind == REV_DIRECT_SCALE || rev_kind == REV_HELD_SCALE
-                            || rev_kind == REV_ROW_SCALE;
+  assign scale_revolution = rev_kind == REV_COLUMN_SCALE || rev_kind == REV_ROW_SCALE;
+  assign scales_done = due_valid == '0 && scale_waiting == '0 && !scale_revolution;
+
+  // A group's sums are in the store two revolutions after its last one, and
+  // its scaling needs the column's reciprocal root. A scaling right after a
+  // last revolution would also write in the same cycles as its sums.
+  assign column_scale_due = r_valid && scale_waiting != '0 && !(rev_kind == REV_COLUMN && rev_last);
 
   always_comb begin
     stream_last = 1'b0;
     stream_interlock = 1'b0;
     case (step)
       STEP_CHOLESKY: begin
-        stream_last = stream_count == stream_length;
-        stream_interlock = stream_last && stream_final && stream_row == stream_column
-                           && stream_column != 6'd0;
+        stream_last = stream_count == stream_column;
+        stream_interlock = stream_last && stream_row == stream_column && stream_column != 6'd0;
       end
       STEP_FORWARD: begin
         stream_last = stream_count == stream_row;
@@ -856,41 +796,17 @@ module kse_solver #(
       end
     endcase
 
-    scale_due = step == STEP_CHOLESKY ? due_valid[2] : due_valid[1];
-    scale_column = step == STEP_CHOLESKY ? due_column[2] : due_column[1];
-    scale_row = step == STEP_CHOLESKY ? due_row[2] : due_row[1];
-    due_empty = due_valid == '0;
-
-    // A chunk starts a group from the partial sums that the previous chunk
-    // wrote. The last six partial-sum revolutions are remembered, and a start
-    // on one of their groups waits until the writes are out.
-    recent_match = 1'b0;
-    for (int entry = 0; entry < RECENT; entry++) begin
-      if (recent_valid[entry] && recent_row[entry] == stream_row) begin
-        recent_match = 1'b1;
-      end
-    end
+    scale_due = step == STEP_CHOLESKY ? column_scale_due : due_valid[1];
 
     stream_ready = !stream_finished;
-
-    if (step == STEP_CHOLESKY && stream_count == 6'd0 && stream_base != 6'd0 && recent_match
-        && pending_writes != '0) begin
-      stream_ready = 1'b0;
-    end
     // The last revolution of a column's pivot group reads L(i, k - 1), and of
-    // a forward row Y(i - 1, t): every write before must be out.
-    if (stream_interlock && !(due_empty && !held_pending && pending_writes == '0
-                              && !r_write_pending && !scale_revolution)) begin
+    // a forward row Y(i - 1, t): every scaling before must be written.
+    if (stream_interlock && !(scales_done && pending_writes == '0 && !r_write_pending)) begin
       stream_ready = 1'b0;
     end
     // The first terms of a back row read W(i + 1, t) from the scaling. One
     // revolution without reads after the scaling lets its writes out.
-    if (step == STEP_BACK && stream_count == 6'd1 && !(due_empty && !scale_revolution)) begin
-      stream_ready = 1'b0;
-    end
-    // a direct scaling three revolutions on needs the column's reciprocal root
-    if (step == STEP_CHOLESKY && stream_last && stream_final && stream_row != stream_column
-        && !r_valid) begin
+    if (step == STEP_BACK && stream_count == 6'd1 && !scales_done) begin
       stream_ready = 1'b0;
     end
   end
@@ -907,25 +823,18 @@ module kse_solver #(
       rev_column <= '0;
       rev_row <= '0;
       rev_count <= '0;
-      rev_base <= '0;
       rev_last <= 1'b0;
-      rev_final <= 1'b0;
       stream_column <= '0;
       stream_row <= '0;
       stream_count <= '0;
-      stream_base <= '0;
       stream_finished <= 1'b0;
       due_valid <= '0;
-      recent_valid <= '0;
-      for (int entry = 0; entry < RECENT; entry++) begin
-        recent_row[entry] <= '0;
-      end
-      for (int entry = 0; entry < 3; entry++) begin
-        due_column[entry] <= '0;
-        due_row[entry] <= '0;
-      end
-      held_pending <= 1'b0;
-      held_column <= '0;
+      due_row[0] <= '0;
+      due_row[1] <= '0;
+      scale_waiting <= '0;
+      scale_column <= '0;
+      scale_row <= '0;
+      pivot_column <= '0;
       r_valid <= 1'b0;
       r_waiting <= 1'b0;
       r_write_pending <= 1'b0;
@@ -956,14 +865,14 @@ module kse_solver #(
         r_waiting <= 1'b0;
         r_valid <= 1'b1;
         r_write_pending <= 1'b1;
-        r_write_column <= held_column;
+        r_write_column <= pivot_column;
       end
       if (pivot_pass) begin
         r_waiting <= 1'b1;
       end
 
       // revolutions
-      if (step == STEP_TRACE || step == STEP_CHOLESKY || ring9_step) begin
+      if (step == STEP_TRACE || ring9_step) begin
         phase <= boundary ? 4'd0 : phase + 4'd1;
       end
 
@@ -976,15 +885,13 @@ module kse_solver #(
             rev_kind <= REV_TRACE;
             phase <= '0;
             rev_count <= '0;
-            rev_base <= '0;
             rev_last <= 1'b0;
             pending_writes <= '0;
             r_valid <= 1'b0;
             r_waiting <= 1'b0;
             r_write_pending <= 1'b0;
-            held_pending <= 1'b0;
             due_valid <= '0;
-            recent_valid <= '0;
+            scale_waiting <= '0;
           end
         end
 
@@ -1029,8 +936,9 @@ module kse_solver #(
             stream_column <= '0;
             stream_row <= '0;
             stream_count <= '0;
-            stream_base <= '0;
             stream_finished <= 1'b0;
+            scale_column <= '0;
+            scale_row <= '0;
           end
         end
 
@@ -1059,55 +967,40 @@ module kse_solver #(
               endcase
             end
           end else if (boundary) begin
-            // A group's sums leave the ring three revolutions after its last
-            // one, where a direct scaling takes them straight from the adders;
-            // a substitution row's sums wait two revolutions in the register
-            // file. Priority: due scaling, held pivot group, the stream.
-            due_valid <= {due_valid[1:0], 1'b0};
-            recent_valid <= {recent_valid[RECENT-2:0], 1'b0};
-            for (int entry = 1; entry < RECENT; entry++) begin
-              recent_row[entry] <= recent_row[entry - 1];
-            end
-            due_column[1] <= due_column[0];
-            due_column[2] <= due_column[1];
+            // Priority: a due scaling, then the stream.
+            due_valid <= {due_valid[0], 1'b0};
             due_row[1] <= due_row[0];
-            due_row[2] <= due_row[1];
-            if (step != STEP_CHOLESKY) begin
-              due_valid[2] <= 1'b0;
-            end
             rev_last <= 1'b0;
 
-            if (scale_due) begin
-              rev_kind <= step == STEP_CHOLESKY ? REV_DIRECT_SCALE : REV_ROW_SCALE;
+            if (scale_due && step == STEP_CHOLESKY) begin
+              rev_kind <= REV_COLUMN_SCALE;
               rev_column <= scale_column;
               rev_row <= scale_row;
-            end else if (step == STEP_CHOLESKY && held_pending && r_valid) begin
-              rev_kind <= REV_HELD_SCALE;
-              rev_column <= held_column;
-              rev_row <= held_column;
-              held_pending <= 1'b0;
+              scale_waiting <= scale_waiting - 3'd1;
+              if (scale_row >= 6'(LAST - 7)) begin
+                scale_column <= scale_column + 6'd1;
+                scale_row <= scale_column + 6'd1;
+              end else begin
+                scale_row <= scale_row + 6'd8;
+              end
+            end else if (scale_due) begin
+              rev_kind <= REV_ROW_SCALE;
+              rev_row <= due_row[1];
             end else if (stream_ready) begin
               rev_kind <= step == STEP_CHOLESKY ? REV_COLUMN : REV_ROW;
               rev_column <= stream_column;
               rev_row <= stream_row;
               rev_count <= stream_count;
-              rev_base <= stream_base;
               rev_last <= stream_last;
-              rev_final <= step != STEP_CHOLESKY || stream_final;
-              if (step == STEP_CHOLESKY && stream_last && !stream_final) begin
-                recent_valid[0] <= 1'b1;
-                recent_row[0] <= stream_row;
-              end
-              if (stream_last && (step != STEP_CHOLESKY || stream_final)) begin
-                if (step == STEP_CHOLESKY && stream_row == stream_column) begin
-                  held_pending <= 1'b1;
-                  held_column <= stream_column;
+              if (stream_last && step == STEP_CHOLESKY) begin
+                scale_waiting <= scale_waiting + 3'd1;
+                if (stream_row == stream_column) begin
+                  pivot_column <= stream_column;
                   r_valid <= 1'b0;
-                end else begin
-                  due_valid[0] <= 1'b1;
-                  due_column[0] <= stream_column;
-                  due_row[0] <= stream_row;
                 end
+              end else if (stream_last) begin
+                due_valid[0] <= 1'b1;
+                due_row[0] <= stream_row;
               end
 
               // next revolution of the stream
@@ -1116,18 +1009,14 @@ module kse_solver #(
                 stream_count <= '0;
                 case (step)
                   STEP_CHOLESKY: begin
-                    if (stream_row >= 6'd44 && !stream_final) begin
-                      stream_base <= stream_base + 6'(CHUNK);
-                      stream_row <= stream_column;
-                    end else if (stream_row >= 6'd44) begin
+                    if (stream_row >= 6'(LAST - 7)) begin
                       if (stream_column == 6'(LAST)) begin
                         stream_finished <= 1'b1;
                       end
                       stream_column <= stream_column + 6'd1;
                       stream_row <= stream_column + 6'd1;
-                      stream_base <= '0;
                     end else begin
-                      stream_row <= stream_row + 6'd4;
+                      stream_row <= stream_row + 6'd8;
                     end
                   end
                   STEP_FORWARD: begin
@@ -1146,7 +1035,7 @@ module kse_solver #(
               end
             end else begin
               rev_kind <= REV_BUBBLE;
-              if (stream_finished && due_empty && !held_pending && !scale_revolution) begin
+              if (stream_finished && scales_done) begin
                 draining <= 1'b1;
               end
             end
@@ -1274,10 +1163,7 @@ module kse_solver #(
                    !(st_rd_valid && st_wr_valid && st_rd_bank == st_wr_bank))
     else $error("store read and write in one bank in one cycle");
 
-  assert property (@(posedge gclk) disable iff (!rst_n) !(emit_register && load_register))
-    else $error("register file written twice in one cycle");
-
-  assert property (@(posedge gclk) disable iff (!rst_n) !(push && fifo_full))
+  assert property (@(posedge gclk) disable iff (!rst_n) !(push && fifo_full && !pop))
     else $error("store write queue overflow");
 
   assert property (@(posedge gclk) disable iff (!rst_n)
