@@ -481,11 +481,6 @@ module kse_sched #(
   logic       stage_update [1:STAGES];
   logic       stage_half [1:STAGES];
   logic       stage_job_last [1:STAGES];
-  logic       stage_fresh [1:STAGES];
-  logic [7:0] stage_line [1:STAGES];
-  logic [2:0] stage_coil [1:STAGES];
-  logic [7:0] stage_point [1:STAGES];
-  logic       stage_line_last [1:STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -525,21 +520,71 @@ module kse_sched #(
   always_ff @(posedge clk) begin
     if (!stall) begin
       stage_half[1] <= issue_half;
-      stage_fresh[1] <= queue_fresh[issue_index] && issue_group == '0;
-      stage_line[1] <= queue_line[issue_index];
-      stage_coil[1] <= next_target;
-      stage_point[1] <= issue_point[7:0];
-      stage_line_last[1] <= issue_last_group && issue_outer[1:0] == 2'd3;
       for (int stage = 2; stage <= STAGES; stage++) begin
         stage_half[stage] <= stage_half[stage - 1];
-        stage_fresh[stage] <= stage_fresh[stage - 1];
-        stage_line[stage] <= stage_line[stage - 1];
-        stage_coil[stage] <= stage_coil[stage - 1];
-        stage_point[stage] <= stage_point[stage - 1];
-        stage_line_last[stage] <= stage_line_last[stage - 1];
       end
     end
   end
+
+  // Line, point and target pair of the item in stage 8. They change only at
+  // the first item of a pair or row pair, 22 items apart at the least, so
+  // they wait here for that item to reach stage 8.
+  logic       next_context;
+  logic       context_change [1:STAGES-1];
+  logic [7:0] pending_line;
+  logic [1:0] pending_pair;
+  logic [7:0] pending_point;
+  logic       pending_fresh;
+  logic       pending_line_last;
+  logic [7:0] context_line;
+  logic [1:0] context_pair;
+  logic [7:0] context_point;
+  logic       context_fresh;
+  logic       context_line_last;
+  logic       context_in_flight;
+
+  assign next_context = issue_go && !issue_half
+                        && (issue_type == SYNTHESIS ? issue_inner == 6'd0 : issue_phase == ISSUE_HELD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage < STAGES; stage++) begin
+        context_change[stage] <= 1'b0;
+      end
+    end else if (!stall) begin
+      context_change[1] <= next_context;
+      for (int stage = 2; stage < STAGES; stage++) begin
+        context_change[stage] <= context_change[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && next_context) begin
+      pending_line <= queue_line[issue_index];
+      pending_pair <= issue_outer[1:0];
+      pending_point <= issue_point[7:0];
+      pending_fresh <= queue_fresh[issue_index] && issue_group == '0;
+      pending_line_last <= issue_last_group && issue_outer[1:0] == 2'd3;
+    end
+    if (!stall && context_change[STAGES - 1]) begin
+      context_line <= pending_line;
+      context_pair <= pending_pair;
+      context_point <= pending_point;
+      context_fresh <= pending_fresh;
+      context_line_last <= pending_line_last;
+    end
+  end
+
+  always_comb begin
+    context_in_flight = 1'b0;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      context_in_flight = context_in_flight || context_change[stage];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(next_context && context_in_flight))
+    else $error("pair context overwritten before it reached stage 8");
 
   // Stalls. The stall of a cycle is worked out a cycle ahead, from the next
   // state of the aligner, the output and the stages here, so that its wide
@@ -600,15 +645,15 @@ module kse_sched #(
   // Stage 8 outputs
   assign out_load = stage_round[STAGES] && !stall;
   assign out_chain = stage_half[STAGES];
-  assign out_line = stage_line[STAGES];
-  assign out_coil = stage_coil[STAGES];
-  assign out_point = stage_point[STAGES];
-  assign out_last = stage_line_last[STAGES] && stage_half[STAGES];
+  assign out_line = context_line;
+  assign out_coil = {context_pair, stage_half[STAGES]};
+  assign out_point = context_point;
+  assign out_last = context_line_last && stage_half[STAGES];
 
   assign cal_valid = stage_update[STAGES] && !stall;
-  assign cal_fresh = stage_fresh[STAGES];
+  assign cal_fresh = context_fresh;
   assign cal_last = stage_job_last[STAGES];
-  assign cal_point = stage_point[STAGES];
+  assign cal_point = context_point;
 
   // A synthesis job is done when its last results are in the chains, a
   // calibration job when its last update is written
