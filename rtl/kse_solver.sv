@@ -53,6 +53,7 @@ module kse_solver (
   localparam int OPERAND_STAGE = 3;
   localparam int PRODUCT_STAGE = OPERAND_STAGE + 3;
   localparam int RING_STAGE = PRODUCT_STAGE + 3;
+  // the sums leave the ring one cycle after the adders
   localparam int SUM_STAGE = RING_STAGE + 4;
   localparam int STAGES = SUM_STAGE + 1;
   localparam int FIFO_DEPTH = 2;
@@ -197,7 +198,7 @@ module kse_solver (
   logic [31:0] scalar;
   logic [31:0] factor;
   logic [63:0] u_hold;
-  logic [63:0] ring_delay [5];
+  logic [63:0] ring_delay [6];
 
   // operation pipeline: stage 0 is registered from the sequencer, stage 1
   // drives the read, stage c + 1 holds the operation in its cycle c
@@ -239,10 +240,12 @@ module kse_solver (
   logic [63:0] u_operand;
   logic [63:0] v_operand;
   logic [63:0] sum_word;
+  logic [63:0] adder_word;
 
   assign operand_op = stage_op[OPERAND_STAGE];
   assign operand_valid = stage_valid[OPERAND_STAGE];
-  assign sum_word = {sum_im, sum_re};
+  assign adder_word = {sum_im, sum_re};
+  assign sum_word = ring_delay[0];
 
   always_comb begin
     case (operand_op.u_source)
@@ -301,7 +304,8 @@ module kse_solver (
   kse_fp_add #(.STAGES(3)) u_add_re (.clk(gclk), .a(product_0), .b(product_1_term), .sum(product_re));
   kse_fp_add #(.STAGES(3)) u_add_im (.clk(gclk), .a(product_2), .b(product_3_term), .sum(product_im));
 
-  // c8 to c11: s = s - q in the ring; a pass adds -0, which keeps any sum
+  // c8 to c10, and c11 in the first delay: s = s - q in the ring; a pass
+  // adds -0, which keeps any sum
   op_t ring_op;
   logic ring_valid;
   logic [31:0] ring_re;
@@ -313,8 +317,8 @@ module kse_solver (
 
   assign ring_op = stage_op[RING_STAGE];
   assign ring_valid = stage_valid[RING_STAGE];
-  assign ring_re = ring_op.ring9 ? ring_delay[4][31:0] : sum_re;
-  assign ring_im = ring_op.ring9 ? ring_delay[4][63:32] : sum_im;
+  assign ring_re = ring_op.ring9 ? ring_delay[5][31:0] : ring_delay[0][31:0];
+  assign ring_im = ring_op.ring9 ? ring_delay[5][63:32] : ring_delay[0][63:32];
 
   // A start value enters as -0 - (-1 x v), which is v with the input flush
   // that every later use of it applies anyway, so sums stay exact.
@@ -333,12 +337,12 @@ module kse_solver (
   assign term_re = ring_valid && ring_op.accumulate ? product_re ^ SIGN : NEGATIVE_ZERO;
   assign term_im = ring_valid && ring_op.accumulate ? product_im ^ SIGN : NEGATIVE_ZERO;
 
-  kse_fp_add u_add_sum_re (.clk(gclk), .a(accumulator_re), .b(term_re), .sum(sum_re));
-  kse_fp_add u_add_sum_im (.clk(gclk), .a(accumulator_im), .b(term_im), .sum(sum_im));
+  kse_fp_add #(.STAGES(3)) u_add_sum_re (.clk(gclk), .a(accumulator_re), .b(term_re), .sum(sum_re));
+  kse_fp_add #(.STAGES(3)) u_add_sum_im (.clk(gclk), .a(accumulator_im), .b(term_im), .sum(sum_im));
 
   always_ff @(posedge gclk) begin
-    ring_delay[0] <= sum_word;
-    for (int position = 1; position < 5; position++) begin
+    ring_delay[0] <= adder_word;
+    for (int position = 1; position < 6; position++) begin
       ring_delay[position] <= ring_delay[position - 1];
     end
   end
@@ -389,7 +393,6 @@ module kse_solver (
   logic weight_set;
   logic [7:0] largest [8];
   logic convert_valid;
-  logic [63:0] convert_word;
   logic [5:0] convert_shift;
   logic [8:0] convert_address;
   logic [15:0] weight_re;
@@ -1115,7 +1118,7 @@ module kse_solver (
     end
 
     if (sum_valid && (sum_op.emit == EMIT_SCALAR || sum_op.emit == EMIT_PIVOT)) begin
-      scalar <= sum_re;
+      scalar <= sum_word[31:0];
     end else if (product_valid && product_op.scalar_product) begin
       scalar <= product_re;
     end
@@ -1133,7 +1136,7 @@ module kse_solver (
     end
   end
 
-  // c2 and c3: weights and their writes
+  // c2 and c3: weights and their writes; the word to convert is the v operand
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1146,7 +1149,6 @@ module kse_solver (
   end
 
   always_ff @(posedge gclk) begin
-    convert_word <= st_rd_data;
     convert_shift <= shift_of(largest[operand_op.target]);
     convert_address <= {operand_op.target, 5'd0} + {2'd0, operand_op.target, 4'd0} + {3'd0, operand_op.index};
     w_wr_addr <= convert_address;
@@ -1155,8 +1157,8 @@ module kse_solver (
 
   assign w_wr_set = weight_set;
 
-  kse_solver_weight u_weight_re (.value(convert_word[31:0]), .shift(convert_shift), .weight(weight_re));
-  kse_solver_weight u_weight_im (.value(convert_word[63:32]), .shift(convert_shift), .weight(weight_im));
+  kse_solver_weight u_weight_re (.value(v_re_3), .shift(convert_shift), .weight(weight_re));
+  kse_solver_weight u_weight_im (.value(v_im_3), .shift(convert_shift), .weight(weight_im));
 
   // hazards that the schedule rules out
   assert property (@(posedge gclk) disable iff (!rst_n)
