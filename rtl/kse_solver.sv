@@ -106,7 +106,7 @@ module kse_solver (
     EMIT_PIVOT
   } emit_t;
 
-  // One operation. index is the source s of a weight.
+  // one operation
   typedef struct packed {
     logic        read;
     logic [1:0]  bank;
@@ -116,7 +116,6 @@ module kse_solver (
     u_source_t   u_source;
     logic        conjugate;
     v_source_t   v_source;
-    logic [5:0]  index;
     logic        hold;
     logic        factor_load;
     logic        force_product;
@@ -197,7 +196,6 @@ module kse_solver (
   logic [31:0] sum_im;
   logic [31:0] scalar;
   logic [31:0] factor;
-  logic [63:0] u_hold;
   logic [63:0] ring_delay [6];
 
   // operation pipeline: stage 0 is registered from the sequencer, stage 1
@@ -247,11 +245,13 @@ module kse_solver (
   assign adder_word = {sum_im, sum_re};
   assign sum_word = ring_delay[0];
 
+  // The u registers keep the word of a load slot for the rest of the
+  // revolution, so that word takes its conjugation when it is loaded.
   always_comb begin
     case (operand_op.u_source)
-      U_HOLD: u_operand = u_hold;
       U_MINUS_ONE: u_operand = {32'd0, MINUS_ONE};
-      default: u_operand = {32'd0, factor};
+      U_FACTOR: u_operand = {32'd0, factor};
+      default: u_operand = st_rd_data;
     endcase
     if (operand_op.conjugate) begin
       u_operand[63] = !u_operand[63];
@@ -269,16 +269,12 @@ module kse_solver (
   logic [31:0] v_im_3;
 
   always_ff @(posedge gclk) begin
-    u_re_3 <= u_operand[31:0];
-    u_im_3 <= u_operand[63:32];
+    if (operand_op.u_source != U_HOLD || (operand_valid && operand_op.hold)) begin
+      u_re_3 <= u_operand[31:0];
+      u_im_3 <= u_operand[63:32];
+    end
     v_re_3 <= v_operand[31:0];
     v_im_3 <= v_operand[63:32];
-  end
-
-  always_ff @(posedge gclk) begin
-    if (operand_valid && operand_op.hold) begin
-      u_hold <= st_rd_data;
-    end
   end
 
   // c3 and c4: u' v products
@@ -394,7 +390,6 @@ module kse_solver (
   logic [7:0] largest [8];
   logic convert_valid;
   logic [5:0] convert_shift;
-  logic [8:0] convert_address;
   logic [15:0] weight_re;
   logic [15:0] weight_im;
 
@@ -485,6 +480,7 @@ module kse_solver (
                 op_next_valid = 1'b1;
                 op_next.read = 1'b1;
                 op_next.hold = 1'b1;
+                op_next.conjugate = 1'b1;
                 op_next.bank = a_bank(rev_column, column_j);
                 op_next.row = a_row(rev_column, column_j);
               end
@@ -503,7 +499,6 @@ module kse_solver (
                 op_next.bank = a_bank(slot_row, column_j);
                 op_next.row = a_row(slot_row, column_j);
                 op_next.u_source = U_HOLD;
-                op_next.conjugate = 1'b1;
                 op_next.a_source = A_RING;
               end
               if (rev_last && slot_row == rev_column) begin
@@ -560,6 +555,7 @@ module kse_solver (
               op_next_valid = 1'b1;
               op_next.read = 1'b1;
               op_next.hold = 1'b1;
+              op_next.conjugate = step == STEP_BACK;
               if (step == STEP_FORWARD) begin
                 op_next.bank = a_bank(rev_row, sub_j);
                 op_next.row = a_row(rev_row, sub_j);
@@ -573,7 +569,6 @@ module kse_solver (
               op_next.bank = b_bank(sub_j, target);
               op_next.row = b_row(sub_j, target);
               op_next.u_source = U_HOLD;
-              op_next.conjugate = step == STEP_BACK;
               op_next.v_source = V_STORE;
               op_next.a_source = A_RING;
               op_next.accumulate = 1'b1;
@@ -618,7 +613,6 @@ module kse_solver (
           op_next.read = 1'b1;
           op_next.bank = b_bank(rev_row, rev_count[2:0]);
           op_next.row = b_row(rev_row, rev_count[2:0]);
-          op_next.index = rev_row;
           op_next.target = rev_count[2:0];
           op_next.convert = 1'b1;
         end
@@ -1150,8 +1144,12 @@ module kse_solver (
 
   always_ff @(posedge gclk) begin
     convert_shift <= shift_of(largest[operand_op.target]);
-    convert_address <= {operand_op.target, 5'd0} + {2'd0, operand_op.target, 4'd0} + {3'd0, operand_op.index};
-    w_wr_addr <= convert_address;
+    // the weights leave in address order
+    if (step == STEP_SHIFTS) begin
+      w_wr_addr <= '0;
+    end else if (w_wr_valid) begin
+      w_wr_addr <= w_wr_addr + 9'd1;
+    end
     w_wr_data <= {weight_im, weight_re};
   end
 
