@@ -50,7 +50,7 @@ module kse_solver (
   localparam logic [31:0] MINUS_ONE = 32'hBF80_0000;
   localparam logic [31:0] ONE_48TH = 32'h3CAA_AAAB;
   localparam int LAST = 47;
-  localparam int OPERAND_STAGE = 3;
+  localparam int OPERAND_STAGE = 2;
   localparam int PRODUCT_STAGE = OPERAND_STAGE + 3;
   localparam int RING_STAGE = PRODUCT_STAGE + 3;
   // the sums leave the ring one cycle after the adders
@@ -198,8 +198,8 @@ module kse_solver (
   logic [31:0] factor;
   logic [63:0] ring_delay [6];
 
-  // operation pipeline: stage 0 is registered from the sequencer, stage 1
-  // drives the read, stage c + 1 holds the operation in its cycle c
+  // operation pipeline: stage c holds the operation in its cycle c, and
+  // stage 0 drives the read
   op_t op_next;
   logic op_next_valid;
   op_t stage_op [STAGES];
@@ -223,14 +223,9 @@ module kse_solver (
     end
   end
 
-  logic [1:0] stage_read;
-
-  assign stage_read[0] = stage_valid[0] && stage_op[0].read;
-  assign stage_read[1] = stage_valid[1] && stage_op[1].read;
-
-  assign st_rd_valid = stage_read[1];
-  assign st_rd_bank = stage_op[1].bank;
-  assign st_rd_row = stage_op[1].row;
+  assign st_rd_valid = stage_valid[0] && stage_op[0].read;
+  assign st_rd_bank = stage_op[0].bank;
+  assign st_rd_row = stage_op[0].row;
 
   // c2: operands
   op_t operand_op;
@@ -682,8 +677,8 @@ module kse_solver (
       candidate_data = incoming_data;
     end
 
-    // the write goes out with the read of stage 0, in another bank
-    pop = candidate_valid && !(stage_read[0] && stage_op[0].bank == candidate_bank);
+    // the write goes out with the read that the sequencer issues now, in another bank
+    pop = candidate_valid && !(op_next_valid && op_next.read && op_next.bank == candidate_bank);
     push = incoming_valid && !(fifo_count == '0 && pop);
   end
 
@@ -1174,7 +1169,7 @@ module kse_solver (
   function automatic logic write_waiting(input logic [1:0] bank, input logic [8:0] row);
     logic found;
     found = 1'b0;
-    for (int stage = 2; stage <= SUM_STAGE; stage++) begin
+    for (int stage = 1; stage <= SUM_STAGE; stage++) begin
       if (stage_valid[stage] && stage_op[stage].write_bank == bank && stage_op[stage].write_row == row
           && (stage_op[stage].write_sum || (stage <= RING_STAGE && stage_op[stage].write_product))) begin
         found = 1'b1;
