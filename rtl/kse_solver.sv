@@ -593,7 +593,6 @@ module kse_solver (
               op_next.write_bank = b_bank(rev_row, target);
               op_next.write_row = b_row(rev_row, target);
               op_next.track = step == STEP_BACK;
-              op_next.target = target;
             end
           end
 
@@ -1095,6 +1094,10 @@ module kse_solver (
   end
 
   // c2 and c8 side effects: factor, scalar, exponents
+  logic [2:0] written_target;
+
+  assign written_target = {product_op.write_row[1:0], product_op.write_bank[1]};
+
   always_ff @(posedge gclk) begin
     if (step == STEP_IDLE && solve_start) begin
       factor <= tikhonov;
@@ -1112,15 +1115,16 @@ module kse_solver (
       scalar <= product_re;
     end
 
+    // the target of a write to B(i, t) is in the low bits of its place
     if (step == STEP_FORWARD) begin
       for (int t = 0; t < 8; t++) begin
         largest[t] <= '0;
       end
     end else if (product_valid && product_op.track) begin
-      if (product_re[30:23] > largest[product_op.target] && product_im[30:23] <= product_re[30:23]) begin
-        largest[product_op.target] <= product_re[30:23];
-      end else if (product_im[30:23] > largest[product_op.target]) begin
-        largest[product_op.target] <= product_im[30:23];
+      if (product_re[30:23] > largest[written_target] && product_im[30:23] <= product_re[30:23]) begin
+        largest[written_target] <= product_re[30:23];
+      end else if (product_im[30:23] > largest[written_target]) begin
+        largest[written_target] <= product_im[30:23];
       end
     end
   end
