@@ -114,8 +114,10 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        the bits that the case set. Then three generated ACS lines, a
        ``CTRL.clear`` once their triple is done, and a closing line: the solve
        must abort with ``no_triple``. Last, the same lines with
-       ``PIVOT_FLOOR`` at NaN and at infinity: the solve must abort with
-       ``pivot``.
+       ``PIVOT_FLOOR`` at NaN, where the solve must abort with ``pivot``,
+       and at 1.5, where it must complete and missing line 13 must come out
+       as 1,024 beats in the order of the synthesis schedule (its data is not
+       checked).
      - sticky errors, R1 (``no_weights``), ``CTRL.clear``, pivot floor
    * - ``edges``
      - Case ``edges``: an ACS block of even length in mid-frame, the frame's
@@ -139,8 +141,11 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        cycles apart, across the request and the status byte. The write
        answers status 0 or 1, and ``TIKHONOV`` must hold its reset value
        afterwards: the reset restores it, so any other value means the write
-       landed after the reset. Both answers must occur in the sweep.
-     - S3, R5
+       landed after the reset. Both answers must occur in the sweep. Then
+       the core clock stops for 40 ring cycles at 20 points of reads and
+       writes: an access completes or answers status 3 (a read then with
+       data 0), some must time out, and the next access completes.
+     - S3, R5, ring status 3
 
 The case runs ``edges``, ``swap``, ``frames`` and ``cal_twice`` first send
 their case up to 50, 70, 30 and 60% of its input beats, reset the core, and

@@ -23,6 +23,7 @@ module kse_stream_sink (
   int   longest_stall;
   int   long_stalls;
   int   blocked_left;
+  int   order_line;
   int   cycle;
   int   hold_left;
   int   lines;
@@ -43,6 +44,7 @@ module kse_stream_sink (
     longest_stall = 0;
     long_stalls = 0;
     blocked_left = 0;
+    order_line = -1;
     cycle = 0;
     hold_left = 0;
     lines = 0;
@@ -104,6 +106,14 @@ module kse_stream_sink (
         errors++;
         $display("[%0t] output mismatch: beat %0d beyond the %0d expected: tdata 0x%016h tuser 0x%05h tlast %b",
                  $realtime, received, count, m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      end else if (order_line >= 0) begin
+        if ({m_axis_tlast, m_axis_tuser} !== order_tags(received))
+          begin
+          errors++;
+          $display("[%0t] output mismatch at beat %0d of line %0d: tuser 0x%05h (line %0d coil %0d kx %0d) tlast %b, expected tuser 0x%05h tlast %b",
+                   $realtime, received, order_line, m_axis_tuser, m_axis_tuser[18:11], m_axis_tuser[10:8], m_axis_tuser[7:0], m_axis_tlast,
+                   order_tags(received) & 20'hFFFFF, order_tags(received) >> 19);
+        end
       end else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== expected[received][83:0]) begin
         errors++;
         $display("[%0t] output mismatch at beat %0d of %0d: tdata 0x%016h tuser 0x%05h (line %0d coil %0d kx %0d) tlast %b, expected tdata 0x%016h tuser 0x%05h (line %0d coil %0d kx %0d) tlast %b",
@@ -124,11 +134,40 @@ module kse_stream_sink (
     end
   end
 
+  // {tlast, tuser} of beat index of one missing line at 12 lanes: 22 groups,
+  // each target in turn, two points a beat, points above 255 left out
+  function automatic logic [19:0] order_tags(input int index);
+    int group;
+    int target;
+    int point;
+
+    if (index < 21 * 48) begin
+      group = index / 48;
+      target = index % 48 / 6;
+      point = 12 * group + 2 * (index % 6);
+    end else begin
+      target = (index - 21 * 48) / 2;
+      point = 252 + 2 * ((index - 21 * 48) % 2);
+    end
+    return {index == 1023, 8'(order_line), 3'(target), 8'(point)};
+  endfunction
+
   task automatic load(input string path);
     $readmemh(path, expected);
   endtask
 
+  // Expects one missing line whose data is not known; only its tags are checked
+  task automatic start_line(input int line);
+    count = 1024;
+    received = 0;
+    lines = 0;
+    random_ready = 1'b0;
+    hold_left = 0;
+    order_line = line;
+  endtask
+
   task automatic start(input int number, input logic with_stalls);
+    order_line = -1;
     count = number;
     received = 0;
     lines = 0;

@@ -60,6 +60,7 @@ module kse_tb;
   logic  core_reset_seen;
   logic  ring_reset_seen;
   logic  started;
+  logic  clock_held;
   logic [31:0] irq_mask_value;
 
   kse dut (
@@ -123,7 +124,11 @@ module kse_tb;
     period_ns = 8.928;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_held || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -988,20 +993,32 @@ module kse_tb;
     if (u_sink.received != 0)
       fail($sformatf("CTRL.clear after a triple: %0d output beats", u_sink.received));
 
-    // No pivot is at least a NaN or an infinite floor
+    // No pivot is at least a NaN floor. A floor of 1.5, far below these
+    // lines' pivots, passes them all, and missing line 13 comes out in the
+    // order of the synthesis schedule (its data is not known here).
     for (int i = 0; i < 2; i++) begin
       reset_core();
-      u_sink.start(0, 1'b0);
-      write_register(PIVOT_FLOOR, i == 0 ? 32'h7FC00000 : 32'h7F800000);
+      if (i == 0)
+        u_sink.start(0, 1'b0);
+      else
+        u_sink.start_line(13);
+      write_register(PIVOT_FLOOR, i == 0 ? 32'h7FC00000 : 32'h3FC00000);
       send_lines(10, 3, 1'b1);
       wait_input(3000, "ACS lines 10 to 12");
       send_lines(14, 1, 1'b0);
       wait_input(QUIET_LIMIT, "line 14 after a triple");
-      wait_idle("PIVOT_FLOOR above every pivot");
+      wait_idle("PIVOT_FLOOR");
       read_register(ERROR, error_bits);
-      if (error_bits[3:2] != 2'b01)
-        fail($sformatf("PIVOT_FLOOR 0x%08h: ERROR reads 0x%08h, expected pivot and not no_triple", i == 0 ? 32'h7FC00000 : 32'h7F800000, error_bits));
-      expect_register(SOLVES, 32'h00010000, "PIVOT_FLOOR above every pivot");
+      if (i == 0 && error_bits[3:2] != 2'b01)
+        fail($sformatf("PIVOT_FLOOR NaN: ERROR reads 0x%08h, expected pivot and not no_triple", error_bits));
+      if (i == 1 && error_bits != 32'd0)
+        fail($sformatf("PIVOT_FLOOR 1.5: ERROR reads 0x%08h, expected 0", error_bits));
+      expect_register(SOLVES, i == 0 ? 32'h00010000 : 32'h00000001, "PIVOT_FLOOR");
+      if (i == 1) begin
+        expect_register(LINES_DONE, 32'h1, "PIVOT_FLOOR 1.5");
+        if (u_sink.received != 1024)
+          fail($sformatf("PIVOT_FLOOR 1.5: %0d beats of line 13 came out, not 1024", u_sink.received));
+      end
     end
   endtask
 
@@ -1080,6 +1097,64 @@ module kse_tb;
     $display("short_reset: %0d writes done before the reset, %0d answered core in reset", zero_status, one_status);
     if (zero_status == 0 || one_status == 0)
       fail("short_reset: the sweep did not reach both outcomes");
+    stopped_clock();
+  endtask
+
+  // The core clock stops for 40 ring cycles at points of a read and of a
+  // write. An access either completes or answers status 3, a read then with
+  // data 0 and never with part of its data. Once the clock runs again, the
+  // old handshake ends and the next access completes.
+  task automatic stopped_clock();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [7:0]  bytes [7];
+    logic        dropped;
+    logic        write_access;
+    logic [7:0]  status;
+    int          tag;
+    int          start;
+    int          timeouts;
+
+    timeouts = 0;
+    held = 32'h3D4CCCCD;
+    write_register(TIKHONOV, held);
+    for (int delay = 0; delay < 20; delay++) begin
+      write_access = delay % 2;
+      value = 32'h3E000000 + delay;
+      u_ring.send_frame(8'd0, {write_access, TIKHONOV}, write_access ? value : 32'h0, 8'h00, 7, tag);
+      u_ring.wait_sent(tag, start);
+      repeat (delay) @(posedge ring_clk);
+      clock_held = 1'b1;
+      repeat (40) @(posedge ring_clk);
+      clock_held = 1'b0;
+      u_ring.wait_frame(tag, bytes, dropped);
+      data = {bytes[5], bytes[4], bytes[3], bytes[2]};
+      if (bytes[6] == 8'd3) begin
+        timeouts++;
+        if (!write_access && data !== 32'd0)
+          fail($sformatf("read with the core clock stopped %0d ring cycles in: status 3 with data 0x%08h", delay, data));
+      end else if (bytes[6] != 8'd0) begin
+        fail($sformatf("%s with the core clock stopped %0d ring cycles in: status %0d", write_access ? "write" : "read", delay, bytes[6]));
+      end else if (!write_access && data !== held) begin
+        fail($sformatf("read with the core clock stopped %0d ring cycles in: 0x%08h, expected 0x%08h", delay, data, held));
+      end
+      // the interface sets no time for the old handshake to end: allow a few tries
+      repeat (10) @(posedge ring_clk);
+      u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+      for (int attempt = 0; attempt < 4 && status == 8'd3; attempt++)
+        u_ring.access(1'b0, TIKHONOV, 32'd0, data, status);
+      if (status != 8'd0)
+        fail($sformatf("read after the core clock stopped %0d ring cycles into an access answered status %0d", delay, status));
+      else if (write_access && bytes[6] == 8'd0 && data !== value)
+        fail($sformatf("write with status 0 and the core clock stopped %0d ring cycles in: TIKHONOV reads 0x%08h", delay, data));
+      else if (data !== held && !(write_access && data === value))
+        fail($sformatf("TIKHONOV reads 0x%08h after the core clock stopped, expected 0x%08h or 0x%08h", data, held, value));
+      held = data;
+    end
+    $display("short_reset: %0d of 20 accesses timed out with the core clock stopped", timeouts);
+    if (timeouts == 0)
+      fail("short_reset: no access timed out with the core clock stopped");
   endtask
 
   // Run selection
@@ -1093,6 +1168,7 @@ module kse_tb;
     ring_reset_seen = 1'b0;
     irq_mask_value = 32'd0;
     started = 1'b0;
+    clock_held = 1'b0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     if (!$value$plusargs("test=%s", test))
