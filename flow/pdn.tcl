@@ -15,14 +15,12 @@ set top_blockage [odb::dbObstruction_create $block [[$block getTech] findLayer T
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# Each Metal5 strap lies over a rail of its own net: VSS rails are at even row edges and VDD rails
-# at odd ones, so the two straps of a set are 9 rows apart and the set repeats every 20 rows.
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch -starts_with GROUND \
-  -offset [expr {10 * $row_height}] -spacing [expr {9 * $row_height - $strap_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+# The rails join the TopMetal1 straps directly. Horizontal Metal5 straps in the core would lie
+# along the rails, and a connection between the two becomes a via stack the whole width of the
+# core whose Metal2 to Metal4 pads close those layers to every vertical wire, so Metal5 carries
+# supply only over the SRAMs.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM supply pins run upright on Metal4 along the pin edge
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_pg_pins -halo 2.0
