@@ -30,6 +30,3 @@ set scan_chains 16
 set place_density 0.68
 # The SRAM clock pins hang on an early branch of the tree, 1.0 to 1.3 ns ahead of the registers.
 set sram_clock_advance 1.15
-# Lanes stand in lane order from west to east in a band across the centre, each in a region of its
-# own, filled to this density
-set lane_density 0.7
