@@ -68,7 +68,6 @@ module kse_solver (
     STEP_FORWARD,
     STEP_BACK,
     STEP_SET_WAIT,
-    STEP_SHIFTS,
     STEP_WEIGHTS,
     STEP_END
   } step_t;
@@ -125,8 +124,7 @@ module kse_solver (
     logic        write_product;
     logic        write_sum;
     logic        scalar_product;
-    logic        track;
-    logic [2:0]  target;
+    logic        exponent;
     emit_t       emit;
     logic        convert;
   } op_t;
@@ -382,9 +380,10 @@ module kse_solver (
   logic pivot_check;
   logic [8:0] pending_writes;
   logic weight_set;
-  logic [7:0] largest [8];
+  logic converting;
+  logic k_wr_start;
+  logic [7:0] largest;
   logic convert_valid;
-  logic [5:0] convert_shift;
   logic [15:0] weight_re;
   logic [15:0] weight_im;
 
@@ -592,7 +591,6 @@ module kse_solver (
               op_next.write_product = 1'b1;
               op_next.write_bank = b_bank(rev_row, target);
               op_next.write_row = b_row(rev_row, target);
-              op_next.track = step == STEP_BACK;
             end
           end
 
@@ -601,14 +599,15 @@ module kse_solver (
         endcase
       end
 
+      // for each target a pass for the largest exponent, then one converting
       STEP_WEIGHTS: begin
         if (!draining) begin
           op_next_valid = 1'b1;
           op_next.read = 1'b1;
           op_next.bank = b_bank(rev_row, rev_count[2:0]);
           op_next.row = b_row(rev_row, rev_count[2:0]);
-          op_next.target = rev_count[2:0];
-          op_next.convert = 1'b1;
+          op_next.exponent = !converting;
+          op_next.convert = converting;
         end
       end
 
@@ -833,6 +832,7 @@ module kse_solver (
       pivot_check <= 1'b0;
       pending_writes <= '0;
       weight_set <= 1'b0;
+      converting <= 1'b0;
       kill <= 1'b0;
       k_wr_valid <= 1'b0;
     end else begin
@@ -1036,16 +1036,8 @@ module kse_solver (
         STEP_SET_WAIT: begin
           if (wr_set_free) begin
             weight_set <= wr_set;
-            step <= STEP_SHIFTS;
-            rev_count <= '0;
-          end
-        end
-
-        STEP_SHIFTS: begin
-          k_wr_valid <= 1'b1;
-          rev_count <= rev_count + 6'd1;
-          if (rev_count == 6'd7) begin
             step <= STEP_WEIGHTS;
+            converting <= 1'b0;
             rev_count <= '0;
             rev_row <= '0;
           end
@@ -1056,10 +1048,19 @@ module kse_solver (
             rev_row <= rev_row + 6'd1;
             if (rev_row == 6'(LAST)) begin
               rev_row <= '0;
-              rev_count <= rev_count + 6'd1;
-              if (rev_count == 6'd7) begin
+              if (!converting || rev_count == 6'd7) begin
                 draining <= 1'b1;
+              end else begin
+                converting <= 1'b0;
+                rev_count <= rev_count + 6'd1;
               end
+            end
+          end else if (!converting) begin
+            // the exponents are in once the reads are through
+            if (k_wr_start) begin
+              draining <= 1'b0;
+              converting <= 1'b1;
+              k_wr_valid <= 1'b1;
             end
           end else if (pipeline_empty && !convert_valid && !w_wr_valid) begin
             draining <= 1'b0;
@@ -1087,17 +1088,17 @@ module kse_solver (
   end
 
   assign k_wr_set = weight_set;
+  assign k_wr_start = step == STEP_WEIGHTS && draining && !converting && pipeline_empty;
 
+  // the shift holds through the target's conversion pass
   always_ff @(posedge gclk) begin
-    k_wr_target <= rev_count[2:0];
-    k_wr_shift <= shift_of(largest[rev_count[2:0]]);
+    if (k_wr_start) begin
+      k_wr_target <= rev_count[2:0];
+      k_wr_shift <= shift_of(largest);
+    end
   end
 
   // c2 and c8 side effects: factor, scalar, exponents
-  logic [2:0] written_target;
-
-  assign written_target = {product_op.write_row[1:0], product_op.write_bank[1]};
-
   always_ff @(posedge gclk) begin
     if (step == STEP_IDLE && solve_start) begin
       factor <= tikhonov;
@@ -1115,16 +1116,14 @@ module kse_solver (
       scalar <= product_re;
     end
 
-    // the target of a write to B(i, t) is in the low bits of its place
-    if (step == STEP_FORWARD) begin
-      for (int t = 0; t < 8; t++) begin
-        largest[t] <= '0;
-      end
-    end else if (product_valid && product_op.track) begin
-      if (product_re[30:23] > largest[written_target] && product_im[30:23] <= product_re[30:23]) begin
-        largest[written_target] <= product_re[30:23];
-      end else if (product_im[30:23] > largest[written_target]) begin
-        largest[written_target] <= product_im[30:23];
+    // largest exponent field of one target's parts, from the operand stage
+    if (step != STEP_WEIGHTS || converting) begin
+      largest <= '0;
+    end else if (operand_valid && operand_op.exponent) begin
+      if (st_rd_data[30:23] > largest && st_rd_data[62:55] <= st_rd_data[30:23]) begin
+        largest <= st_rd_data[30:23];
+      end else if (st_rd_data[62:55] > largest) begin
+        largest <= st_rd_data[62:55];
       end
     end
   end
@@ -1142,9 +1141,8 @@ module kse_solver (
   end
 
   always_ff @(posedge gclk) begin
-    convert_shift <= shift_of(largest[operand_op.target]);
     // the weights leave in address order
-    if (step == STEP_SHIFTS) begin
+    if (step == STEP_SET_WAIT) begin
       w_wr_addr <= '0;
     end else if (w_wr_valid) begin
       w_wr_addr <= w_wr_addr + 9'd1;
@@ -1154,8 +1152,8 @@ module kse_solver (
 
   assign w_wr_set = weight_set;
 
-  kse_solver_weight u_weight_re (.value(v_re_3), .shift(convert_shift), .weight(weight_re));
-  kse_solver_weight u_weight_im (.value(v_im_3), .shift(convert_shift), .weight(weight_im));
+  kse_solver_weight u_weight_re (.value(v_re_3), .shift(k_wr_shift), .weight(weight_re));
+  kse_solver_weight u_weight_im (.value(v_im_3), .shift(k_wr_shift), .weight(weight_im));
 
   // hazards that the schedule rules out
   assert property (@(posedge gclk) disable iff (!rst_n)

@@ -308,9 +308,9 @@ module solver_tb;
   task automatic report_cycles();
     $display("FIGURE solve_cycles %0d", solve_cycles - step_cycles[8]);
     $display("  from start to done %0d, of which %0d waiting for the set", solve_cycles, step_cycles[8]);
-    $display("  trace %0d, mu %0d, update %0d, cholesky %0d, forward %0d, back %0d, set wait %0d, shifts and weights %0d, end %0d",
+    $display("  trace %0d, mu %0d, update %0d, cholesky %0d, forward %0d, back %0d, set wait %0d, weights %0d, end %0d",
              step_cycles[1], step_cycles[2] + step_cycles[3], step_cycles[4], step_cycles[5], step_cycles[6],
-             step_cycles[7], step_cycles[8], step_cycles[9] + step_cycles[10], step_cycles[11]);
+             step_cycles[7], step_cycles[8], step_cycles[9], step_cycles[10]);
   endtask
 
   task automatic check_abort(input string name);
