@@ -64,36 +64,57 @@ module kse #(
   logic [31:0] out_stalls;
   logic [4:0]  error_set;
 
-  // input: tag and sequence checks only
+  // input: tag checks and the order of loaded lines only
   int beat;
-  logic dropping;
+  logic discarding;
   logic [11:0] first_user;
   logic line_bad;
+  logic previous_valid;
+  logic [7:0] previous_line;
+  logic [31:0] lines_skipped;
+  logic [7:0] line;
+  always_comb
+    line = s_axis_tuser[10:3];
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s_axis_tready <= 1'b0;
       beat <= 0;
+      discarding <= 1'b0;
       line_bad <= 1'b0;
       first_user <= '0;
       in_stalls <= 0;
       error_set <= '0;
+      previous_valid <= 1'b0;
+      previous_line <= '0;
+      lines_skipped <= '0;
     end else begin
       error_set <= '0;
       if (s_axis_tvalid && !s_axis_tready)
         in_stalls <= in_stalls + 1;
-      if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tvalid && s_axis_tready && discarding) begin
+        discarding <= !s_axis_tlast;
+      end else if (s_axis_tvalid && s_axis_tready) begin
         if (beat == 0)
           first_user <= s_axis_tuser;
         if (s_axis_tlast || beat == 511) begin
           beat <= 0;
-          if (s_axis_tlast != (beat == 511) || line_bad || s_axis_tuser[2:0] != 3'(beat / 64))
+          discarding <= !s_axis_tlast;
+          if (s_axis_tlast != (beat == 511) || line_bad || s_axis_tuser[2:0] != 3'(beat / 64)) begin
             error_set[0] <= 1'b1;
-          else if (s_axis_tuser[3] && !s_axis_tuser[11])
+          end else if (line[0] && !s_axis_tuser[11]) begin
             error_set[1] <= 1'b1;
+          end else begin
+            previous_valid <= 1'b1;
+            previous_line <= line;
+            if (previous_valid && line > previous_line + 8'd2) begin
+              error_set[1] <= 1'b1;
+              lines_skipped <= lines_skipped + 32'((line - previous_line) / 2);
+            end
+          end
           line_bad <= 1'b0;
         end else begin
           beat <= beat + 1;
-          if (s_axis_tuser[2:0] != 3'(beat / 64) || (beat != 0 && s_axis_tuser != first_user && s_axis_tuser[11:3] != first_user[11:3]))
+          if (s_axis_tuser[2:0] != 3'(beat / 64) || (beat != 0 && s_axis_tuser[11:3] != first_user[11:3]))
             line_bad <= 1'b1;
         end
       end
@@ -160,7 +181,8 @@ module kse #(
             7'h04: held_rdata <= 32'h80;
             7'h05: held_rdata <= {27'd0, error_bits};
             7'h06: held_rdata <= {27'd0, irq_mask};
-            7'h07, 7'h08, 7'h09, 7'h0B: held_rdata <= 32'd0;
+            7'h08: held_rdata <= lines_skipped;
+            7'h07, 7'h09, 7'h0B: held_rdata <= 32'd0;
             7'h0A: held_rdata <= in_stalls;
             default: held_status <= 8'd2;
           endcase
