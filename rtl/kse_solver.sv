@@ -1170,21 +1170,14 @@ module kse_solver (
   // a read must not overtake a write of the same word
   function automatic logic write_waiting(input logic [1:0] bank, input logic [8:0] row);
     logic found;
-    found = 1'b0;
+    found = r_write_pending && r_write_column[1:0] == bank && 9'd400 + {5'd0, r_write_column[5:2]} == row;
     for (int stage = 1; stage <= SUM_STAGE; stage++) begin
-      if (stage_valid[stage] && stage_op[stage].write_bank == bank && stage_op[stage].write_row == row
-          && (stage_op[stage].write_sum || (stage <= RING_STAGE && stage_op[stage].write_product))) begin
-        found = 1'b1;
-      end
+      found = found || (stage_valid[stage] && stage_op[stage].write_bank == bank && stage_op[stage].write_row == row
+                        && (stage_op[stage].write_sum || (stage <= RING_STAGE && stage_op[stage].write_product)));
     end
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-      if (32'(entry) < 32'(fifo_count) && fifo_bank[fifo_head + entry[0]] == bank
-          && fifo_row[fifo_head + entry[0]] == row) begin
-        found = 1'b1;
-      end
-    end
-    if (r_write_pending && r_write_column[1:0] == bank && 9'd400 + {5'd0, r_write_column[5:2]} == row) begin
-      found = 1'b1;
+      found = found || (32'(entry) < 32'(fifo_count) && fifo_bank[fifo_head + entry[0]] == bank
+                        && fifo_row[fifo_head + entry[0]] == row);
     end
     return found;
   endfunction
