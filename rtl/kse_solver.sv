@@ -378,7 +378,7 @@ module kse_solver (
   logic r_valid;
   logic r_waiting;
   logic pivot_check;
-  logic [8:0] pending_writes;
+  logic [4:0] pending_writes;
   logic weight_set;
   logic converting;
   logic k_wr_start;
@@ -622,7 +622,6 @@ module kse_solver (
   logic [8:0] incoming_row;
   logic [63:0] incoming_data;
   logic r_write_pending;
-  logic [5:0] r_write_column;
   logic take_r_write;
 
   logic [1:0] fifo_bank [FIFO_DEPTH];
@@ -658,8 +657,8 @@ module kse_solver (
     end else if (r_write_pending && !fifo_full) begin
       take_r_write = 1'b1;
       incoming_valid = 1'b1;
-      incoming_bank = r_write_column[1:0];
-      incoming_row = 9'd400 + {5'd0, r_write_column[5:2]};
+      incoming_bank = pivot_column[1:0];
+      incoming_row = 9'd400 + {5'd0, pivot_column[5:2]};
       incoming_data = {32'd0, factor};
     end
 
@@ -828,7 +827,6 @@ module kse_solver (
       r_valid <= 1'b0;
       r_waiting <= 1'b0;
       r_write_pending <= 1'b0;
-      r_write_column <= '0;
       pivot_check <= 1'b0;
       pending_writes <= '0;
       weight_set <= 1'b0;
@@ -844,9 +842,9 @@ module kse_solver (
 
       // writes still to reach the store
       pending_writes <= pending_writes
-                        + ((op_next_valid && (op_next.write_product || op_next.write_sum)) ? 9'd1 : 9'd0)
-                        + (pivot_pass ? 9'd1 : 9'd0)
-                        - (st_wr_valid ? 9'd1 : 9'd0);
+                        + ((op_next_valid && (op_next.write_product || op_next.write_sum)) ? 5'd1 : 5'd0)
+                        + (pivot_pass ? 5'd1 : 5'd0)
+                        - (st_wr_valid ? 5'd1 : 5'd0);
 
       // reciprocal square root of the pivot
       if (take_r_write) begin
@@ -856,7 +854,6 @@ module kse_solver (
         r_waiting <= 1'b0;
         r_valid <= 1'b1;
         r_write_pending <= 1'b1;
-        r_write_column <= pivot_column;
       end
       if (pivot_pass) begin
         r_waiting <= 1'b1;
@@ -1163,6 +1160,9 @@ module kse_solver (
   assert property (@(posedge gclk) disable iff (!rst_n) !(push && fifo_full && !pop))
     else $error("store write queue overflow");
 
+  assert property (@(posedge gclk) disable iff (!rst_n) pending_writes != '1)
+    else $error("count of waiting writes at its limit");
+
   assert property (@(posedge gclk) disable iff (!rst_n)
                    !(product_valid && product_op.write_product && sum_valid && sum_op.write_sum))
     else $error("two store writes from the datapath in one cycle");
@@ -1170,7 +1170,7 @@ module kse_solver (
   // a read must not overtake a write of the same word
   function automatic logic write_waiting(input logic [1:0] bank, input logic [8:0] row);
     logic found;
-    found = r_write_pending && r_write_column[1:0] == bank && 9'd400 + {5'd0, r_write_column[5:2]} == row;
+    found = r_write_pending && pivot_column[1:0] == bank && 9'd400 + {5'd0, pivot_column[5:2]} == row;
     for (int stage = 1; stage <= SUM_STAGE; stage++) begin
       found = found || (stage_valid[stage] && stage_op[stage].write_bank == bank && stage_op[stage].write_row == row
                         && (stage_op[stage].write_sum || (stage <= RING_STAGE && stage_op[stage].write_product)));
