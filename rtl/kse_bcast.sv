@@ -3,9 +3,9 @@
 // solver writes the set that no job uses while synthesis reads the other.
 // A weight is read as its item leaves stage 2 and lands in a free-running
 // capture register two cycles later, so a small skid buffer keeps the weights
-// of the items in stages 3 and 4 while the engine stalls. One register group
-// drives every lane with the weight of stage 5 and the held-row loads of
-// stage 6; the other controls leave a stage early for each lane to keep.
+// of the items in stages 3 and 4 while the engine stalls. The weight of
+// stage 5 goes to every lane from one register; the lane controls leave a
+// stage early for each lane to keep.
 
 module kse_bcast (
   input  logic        clk,
@@ -273,8 +273,8 @@ module kse_bcast (
 
   assign use_held = controls_4[USE_HELD];
   assign held_select = controls_4[HELD_SELECT];
-  assign held_load0 = controls_6[HELD_LOAD0];
-  assign held_load1 = controls_6[HELD_LOAD1];
+  assign held_load0 = controls_5[HELD_LOAD0];
+  assign held_load1 = controls_5[HELD_LOAD1];
   assign acc_enable = controls_6[ACC_ENABLE];
   assign acc_replace = controls_6[ACC_REPLACE];
   assign acc_swap = controls_6[ACC_SWAP];

@@ -26,7 +26,7 @@ module kse_lane (
   input  logic        use_held,
   input  logic        held_select,
 
-  // held rows, stage 6
+  // held rows, registered here from stage 5
   input  logic        held_load0,
   input  logic        held_load1,
 
@@ -67,6 +67,8 @@ module kse_lane (
   // Controls, kept in the lane so that their fan-out stays local
   logic       use_held_5;
   logic       held_select_5;
+  logic       held_load0_6;
+  logic       held_load1_6;
   logic       acc_enable_7;
   logic       acc_replace_7;
   logic       acc_swap_7;
@@ -77,6 +79,8 @@ module kse_lane (
   always_ff @(posedge gclk) begin
     use_held_5 <= use_held;
     held_select_5 <= held_select;
+    held_load0_6 <= held_load0;
+    held_load1_6 <= held_load1;
     acc_enable_7 <= acc_enable;
     acc_replace_7 <= acc_replace;
     acc_swap_7 <= acc_swap;
@@ -153,10 +157,10 @@ module kse_lane (
     end
     // A row pair's first held row may arrive with the swap of a synthesis
     // item that is already complete in the first accumulator.
-    if (held_load0) begin
+    if (held_load0_6) begin
       other_re[31:0] <= x;
     end
-    if (held_load1) begin
+    if (held_load1_6) begin
       other_im[31:0] <= x;
     end
   end
