@@ -3,12 +3,12 @@
 // One operation a cycle flows through a read of the store, four multipliers
 // (u' v), two adders for the product and two accumulating adders whose
 // pipeline, closed into a ring of 9 positions (a load slot and eight rows or
-// targets), keeps independent sequential sums apart. The load slot reads the
-// factor that the eight sums of a revolution share into a hold register. The
-// sequencer issues whole revolutions of the ring, so every position keeps its
-// own sum. A group writes its sums back to the store, and a later revolution
-// reads them, scales them and writes the results, so that no sum waits in
-// registers.
+// targets, or 4 for the trace), keeps independent sequential sums apart. The
+// load slot reads the factor that the eight sums of a revolution share into
+// the u operand registers. The sequencer issues whole revolutions of the
+// ring, so every position keeps its own sum. A group writes its sums back to
+// the store, and a later revolution reads them, scales them and writes the
+// results, so that no sum waits in registers.
 module kse_solver (
   input  logic        clk,
   input  logic        rst_n,
