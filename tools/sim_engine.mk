@@ -15,9 +15,9 @@ ENGINE_ARGS_plain =
 ENGINE_ARGS_stall = +stall=60 +gap=10
 ENGINE_ARGS_heavy = +stall=90 +gap=20
 
-.PHONY: engine-check engine-verilator engine-poppy
+.PHONY: engine-check engine-verilator engine-poppy engine-round
 
-engine-check: engine-verilator engine-poppy
+engine-check: engine-verilator engine-poppy engine-round
 
 engine-verilator: $(foreach lanes,$(ENGINE_LANES),$(addprefix engine-verilator-$(lanes)-,$(ENGINE_RUNS)))
 
@@ -45,3 +45,10 @@ engine-poppy-%:
 	poppy sim -DFUNCTIONAL --top engine_tb -GLANES=$* $(ENGINE_SOURCES) +case=$(ENGINE_BUILD)/case$* \
 		> $(ENGINE_BUILD)/poppy$*.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL)" $(ENGINE_BUILD)/poppy$*.log | head -5; grep -q "^PASS engine_tb" $(ENGINE_BUILD)/poppy$*.log && test $$status -eq 0
+
+# pair-end rounding against the formula, every shift
+engine-round:
+	@mkdir -p $(ENGINE_BUILD)
+	poppy sim --top round_tb rtl/kse_lane_round.sv tests/unit/engine/round_tb.sv \
+		> $(ENGINE_BUILD)/round.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL)" $(ENGINE_BUILD)/round.log | head -5; grep -q "^PASS round_tb" $(ENGINE_BUILD)/round.log && test $$status -eq 0
