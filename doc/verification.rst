@@ -117,7 +117,9 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        ``PIVOT_FLOOR`` at NaN, where the solve must abort with ``pivot``,
        and at 1.5, where it must complete and missing line 13 must come out
        as 1,024 beats in the order of the synthesis schedule (its data is not
-       checked).
+       checked). Then ACS lines of zeros with ``TIKHONOV`` at 0 and
+       ``PIVOT_FLOOR`` at -1: the pivot of +0 is not a positive normal
+       number, so the solve must abort with ``pivot``.
      - sticky errors, R1 (``no_weights``), ``CTRL.clear``, pivot floor
    * - ``edges``
      - Case ``edges``: an ACS block of even length in mid-frame, the frame's
@@ -142,9 +144,11 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        answers status 0 or 1, and ``TIKHONOV`` must hold its reset value
        afterwards: the reset restores it, so any other value means the write
        landed after the reset. Both answers must occur in the sweep. Then
-       the core clock stops for 40 ring cycles at 20 points of reads and
-       writes: an access completes or answers status 3 (a read then with
-       data 0), some must time out, and the next access completes.
+       the core clock stops for 6 to 40 ring cycles at 60 points of reads
+       and writes, so that some answers come while the frame's data bytes
+       leave: an access completes or answers status 3 (a read then with data
+       0, never part of it), some must time out, and the next access
+       completes.
      - S3, R5, ring status 3
 
 The case runs ``edges``, ``swap``, ``frames`` and ``cal_twice`` first send

@@ -1020,6 +1020,24 @@ module kse_tb;
           fail($sformatf("PIVOT_FLOOR 1.5: %0d beats of line 13 came out, not 1024", u_sink.received));
       end
     end
+
+    // ACS lines of zeros with no Tikhonov term: the first pivot is +0, which
+    // is not a positive normal number, although it is above a floor of -1
+    reset_core();
+    u_sink.start(0, 1'b0);
+    write_register(TIKHONOV, 32'h00000000);
+    write_register(PIVOT_FLOOR, 32'hBF800000);
+    for (int beat = 0; beat < 3 * 512; beat++)
+      u_source.put(beat, {line_beat(10 + beat / 512, 1'b1, beat % 512, beat % 512 == 511) >> 128, 128'd0});
+    u_source.start(3 * 512, 1'b0);
+    wait_input(3000, "ACS lines of zeros");
+    send_lines(14, 1, 1'b0);
+    wait_input(QUIET_LIMIT, "line 14 after a triple of zeros");
+    wait_idle("zero pivot");
+    read_register(ERROR, error_bits);
+    if (error_bits[3:2] != 2'b01)
+      fail($sformatf("pivot of +0 with PIVOT_FLOOR -1: ERROR reads 0x%08h, expected pivot and not no_triple", error_bits));
+    expect_register(SOLVES, 32'h00010000, "pivot of +0 with PIVOT_FLOOR -1");
   endtask
 
   // +test=edges, swap, frames, cal_twice: the case up to a share of its input,
@@ -1100,8 +1118,9 @@ module kse_tb;
     stopped_clock();
   endtask
 
-  // The core clock stops for 40 ring cycles at points of a read and of a
-  // write. An access either completes or answers status 3, a read then with
+  // The core clock stops at points of a read and of a write, for 6 to 40 ring
+  // cycles, so that some answers come while the frame's data bytes leave the
+  // node. An access either completes or answers status 3, a read then with
   // data 0 and never with part of its data. Once the clock runs again, the
   // old handshake ends and the next access completes.
   task automatic stopped_clock();
@@ -1115,18 +1134,22 @@ module kse_tb;
     int          tag;
     int          start;
     int          timeouts;
+    int          delay;
+    int          length;
 
     timeouts = 0;
     held = 32'h3D4CCCCD;
     write_register(TIKHONOV, held);
-    for (int delay = 0; delay < 20; delay++) begin
-      write_access = delay % 2;
-      value = 32'h3E000000 + delay;
+    for (int round = 0; round < 60; round++) begin
+      delay = round / 6;
+      length = round % 6 == 5 ? 40 : 6 + 2 * (round % 6);
+      write_access = round % 2;
+      value = 32'h3E000000 + round;
       u_ring.send_frame(8'd0, {write_access, TIKHONOV}, write_access ? value : 32'h0, 8'h00, 7, tag);
       u_ring.wait_sent(tag, start);
       repeat (delay) @(posedge ring_clk);
       clock_held = 1'b1;
-      repeat (40) @(posedge ring_clk);
+      repeat (length) @(posedge ring_clk);
       clock_held = 1'b0;
       u_ring.wait_frame(tag, bytes, dropped);
       data = {bytes[5], bytes[4], bytes[3], bytes[2]};
@@ -1152,7 +1175,7 @@ module kse_tb;
         fail($sformatf("TIKHONOV reads 0x%08h after the core clock stopped, expected 0x%08h or 0x%08h", data, held, value));
       held = data;
     end
-    $display("short_reset: %0d of 20 accesses timed out with the core clock stopped", timeouts);
+    $display("short_reset: %0d of 60 accesses timed out with the core clock stopped", timeouts);
     if (timeouts == 0)
       fail("short_reset: no access timed out with the core clock stopped");
   endtask
