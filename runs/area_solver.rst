@@ -19,7 +19,8 @@ kse_solver" synth``, summing the cells whose names start with ``u_solver.``, and
 builds it. Every step passed the FP and solver unit tests (``sim-fp``, ``sim-solver``), and the
 top-level testbench in Verilator passed all eleven runs after the multiplier, the product adders,
 the register file, the batch of small steps, the adder's new first stage, the exponent pass and
-the last step.
+the integer conversion. The engine unit test, which holds ``kse_cal``, passed at 12 lanes in the
+four-state simulator and at 4 lanes (35-bit conversion) in Verilator.
 
 What changed
 ------------
@@ -36,6 +37,11 @@ normalizes, and the third rounds and packs. With 4 (the default, which ``kse_cal
 operands are registered first, so the calibration path keeps its latency and ports. All four
 solver adders use three stages: 214 registers and 21,300 um2 each before, 115 and 17,200 after.
 The two adders of ``kse_cal`` also drop from 214 to 179 registers.
+
+The integer conversion of ``kse_cal`` (``kse_fp_from_int``) now normalizes in its first stage and
+takes its sticky bit from the input's trailing zeros, so it registers 34 bits instead of the whole
+36-bit magnitude. Alone it went from 10,184 to 9,506 um2 (with the 36 input registers of a test
+wrapper), and its slack from 0.02 to 0.30 ns.
 
 *No register file.* Cholesky now runs in the same ring of 9 positions as the substitutions. The
 first slot of each revolution reads L(k, j) into the u operand registers, and the other eight
@@ -129,11 +135,11 @@ The solver alone, after each step:
      - 26,586
      - 52,282
 
-The clock was met by synthesis's estimate at every step (0.14 ns to spare at the end). The
-shares at the exponent pass are the four multipliers 118,400 um2, the four adders 68,900, ``kse_rsqrt``
+The clock was met by synthesis's estimate at every step (0.14 ns to spare at the end). At the
+exponent pass the four multipliers took 118,400 um2, the four adders 68,900, ``kse_rsqrt``
 49,200 (unchanged), the ring of six 64-bit delays 18,800, the operation registers 13,800, the
-write queue and store write registers 10,700, the two weight converters 7,500 and about 32,800
-of control and multiplexers.
+write queue and store write registers 10,700, the two weight converters 7,500, and control and
+multiplexers about 32,800.
 
 In the whole block with the solver kept as a module, the solver went from 468,141 um2 (31,723
 cells, 4,405 registers) to 336,731 um2 (26,193 cells, 2,389 registers). A flat build of today's
@@ -150,26 +156,25 @@ tree with the solver and FP files as they were at 78ad2e3, against the same tree
      - 144,556
      - 13,741
      - 3,717,905
-   * - now (34ba02e)
-     - 139,095
-     - 11,655
-     - 3,583,277
+   * - now (fae5051)
+     - 139,214
+     - 11,635
+     - 3,583,035
 
-That is 134,600 um2 of cell area, the two ``kse_cal`` adders included, and 2,086 fewer
-registers, which will save about 30,000 um2 more once they become scan flops.
+That is 134,900 um2 of cell area, the two ``kse_cal`` adders and conversions included, and 2,106
+fewer registers, which will save about 30,000 um2 more once they become scan flops.
 
 ::
 
-   Note: [FLOW-040] 139095 cells, 11655 of them registers, area 3583276.5; the clock of 8.93 ns
+   Note: [FLOW-040] 139214 cells, 11635 of them registers, area 3583035.1; the clock of 8.93 ns
    is missed by 2.64 ns, at clk, by an estimate of the layout (wires, clock tree, buffers at the
    ports)
 
 The worst path of both flat builds is in a lane, and the estimate for the whole block moves by
 more than a nanosecond between builds that differ by a few cells, because synthesis relaxes every
 path to the worst one it cannot meet. In the longer-wire timing that synthesis prints after the
-estimate, the solver's worst endpoint is now -2.10 ns (the weight write register) against
--2.28 ns before (the product adders' last stage), while the lane's worst is -2.64 ns (-2.67 ns
-before).
+estimate, the solver's worst endpoint is now -2.11 ns (the product adder's last stage) against
+-2.28 ns before (the same stage), while the lane's worst is -2.64 ns (-2.67 ns before).
 
 Solve length
 ------------
@@ -186,6 +191,7 @@ A ring of 5 (a load slot and four rows or targets) would save four of the six ri
 Not checked
 -----------
 
-No equivalence check and no layout were run on the new RTL, and the testbench ran in Verilator
-only. The specification still describes the 11-word register file, the chunks of eight terms,
-the three-stage multiply and a solve of 48,382 cycles.
+No equivalence check, gate-level simulation or layout was run on the new RTL. The testbench ran
+all its runs in Verilator, and only ``workload`` and ``swap`` in the four-state simulator. The
+specification still describes the 11-word register file, the chunks of eight terms, the
+three-stage multiply and four-stage add of the solver, and a solve of 48,382 cycles.
