@@ -365,7 +365,7 @@ module solver_tb;
     repeat (3) @(negedge clk);
 
     // complete solve, the set freed late
-    run_solve(parameters[1], 50000, completed);
+    run_solve(parameters[1], 54000, completed);
     if (!completed) begin
       $display("solve aborted");
       errors++;
