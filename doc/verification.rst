@@ -246,3 +246,62 @@ machine, so they vary by about a third from run to run.
 
 The workload gives ``line_cycles`` = 8,448, one missing line every
 8 x 22 x 48 cycles with no idle cycle between lines.
+
+Gate-level checks
+-----------------
+
+Three checks run the netlists in the four-state simulator with the kits'
+own cell models (sky130 with ``FUNCTIONAL`` and an empty ``UNIT_DELAY``)
+and the SRAM models of rtl/kit/. Each is a make target that ends with a
+``PASS`` or ``FAIL`` line and fails the make call on ``FAIL``. The
+commands are in tools/sim_gates.mk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - target
+     - what it checks
+     - time
+   * - ``reset-xcheck``
+     - The RTL and the synthesized IHP netlist start from X with both
+       resets asserted, are released after 12 ring cycles and then run
+       400 core cycles with idle inputs, ``m_axis_tready`` high and
+       ``scan_en`` and ``test_mode`` low. From the first edge after the
+       resets are asserted, ``s_axis_tready``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``irq`` and ``scan_out`` must be known at every
+       falling edge of ``clk``, and ``ring_out_frame`` at every falling
+       edge of ``ring_clk``.
+     - about 2 s
+   * - ``trace-compare``
+     - The bench runs of ``TRACE_RUNS`` (``workload`` by default) on the
+       RTL, the IHP netlist and the sky130 netlist. A monitor beside the
+       bench (tests/gatelevel/kse_trace_top.sv) prints every output beat,
+       every change of ``s_axis_tready`` and ``irq`` with its core cycle,
+       and every change of the ring output with its ring cycle. The three
+       traces must be identical and every run must end with ``BENCH PASS``.
+     - 20 to 30 s a run
+   * - ``scan-flush``
+     - The netlist of the latest layout database (``eco``, ``route``,
+       ``cts`` or ``place``, or ``SCAN_STAGE``) in shift mode, with
+       ``test_mode`` and ``scan_en`` high, the resets released and both
+       clocks in phase at 35.714 ns. All chains are filled with zeros,
+       then each ``scan_in`` gets a pseudo-random pattern of 96 bits of its
+       own. Every ``scan_out`` must show its pattern, bit for bit and never
+       unknown, after as many cycles as its chain has flops. The chains are
+       also traced through the netlist: every scan flop must sit on exactly
+       one chain, no link may invert, and the longest chain may be at most
+       2% longer than the shortest.
+     - about 15 s
+
+``trace-compare`` takes the RTL files and their hashes from the run records
+that synthesis writes beside each netlist. It fails when the two netlists
+were synthesized from different RTL, or when the RTL has changed since,
+because netlists of different RTL can each pass the bench and still part
+ways (one such pair did at core cycle 1,939 of the workload).
+
+In the flush, the lockup latch behind the ring-domain flops of the last
+chain holds their last bit through the high phase of ``ring_clk``, so that
+chain also moves one bit a cycle and its length is its flop count. Shift
+mode bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` are
+held high to keep every flop out of reset.
