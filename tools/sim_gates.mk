@@ -4,6 +4,7 @@
 #   make reset-xcheck     RTL and IHP netlist from X: no unknown control output after reset
 #   make trace-compare    RTL, IHP and sky130 netlists give the same output trace, cycle for cycle
 #   make scan-flush       a pattern through every scan chain of the latest layout database
+#   make gates-unit       the three checks on small stand-ins, good and faulty
 #
 #   make trace-compare TRACE_RUNS="workload stalls"
 #   make scan-flush SCAN_STAGE=place
@@ -18,7 +19,7 @@ GATES_RTL_IHP = $(shell cat rtl/kit/ihp.f rtl/files.f)
 GATES_BENCH = tb/kse_ring_driver.sv tb/kse_stream_source.sv tb/kse_stream_sink.sv tb/kse_tb.sv \
 	tests/gatelevel/kse_trace_monitor.sv tests/gatelevel/kse_trace_top.sv
 
-.PHONY: gates-check reset-xcheck trace-compare scan-flush
+.PHONY: gates-check gates-unit reset-xcheck trace-compare scan-flush
 
 gates-check: reset-xcheck trace-compare scan-flush
 
@@ -97,3 +98,49 @@ scan-flush:
 	python3 scripts/scan_flush.py judge $(GATES_BUILD)/scan/$(DESIGN_NAME).v $(GATES_BUILD)/scan/flush.log || verdict=$$?; \
 	echo "  took $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 -a $$verdict -eq 0 || { test $$status -eq 0 || echo "FAIL scan-flush: the simulation stopped with status $$status"; exit 1; }
+
+# The checks' own test: stand-ins of the stitched netlist in IHP cells and small bench logs. The
+# good stand-in and the equal trace must pass; every other one must fail.
+
+GATES_UNIT = $(GATES_BUILD)/unit
+GATES_CELLS = $(filter %sg13g2_stdcell.v %sg13g2_udp.v,$(GATES_IHP_MODELS))
+
+gates-unit:
+	@mkdir -p $(GATES_UNIT)
+	@wrong=""; \
+	for variant in good cut inverted unbalanced loose; do \
+		netlist=$(GATES_UNIT)/$$variant.v; \
+		python3 tests/unit/gatelevel/fake_kse.py $$variant $$netlist; \
+		fill=$$(python3 scripts/scan_flush.py fill $$netlist); \
+		status=0; \
+		$(GATES_POPPY) --threads 1 --top kse_scan_flush_tb $$netlist $(GATES_CELLS) tests/gatelevel/kse_scan_flush_tb.sv \
+			+fill_cycles=$$fill > $(GATES_UNIT)/$$variant.flush.log 2>&1 || status=$$?; \
+		python3 scripts/scan_flush.py judge $$netlist $(GATES_UNIT)/$$variant.flush.log > $(GATES_UNIT)/$$variant.judge.log 2>&1 || status=1; \
+		if [ $$status -eq 0 ]; then result=passes; else result=fails; fi; \
+		echo "scan-flush on $$variant $$result"; \
+		if [ $$variant = good ] && [ $$status -ne 0 ]; then wrong="$$wrong scan-flush:$$variant"; fi; \
+		if [ $$variant != good ] && [ $$status -eq 0 ]; then wrong="$$wrong scan-flush:$$variant"; fi; \
+	done; \
+	for variant in good no_reset; do \
+		netlist=$(GATES_UNIT)/$$variant.v; \
+		python3 tests/unit/gatelevel/fake_kse.py $$variant $$netlist; \
+		status=0; \
+		$(GATES_POPPY) --threads 1 --top kse_reset_xcheck_tb $$netlist $(GATES_CELLS) tests/gatelevel/kse_reset_xcheck_tb.sv \
+			> $(GATES_UNIT)/$$variant.xcheck.log 2>&1 || status=$$?; \
+		grep -q '^PASS reset_xcheck' $(GATES_UNIT)/$$variant.xcheck.log || status=1; \
+		if [ $$status -eq 0 ]; then result=passes; else result=fails; fi; \
+		echo "reset-xcheck on $$variant $$result"; \
+		if [ $$variant = good ] && [ $$status -ne 0 ]; then wrong="$$wrong reset-xcheck:$$variant"; fi; \
+		if [ $$variant != good ] && [ $$status -eq 0 ]; then wrong="$$wrong reset-xcheck:$$variant"; fi; \
+	done; \
+	python3 tests/unit/gatelevel/trace_logs.py $(GATES_UNIT)/traces; \
+	for case in same differ short no_trace bench_fail no_verdict; do \
+		status=0; \
+		python3 scripts/trace_compare.py trial reference=$(GATES_UNIT)/traces/reference.log \
+			$$case=$(GATES_UNIT)/traces/$$case.log > $(GATES_UNIT)/traces/$$case.compare.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ]; then result=passes; else result=fails; fi; \
+		echo "trace-compare on $$case $$result"; \
+		if [ $$case = same ] && [ $$status -ne 0 ]; then wrong="$$wrong trace-compare:$$case"; fi; \
+		if [ $$case != same ] && [ $$status -eq 0 ]; then wrong="$$wrong trace-compare:$$case"; fi; \
+	done; \
+	if [ -z "$$wrong" ]; then echo "PASS gates-unit"; else echo "FAIL gates-unit, wrong verdicts:$$wrong"; exit 1; fi
