@@ -305,3 +305,14 @@ chain holds their last bit through the high phase of ``ring_clk``, so that
 chain also moves one bit a cycle and its length is its flop count. Shift
 mode bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` are
 held high to keep every flop out of reset.
+
+``gates-unit`` tests the three checks themselves in a few seconds. A small
+stand-in of the stitched netlist in IHP cells (tests/unit/gatelevel/) has
+16 chains of 20 flops with buffered and doubly inverted links and a lockup
+latch after three ring-domain flops. The good stand-in must pass the flush
+and the reset check, and the flush must fail on a chain cut in the middle,
+a single inverting link, a chain 8 flops longer than the rest and a scan
+flop left off every chain. The reset check must fail when ``m_axis_tvalid``
+comes from a flop without reset, and the trace comparison must fail on a
+changed beat, a shorter trace, an empty trace, ``BENCH FAIL`` and a log
+without a verdict.
