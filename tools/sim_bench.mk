@@ -56,9 +56,10 @@ bench-poppy:
 # The stand-in answers the ring and checks input tags. Each seeded fault must fail
 # some run: 1 corrupts a register write, 2 passes the hop count unchanged,
 # 3 lets a core reset leave a handshake hanging, 4 lets a write land after a core reset,
-# 5 answers a read that a new strobe cut short.
+# 5 answers a read that a new strobe cut short, 6 gives status 0 to a read whose
+# answer came after its first data byte had left.
 BENCH_UNIT_RUNS := ring reset_ring short_reset
-BENCH_UNIT_FAULTS := 1 2 3 4 5
+BENCH_UNIT_FAULTS := 1 2 3 4 5 6
 
 bench-unit:
 	@mkdir -p $(BENCH_BUILD)/unit
