@@ -190,10 +190,11 @@ the four-state simulator, and ``bench-unit`` runs the bench's own check.
 That check builds the bench around a behavioural stand-in of the engine's
 ports (tests/unit/bench/kse.sv), which answers the ring and checks input
 tags. The ``ring``, ``reset_ring`` and ``short_reset`` runs must pass on it,
-and each of five seeded faults must fail at least one of them: a corrupted
+and each of six seeded faults must fail at least one of them: a corrupted
 register write, a hop count passed unchanged, a handshake left hanging by a
-core reset, a write that lands after a core reset, and a read answered
-although a new strobe cut it short.
+core reset, a write that lands after a core reset, a read answered although
+a new strobe cut it short, and a read given status 0 although its answer
+came after its first data byte had left.
 
 Runs that fail for a known reason are listed in tb/pending with the reason.
 

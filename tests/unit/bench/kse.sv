@@ -326,19 +326,35 @@ module kse #(
     end
   end
 
-  // output with the executed frame's answer
+  // Output with the executed frame's answer. A read answers only if its
+  // answer was there when its first data byte left.
   logic [1:0] out_slot;
   logic [2:0] out_position;
+  logic       answered [4];
+  logic       out_answered;
+
+  always_ff @(posedge ring_clk or negedge node_rst_n) begin
+    if (!node_rst_n) begin
+      for (int i = 0; i < 4; i++)
+        answered[i] <= 1'b0;
+    end else if (pipe_execute[LATENCY - 1] && out_position == 3'd2) begin
+      answered[out_slot] <= done[out_slot];
+    end
+  end
+
   always_comb begin
     out_slot = pipe_slot[LATENCY - 1];
     out_position = pipe_position[LATENCY - 1];
+    out_answered = done[out_slot];
+    if (out_position != 3'd2 && !pipe_write[LATENCY - 1] && fault != 6)
+      out_answered = answered[out_slot] && done[out_slot];
     ring_out_frame = pipe_frame[LATENCY - 1];
     ring_out_data = pipe_data[LATENCY - 1];
     if (pipe_execute[LATENCY - 1]) begin
       if (out_position >= 3'd2 && out_position <= 3'd5 && !pipe_write[LATENCY - 1])
-        ring_out_data = (done[out_slot] && result_status[out_slot] == 8'd0) ? result_data[out_slot][8 * (out_position - 2) +: 8] : 8'd0;
+        ring_out_data = (out_answered && result_status[out_slot] == 8'd0) ? result_data[out_slot][8 * (out_position - 2) +: 8] : 8'd0;
       if (out_position == 3'd6)
-        ring_out_data = done[out_slot] ? result_status[out_slot] : 8'd3;
+        ring_out_data = out_answered ? result_status[out_slot] : 8'd3;
     end
   end
 endmodule
