@@ -210,10 +210,16 @@ A synthesis job runs G groups; lane l of group g works at readout point
 LANES g + l. In each group the targets are taken in pairs (0-1, 2-3, 4-5, 6-7).
 For each pair, for s = 0 to 47 and then for the two targets of the pair, one
 weight w(t, s) is broadcast and every lane adds w(t, s) times its source sample
-x_s into that target's 48-bit complex accumulator. The first product of a pair
+x_s into that target's complex accumulator. The first product of a pair
 replaces the accumulator's old value. That is 96 cycles a pair and
 8 x G x 48 cycles a line (8,448 at 12 lanes) with no idle cycle between pairs,
 groups or lines.
+
+Each part of a product is below 2^31 in magnitude, so a sum of 48 products
+stays below 1.5 x 2^36, and a 38-bit accumulator holds every sum exactly. The
+lanes therefore keep 38 bits for each of I and Q; the requirements' 48 bits
+would only add ten copies of the sign bit. Every result equals that of a
+48-bit accumulator.
 
 At the end of a pair each lane rounds its two results into two 32-bit result
 registers. For each of I and Q, with k the target's shift:
@@ -256,7 +262,7 @@ read-modify-write with an odd latency from read to write. A group makes 1,560
 updates in 1,632 cycles, so a triple takes 35,904 cycles at 12 lanes without
 waits. The first row pairs of a group need more than one window read a cycle
 (row pair 2 needs up to 27 reads in 26 cycles), so some steps wait, and the
-RTL takes about 37,300 cycles a triple. When the aligner is not ready a whole
+RTL takes 36,960 cycles a triple. When the aligner is not ready a whole
 step waits, so the row parity still alternates
 every cycle and a read never meets a write in one bank.
 
@@ -275,13 +281,14 @@ Solver
 
 The solver runs on the store in place, one complex multiply-add a cycle, with
 four FP32 multipliers and four FP32 adders. Every dot product is a plain
-sequential sum in the order given; four or eight independent dot products are
-interleaved in the adder pipeline, so the pipeline depth does not change any
-result. The register file holds 11 words: a Cholesky dot product longer than
-eight terms runs in chunks of eight, and each chunk writes its partial sum
-back over A(i, k) for the next chunk to continue from. That keeps the order of
-every sum, and costs about 2,600 cycles a solve against a 48-word file, which
-would add 0.2 mm2. A complex product u' v, where u comes from the solver's 48-word
+sequential sum in the order given; eight independent dot products (eight rows
+of a Cholesky column, or the eight targets of a substitution row) share a ring
+of nine cycles in the adder pipeline, whose first slot reads the common
+operand (L(k, j), or the row or column of L) into the operand registers.
+The pipeline depth therefore changes no result. A group writes its sums over
+A(i, k) or B(i, t), and a scaling pass reads them back once the column's
+reciprocal square root is ready. The solver keeps no register file: the
+first plan's 48-word file would add about 0.2 mm2. A complex product u' v, where u comes from the solver's 48-word
 register file and u' = conj(u) where marked, is
 
    re = fsub(fmul(u'.re, v.re), fmul(u'.im, v.im)),
@@ -322,7 +329,7 @@ solve, from its start, makes the next triple start fresh and forgets the
 triples accumulated so far, so a second solve marker with no new triple
 aborts at once.
 
-A solve takes 48,382 cycles (measured on the RTL), not counting a wait for
+A solve takes 52,282 cycles (measured on the RTL), not counting a wait for
 its set to come free. A completed solve writes its set only once no queued or
 running job uses that set, so it never writes a set in use.
 
@@ -392,9 +399,9 @@ From the model at LANES = 12 (model/kse_model.py, ``--counts``):
    * - one calibration group
      - 1,632 (1,560 updates)
    * - one calibration triple
-     - 35,904 without waits (RTL about 37,300)
+     - 35,904 without waits (RTL 36,960)
    * - one solve (RTL, solver unit test)
-     - 48,382
+     - 52,282
 
 Timing budget
 -------------
@@ -402,8 +409,9 @@ Timing budget
 At the slow corner (1.08 V, 125 C) a stage has 8.928 ns less 0.27 ns of
 uncertainty, 5% derate, clock to output (about 0.35 ns) and setup (about
 0.1 ns), which leaves about 7.3 ns for logic and wire, and scan muxes take
-about 0.2 ns of that. A 16 x 16 multiply takes two stages, an FP32 multiply
-three, an FP32 add four, a 48-bit accumulate one.
+about 0.2 ns of that. A lane's complex 16 x 16 product takes one stage and its
+accumulate another, an FP32 multiply two stages, an FP32 add three (four in
+``kse_cal``, whose operands are registered first).
 
 Every SRAM output is captured in a register within 50 um of the macro's pins
 with no logic before it. The 1024 x 64 macros read in up to 7.41 ns at the slow
