@@ -185,8 +185,14 @@ term, which now reads W(i + 1, t) from the store), and block floating point 894 
 A solve and a triple still stay well under the testbench's 100,000 cycles, and the cases hold
 each frame start 61,600 cycles after a solve start.
 
-A ring of 5 (a load slot and four rows or targets) would save four of the six ring delays, about
-12,500 um2, for about 2,500 more substitution cycles. We left it out.
+We also built a ring of 5 positions (a load slot and four rows, or four targets, so that a
+substitution row runs in two halves). It saves four of the six ring delays and passed the unit
+tests bit for bit: 328,455 um2 and 2,124 registers alone, 11,700 um2 less, for a solve of
+55,170 cycles (Cholesky 28,406, forward 12,364, back 13,204). We left it out for the extra 2,900
+cycles. In the testbench its run ``swap`` stopped on the latency assertion of ``kse_rsqrt``: a
+core reset came within eight solver cycles of a pivot while the solver's clock was gated, so the
+assertion compared the cleared pipeline with a valid sampled before the reset. The ring of 9 can
+meet the same case if a reset falls at that moment.
 
 Not checked
 -----------
