@@ -140,7 +140,8 @@ module kse_out #(
 
   // Two-entry buffer, its head on the port
   logic [83:0] beat;
-  logic [83:0] head;
+  logic [82:0] head;
+  logic        head_last;
   logic [83:0] spare;
   logic        pop;
   logic        line_end;
@@ -165,11 +166,22 @@ module kse_out #(
     end
   end
 
+  // tlast is a control output and is reset; data and tags need none
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+    end else if (pop && buffered == 2'd2) begin
+      head_last <= spare[83];
+    end else if (push && (buffered == 2'd0 || (buffered == 2'd1 && pop))) begin
+      head_last <= beat[83];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (pop && buffered == 2'd2) begin
-      head <= spare;
+      head <= spare[82:0];
     end else if (push && (buffered == 2'd0 || (buffered == 2'd1 && pop))) begin
-      head <= beat;
+      head <= beat[82:0];
     end
     if (push && buffered == 2'd1 && !pop) begin
       spare <= beat;
@@ -178,7 +190,7 @@ module kse_out #(
 
   assign m_axis_tdata = head[63:0];
   assign m_axis_tuser = head[82:64];
-  assign m_axis_tlast = head[83];
+  assign m_axis_tlast = head_last;
 
   assign active = out_load || pending[0] || pending[1] || have_low || m_axis_tvalid;
 
