@@ -5,4 +5,4 @@
 ci:
 	bash scripts/ci.sh
 
-unit-check: ctl-check sim-fp sim-solver engine-check bench-unit
+unit-check: ctl-check sim-fp sim-solver engine-check bench-unit gates-unit
