@@ -198,6 +198,6 @@ Not checked
 -----------
 
 No equivalence check, gate-level simulation or layout was run on the new RTL. The testbench ran
-all its runs in Verilator, and only ``workload`` and ``swap`` in the four-state simulator. The
-specification still describes the 11-word register file, the chunks of eight terms, the
-three-stage multiply and four-stage add of the solver, and a solve of 48,382 cycles.
+all its runs in Verilator, and only ``workload``, ``swap`` and ``errors`` in the four-state
+simulator. The specification still describes the 11-word register file, the chunks of eight
+terms, the three-stage multiply and four-stage add of the solver, and a solve of 48,382 cycles.
