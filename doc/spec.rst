@@ -288,8 +288,10 @@ operand (L(k, j), or the row or column of L) into the operand registers.
 The pipeline depth therefore changes no result. A group writes its sums over
 A(i, k) or B(i, t), and a scaling pass reads them back once the column's
 reciprocal square root is ready. The solver keeps no register file: the
-first plan's 48-word file would add about 0.2 mm2. A complex product u' v, where u comes from the solver's 48-word
-register file and u' = conj(u) where marked, is
+first plan's 48-word file would add about 0.2 mm2.
+
+A complex product u' v, where u is the common operand of the ring and
+u' = conj(u) where marked, is
 
    re = fsub(fmul(u'.re, v.re), fmul(u'.im, v.im)),
    im = fadd(fmul(u'.re, v.im), fmul(u'.im, v.re)).
@@ -298,8 +300,8 @@ register file and u' = conj(u) where marked, is
    k = 0 to 47; mu = fmul(fmul(trace, lambda), 0x3CAAAAAB), with lambda the
    register ``TIKHONOV`` as it was when the solve started; then
    A(k, k).re = fadd(A(k, k).re, mu) for every k.
-2. Cholesky, left-looking, column k = 0 to 47. Row k of L (L(k, j), j < k) is
-   loaded into the register file. For each row i = k to 47,
+2. Cholesky, left-looking, column k = 0 to 47, with L(k, j) as the common
+   operand of step j. For each row i = k to 47,
    s = A(i, k) - sum over j = 0 to k - 1 of L(i, j) conj(L(k, j)), taken as
    s = fsub(s, q_j) in increasing j. For i = k, d = s.re is the pivot. If d is
    not a positive normal number of at least ``PIVOT_FLOOR``, the solve aborts
@@ -307,12 +309,12 @@ register file and u' = conj(u) where marked, is
    positive normal pivot).
    Otherwise r = rsqrt(d) is stored as R(k), L(k, k) = {+0, fmul(d, r)} and,
    for i > k, L(i, k) = {fmul(s.im, r), fmul(s.re, r)}.
-3. Forward substitution, row i = 0 to 47, with row i of L in the register
-   file and all eight targets together: for each t,
+3. Forward substitution, row i = 0 to 47, with L(i, j) as the common operand
+   and all eight targets together: for each t,
    s = B(i, t) - sum over j < i of L(i, j) Y(j, t) in increasing j, and
    Y(i, t) = s x R(i) (both parts multiplied by R(i)), written over B(i, t).
-4. Back substitution, row i = 47 down to 0, with column i of L
-   (L(j, i), j > i) in the register file: s = Y(i, t) - sum over j > i of
+4. Back substitution, row i = 47 down to 0, with L(j, i) (j > i) as the
+   common operand: s = Y(i, t) - sum over j > i of
    conj(L(j, i)) W(j, t) in increasing j, and W(i, t) = s x R(i), written over
    Y(i, t).
 5. Block floating point. For each target, E_t is the largest exponent field
