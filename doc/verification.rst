@@ -212,14 +212,14 @@ machine, so they vary by about a third from run to run.
      - core cycles
      - seconds
    * - ``workload``
-     - 147,900
-     - 2.0
+     - 151,305
+     - 1.3
    * - ``stalls``
-     - 188,148
-     - 2.2
+     - 191,127
+     - 1.9
    * - ``reset_core``
-     - 204,988
-     - 2.5
+     - 211,444
+     - 1.7
    * - ``reset_ring``
      - 7,774
      - 0.1
@@ -227,23 +227,26 @@ machine, so they vary by about a third from run to run.
      - 32,915
      - 0.3
    * - ``errors``
-     - 311,463
-     - 3.5
+     - 413,367
+     - 5.2
    * - ``edges``
-     - 365,727
-     - 4.8
+     - 371,506
+     - 5.0
    * - ``swap``
-     - 389,231
-     - 4.9
+     - 394,679
+     - 3.5
    * - ``frames``
-     - 328,402
-     - 4.1
+     - 334,275
+     - 4.4
    * - ``cal_twice``
-     - 302,716
-     - 3.3
+     - 308,926
+     - 2.9
    * - ``short_reset``
-     - 19,021
-     - 0.1
+     - 29,275
+     - 0.2
+   * - all
+     -
+     - 26.5
 
 The workload gives ``line_cycles`` = 8,448, one missing line every
 8 x 22 x 48 cycles with no idle cycle between lines.
