@@ -975,7 +975,8 @@ module kse_tb;
       expect_irq(32'h0, $sformatf("case %s, cleared", names[i]));
     end
 
-    // CTRL.clear after a triple: the solve that line 14 starts has no triple
+    // CTRL.clear after a triple: the solve that line 14 starts has no triple.
+    // A triple takes 36,960 cycles, so 45,000 leave a fifth in hand.
     reset_core();
     u_sink.start(0, 1'b0);
     send_lines(10, 3, 1'b1);
