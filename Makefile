@@ -33,7 +33,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 floorplan place platform check-floorplan FORCE
+.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks eqcheck power-sources FORCE
 all: place
 
 # Technology set-up
@@ -94,8 +94,8 @@ $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
 floorplan: $(IHP)/floorplan/$(DESIGN_NAME).odb
 place: $(IHP)/place/$(DESIGN_NAME).odb
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl
+FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK)
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 
 $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
 	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
@@ -124,6 +124,94 @@ $(IHP)/place/$(DESIGN_NAME).odb: $(BUILD)/keys/place $(IHP)/floorplan/$(DESIGN_N
 check-floorplan: $(IHP)/place/$(DESIGN_NAME).odb
 	DEF_FILE=$(IHP)/place/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/place/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/place/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/place/check_floorplan.log
+
+# Clock tree, routing and the closing repairs
+cts: $(IHP)/cts/$(DESIGN_NAME).odb
+routed: $(IHP)/route/$(DESIGN_NAME).odb
+eco: $(IHP)/eco/$(DESIGN_NAME).odb
+
+CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/route.tcl $(LAYOUT_HOOK)
+ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/eco.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+LAYOUT_CONSTRAINTS := constraints/kse_func.sdc constraints/kse_shift.sdc
+
+$(BUILD)/keys/cts: FORCE $(BUILD)/keys/place
+	$(call key,$@,$(BUILD)/keys/place $(CTS_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS))
+
+$(BUILD)/keys/route: FORCE $(BUILD)/keys/cts
+	$(call key,$@,$(BUILD)/keys/cts $(ROUTE_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(BUILD)/keys/eco: FORCE $(BUILD)/keys/route
+	$(call key,$@,$(BUILD)/keys/route $(ECO_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(IHP)/cts/$(DESIGN_NAME).odb: export PLACEMENT = $(IHP)/place/$(DESIGN_NAME).odb
+$(IHP)/cts/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/cts/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = constraints/kse_shift.sdc
+$(IHP)/cts/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/cts
+$(IHP)/cts/$(DESIGN_NAME).odb: $(BUILD)/keys/cts $(IHP)/place/$(DESIGN_NAME).odb
+	rm -rf $(IHP)/cts
+	mkdir -p $(IHP)/cts
+	$(LAYOUT) flow/cts.tcl > $(IHP)/cts/cts.log 2>&1 || { tail -30 $(IHP)/cts/cts.log; exit 1; }
+	$(LAYOUT) flow/scan_hold.tcl > $(IHP)/cts/scan_hold.log 2>&1 || { tail -30 $(IHP)/cts/scan_hold.log; exit 1; }
+	grep "^cts:" $(IHP)/cts/cts.log | head -24
+	grep "^scan hold:" $(IHP)/cts/scan_hold.log
+
+$(IHP)/route/$(DESIGN_NAME).odb: export CLOCK_TREE = $(IHP)/cts/$(DESIGN_NAME).odb
+$(IHP)/route/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/route/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/route
+$(IHP)/route/$(DESIGN_NAME).odb: $(BUILD)/keys/route $(IHP)/cts/$(DESIGN_NAME).odb
+	rm -rf $(IHP)/route
+	mkdir -p $(IHP)/route
+	$(LAYOUT) flow/route.tcl > $(IHP)/route/route.log 2>&1 || { tail -30 $(IHP)/route/route.log; exit 1; }
+	grep "^route:" $(IHP)/route/route.log
+
+$(IHP)/eco/$(DESIGN_NAME).odb: export ROUTED = $(IHP)/route/$(DESIGN_NAME).odb
+$(IHP)/eco/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/eco/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = constraints/kse_shift.sdc
+$(IHP)/eco/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/eco
+$(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
+	rm -rf $(IHP)/eco
+	mkdir -p $(IHP)/eco
+	$(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco.log 2>&1 || { tail -30 $(IHP)/eco/eco.log; exit 1; }
+	grep "^eco:" $(IHP)/eco/eco.log
+
+# The routed layout after its closing repairs: no unrouted net, no violation left by the router, and
+# no negative slack at either corner unless signoff/pending lists it
+route: $(IHP)/eco/$(DESIGN_NAME).odb
+	SDC_FILE=constraints/kse_func.sdc DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def DRC_REPORT=$(IHP)/eco/drc.rpt $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/eco/check_route.log
+
+# Floorplan and scan rules on the final layout
+check-layout: $(IHP)/eco/$(DESIGN_NAME).odb
+	DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/eco/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/eco/check_floorplan.log
+
+# SRAM clock offset, skew and insertion delay of the final layout, one corner per session
+check-clocks: $(IHP)/eco/$(DESIGN_NAME).odb
+	for corner in slow fast; do \
+	  CORNER=$$corner DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SDC_FILE=constraints/kse_func.sdc $(LAYOUT) scripts/check_clocks.tcl > $(IHP)/eco/check_clocks_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_clocks_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# GDS of the final layout, the cells' and macros' layouts merged in
+gds: $(IHP)/gds/$(DESIGN_NAME).gds
+
+$(IHP)/gds/$(DESIGN_NAME).gds: $(IHP)/eco/$(DESIGN_NAME).odb flow/gds.py
+	rm -rf $(IHP)/gds
+	mkdir -p $(IHP)/gds
+	klayout -zz -rd routed=$(IHP)/eco/$(DESIGN_NAME).def -rd platform=$(PLATFORM_DIR) -rd top=$(DESIGN_NAME) \
+	  -rd out=$@.part -r flow/gds.py > $(IHP)/gds/gds.log 2>&1 || { tail -20 $(IHP)/gds/gds.log; exit 1; }
+	mv $@.part $@
+	grep "^gds:" $(IHP)/gds/gds.log
+
+# Feed points of the IR-drop analysis, from the final layout's supply pins
+power-sources: $(IHP)/eco/$(DESIGN_NAME).odb
+	DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def OUTPUT=signoff/kse.power.toml $(LAYOUT) scripts/power_sources.tcl
+
+# Equivalence of the final netlist with the RTL
+eqcheck: $(IHP)/eco/$(DESIGN_NAME).odb
+	$(call EQUIVALENCE,$(IHP)/eco/$(DESIGN_NAME).v)
 
 FORCE:
 

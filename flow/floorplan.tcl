@@ -6,6 +6,9 @@ source flow/scan.tcl
 
 read_verilog $env(NETLIST)
 link_design $env(DESIGN_NAME)
+if {[info exists env(LAYOUT_HOOK)]} {
+  source $env(LAYOUT_HOOK)
+}
 read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 

@@ -9,9 +9,28 @@ foreach lef [lsort [glob $platform/lef/RM_IHPSG13_*.lef]] {
   read_lef $lef
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [lsort [glob $platform/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]] {
-  read_liberty $lib
+# Timing corners. Stages before the clock tree time the slow corner alone; later ones set
+# corners to {slow fast} before sourcing this file.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_*_slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_*_fast_1p32V_m55C}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach pattern [dict get $corner_libraries $corner] {
+    foreach lib [lsort [glob $platform/lib/$pattern.lib]] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
 }
 
 set_thread_count $env(NUM_CORES)

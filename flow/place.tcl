@@ -5,6 +5,9 @@ source flow/libraries.tcl
 source flow/scan.tcl
 
 read_db $env(FLOORPLAN)
+if {[info exists env(LAYOUT_HOOK)]} {
+  source $env(LAYOUT_HOOK)
+}
 read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

@@ -28,5 +28,24 @@ set scan_chains 16
 
 # Placement
 set place_density 0.68
-# The SRAM clock pins hang on an early branch of the tree, 1.0 to 1.3 ns ahead of the registers.
+# Until the tree exists the SRAM clock pins are timed this much ahead of the registers.
 set sram_clock_advance 1.15
+
+# Clock tree
+set clock_fanout 8
+# The SRAM branch must lead the mean register arrival by 1.0 to 1.3 ns at the slow corner and by
+# 0.5 ns or more at the fast one; the flow aims this far inside those bounds.
+set sram_clock_slow_max 1.3
+set sram_clock_fast_min 0.5
+set sram_clock_margin 0.03
+set sram_clock_cell sg13g2_buf_16
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin 0.1
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Closing repairs on extracted wires
+set eco_hold_margin 0.03
