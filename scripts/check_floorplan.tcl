@@ -224,16 +224,34 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend above [$net getName]
-      }
-    }
+}
+# Signal wires are read from the DEF's routing statements, which name each segment's layer.
+set upper {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_level} {
+    lappend upper [$layer getName]
   }
 }
-verdict layers_wires [expr {[llength $above] == 0}] "[llength [lsort -unique $above]] nets with wires above $top_layer"
+set channel [open $env(DEF_FILE)]
+set text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+if {$nets_start < 0 || $nets_end < $nets_start} {
+  verdict layers_read 0 "no NETS section in $env(DEF_FILE)"
+} else {
+  set nets [string range $text $nets_start $nets_end]
+  set wires_above 0
+  foreach layer $upper {
+    incr wires_above [regexp -all "(ROUTED|NEW) $layer " $nets]
+  }
+  if {$wires_above > 0} {
+    lappend above "$wires_above signal segments"
+  }
+  unset nets
+}
+unset text
+verdict layers_wires [expr {[llength $above] == 0}] "[llength [lsort -unique $above]] nets or wire sets above $top_layer [lrange $above 0 2]"
 set routing_setting [open $platform/fastroute.tcl]
 set text [read $routing_setting]
 close $routing_setting
