@@ -26,8 +26,10 @@ layout.read(routed, options)
 top_index = layout.cell(top).cell_index()
 
 # Cell abstracts from the LEFs give way to the real layouts; the vias stay
+placed = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        placed.add(cell.name)
         cell.clear()
 cell_layouts = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
 cell_layouts += sorted(glob.glob(os.path.join(platform, "gds", "RM_IHPSG13_*.gds")))
@@ -39,7 +41,9 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# Every cell that the DEF places must have a layout. Cells inside the SRAMs' own layouts may be
+# empty as shipped.
+empty = [cell.name for cell in result.each_cell() if cell.name in placed and cell.is_empty()]
 orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell.parent_cells() == 0]
 print("gds: %d cells, %d without layout %s, %d orphans %s" % (result.cells(), len(empty), empty[:5], len(orphans), orphans[:5]))
 if empty or orphans:
