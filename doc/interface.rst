@@ -10,6 +10,10 @@ Ports
 Every port is registered at the block's boundary. Budgets are from the mean
 clock arrival at the registers, in functional mode.
 
+A reset ends for its domain when its two-flip-flop synchronizer releases, at
+the second rising edge of the domain's clock after the reset input rises; the
+next edge is the first cycle after the reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -155,7 +159,8 @@ Control ring
 ------------
 
 Bytes move from ``ring_in_data`` to ``ring_out_data`` 12 ring cycles later,
-with ``ring_in_frame`` delayed alike. A frame is seven bytes:
+with ``ring_in_frame`` delayed alike: a byte taken at one rising edge of
+``ring_clk`` is taken by the next node at the 12th edge after it. A frame is seven bytes:
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +249,7 @@ Registers are 32 bits wide and live in the core domain.
      - ``STATUS``
      - RO
      - 0x80
-     - [0] busy, [1] calibrating, [2] solving, [3] set 0 valid, [4] set 1 valid, [5] set of the current frame, [6] completed set waiting, [7] no valid set
+     - [0] busy (a line loading, a job queued or running, or the solver running), [1] calibrating, [2] solving, [3] set 0 valid, [4] set 1 valid, [5] set of the current frame, [6] completed set waiting, [7] no valid set
    * - 0x05
      - ``ERROR``
      - RW1C
@@ -285,7 +290,9 @@ A write to a read-only register is done (status 0x00) with no effect. Unused
 bits read as 0.
 
 ``CTRL.run`` at 0 stops the input at the next line boundary and keeps queued
-jobs from starting; a running job finishes. ``CTRL.clear`` makes the next
+jobs from starting. Jobs that have started finish: the running one and, since
+the lanes take synthesis jobs one ahead so that lines follow without an idle
+cycle, possibly the next, so up to two lines can still come out. ``CTRL.clear`` makes the next
 triple start fresh and forgets every triple accumulated so far.
 
 Where requests meet
