@@ -132,7 +132,7 @@ eco: $(IHP)/eco/$(DESIGN_NAME).odb
 
 CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/route.tcl $(LAYOUT_HOOK)
-ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/eco.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/eco_clock.tcl flow/eco.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 LAYOUT_CONSTRAINTS := constraints/kse_func.sdc constraints/kse_shift.sdc
 
 $(BUILD)/keys/cts: FORCE $(BUILD)/keys/place
@@ -172,8 +172,9 @@ $(IHP)/eco/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/eco
 $(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/eco
 	mkdir -p $(IHP)/eco
+	$(LAYOUT) flow/eco_clock.tcl > $(IHP)/eco/eco_clock.log 2>&1 || { tail -30 $(IHP)/eco/eco_clock.log; exit 1; }
 	$(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco.log 2>&1 || { tail -30 $(IHP)/eco/eco.log; exit 1; }
-	grep "^eco:" $(IHP)/eco/eco.log
+	grep "^eco:" $(IHP)/eco/eco_clock.log $(IHP)/eco/eco.log | grep -v "eco.log:eco:  " 
 
 # The routed layout after its closing repairs: no unrouted net, no violation left by the router, and
 # no negative slack at either corner unless signoff/pending lists it

@@ -1,10 +1,10 @@
-# Closing repairs on the routed layout
+# Timing repairs on the routed layout, the second session of the closing repairs
 
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
 
-read_db $env(ROUTED)
+read_db $env(RESULTS)/$env(DESIGN_NAME)_clock.odb
 if {[info exists env(LAYOUT_HOOK)]} {
   source $env(LAYOUT_HOOK)
 }
@@ -21,48 +21,35 @@ proc report_stage {when} {
 }
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage "routed"
-
-# Routing moves each SRAM group's clock by up to a tenth of a nanosecond, so the offset is trimmed
-# here, on extracted wires, by the sizes of the clock cells.
-source flow/sram_clock.tcl
-proc report_sram_clock {} {
-  set means [register_means]
-  dict for {net pins} [sram_clock_groups] {
-    puts [format "eco: SRAM clock offset %.3f ns slow, %.3f ns fast at %s" {*}[sram_offsets $pins $means] [join $pins]]
-  }
-}
+report_stage "trimmed"
 
 # One round of repair, only where something fails. Touched nets are routed again and the rest keep
-# their wires. The figures after it come from a second extraction in this session, which can lag
-# the wires; check-clocks and route judge the written layout afresh.
-report_sram_clock
-set trim [expr {[least_margin [sram_clock_groups] [register_means]] < 0}]
-if {$trim || [worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_margin || [sta::max_slew_violation_count] > 0 ||
+# their wires.
+if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_margin || [sta::max_slew_violation_count] > 0 ||
     [sta::max_capacitance_violation_count] > 0} {
   remove_fillers
   global_route -start_incremental
-  if {$trim} {
-    puts [format "eco: SRAM clock margin %.3f ns after trimming" [trim_sram_clock 1]]
+  # Ends that miss hold on the extracted wires get a delay cell each, before any repair: repair
+  # times with its own estimates of the wires, by which the ends right behind input ports meet hold.
+  set hold_delay_cell sg13g2_dlygate4sd1_1
+  set late_ends [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack] {get_full_name [get_property $path endpoint]}]
+  foreach end $late_ends {
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $end] -buffer_name hold_delay -net_name hold_delay
   }
+  puts "eco: [llength $late_ends] delay cells for hold"
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     repair_design
   }
   if {[worst_slack -max] < 0} {
     repair_timing -setup
   }
-  if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $env(RESULTS)/drc.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  report_stage "repaired"
-  report_sram_clock
-} else {
+} elseif {![file exists $env(RESULTS)/drc.rpt]} {
   detailed_route -check_only -output_drc $env(RESULTS)/drc.rpt
 }
 
