@@ -1,13 +1,16 @@
 """Writes the test cases of the KSE into tests/cases/ from the reference model.
 
-Every case is a stream of lines cut from synthetic k-space: a smooth object seen
-by eight coils with distinct smooth sensitivities. Where a solve completes
-while a set is valid, the first beat of the next frame is held back (a gap in
-the input) until 1.35 solve estimates after the solve started, so every set
-choice stays at least 20% away from its boundary. run_stream() checks this.
+Most cases are streams of lines cut from synthetic k-space: a smooth object
+seen by eight coils with distinct smooth sensitivities. The extremes case is
+built from integers chosen for the solver's rounding and the lanes'
+saturation. Where a solve completes while a set is valid, the first beat of
+the next frame is held back (a gap in the input) until 1.35 solve estimates
+after the solve started, so every set choice stays at least 20% away from its
+boundary. run_stream() checks this.
 """
 
 import argparse
+import math
 import sys
 import time
 from dataclasses import dataclass
@@ -61,6 +64,51 @@ def kspace(seed, dc_line, coil_seed=0, peak=12000.0, noise=1.0):
     return re, im
 
 
+def four_squares(value, rng):
+    """Four integers whose squares add up to value."""
+    while True:
+        first = int(rng.integers(0, math.isqrt(value) + 1))
+        second = int(rng.integers(0, math.isqrt(value - first * first) + 1))
+        rest = value - first * first - second * second
+        for third in range(math.isqrt(rest), -1, -1):
+            fourth = math.isqrt(rest - third * third)
+            if third * third + fourth * fourth == rest:
+                return first, second, third, fourth
+
+
+def extreme_space(seed, dead_target):
+    """ACS lines 0 to 2 for a solve whose roundings show in the weights, then
+    lines whose synthesized sums saturate.
+
+    Line 2 repeats line 0 but for a few samples and line 1 is close to their
+    sum, so the weights come out near 1 and the system is badly conditioned.
+    A(0, 0) is made a power of 4, so that with TIKHONOV at 0 the first column
+    of L holds the integers of the store over a power of 2. Its products in
+    later columns then have about 28 significant bits, and ties and near ties
+    of the multipliers' rounding are frequent. Line 1 is zero on one coil, so
+    that target has zero weights and a shift of 47. The later lines hold a
+    full-scale sample every eight points."""
+    rng = np.random.default_rng(seed)
+    re = np.zeros((8, 256, 256), dtype=np.int64)
+    im = np.zeros_like(re)
+    for part in (re, im):
+        part[:, 0] = rng.integers(-30, 31, (8, 256))
+        part[:, 2] = part[:, 0] + rng.integers(-1, 2, (8, 256)) * (rng.random((8, 256)) < 0.01)
+        part[:, 1] = part[:, 0] + part[:, 2] + rng.integers(-2, 3, (8, 256))
+        part[dead_target, 1] = 0
+        part[:, 4::2] = rng.integers(-8192, 8192, (8, 126, 256))
+        part[:, 4::2, 0::16] = -32768
+        part[:, 4::2, 8::16] = 32767
+
+    # source 0 is coil 0 of line 0 at points 0 to 254
+    re[0, 0, 252:255] = 0
+    im[0, 0, 252:255] = 0
+    energy = int(np.sum(re[0, 0, :255] ** 2 + im[0, 0, :255] ** 2))
+    power = 4 ** ((energy.bit_length() + 2) // 2)
+    re[0, 0, 252], im[0, 0, 252], re[0, 0, 253], im[0, 0, 253] = four_squares(power - energy, rng)
+    return re, im
+
+
 # streams
 
 @dataclass
@@ -70,6 +118,7 @@ class LineSpec:
     space: tuple
     after_solve: bool = False     # hold the first beat until the last solve has surely ended
     damage: tuple = None          # tag error: (kind, beat)
+    gaps: int = 0                 # seed of random one-cycle input gaps
 
 
 def line_beats(spec):
@@ -84,6 +133,10 @@ def line_beats(spec):
             data |= sample << (32 * k)
         user = (spec.cal << 11) | (spec.number << 3) | coil
         beats.append(km.Beat(data, user, n == km.LINE_BEATS - 1))
+    if spec.gaps:
+        rng = np.random.default_rng(spec.gaps)
+        for beat in beats:
+            beat.gap = int(rng.integers(0, 2))
     if spec.damage is None:
         return beats
 
@@ -208,6 +261,7 @@ def define_cases():
     f = kspace(8, 250, 8)
     c1, c2 = kspace(9, 6, 9), kspace(10, 6, 9)
     q = kspace(11, 6, 11)
+    x = extreme_space(12, 5)
 
     def lines(space, numbers, cal=0, **extra):
         return [LineSpec(n, cal, space, **extra) for n in numbers]
@@ -261,6 +315,15 @@ def define_cases():
                   a_specs, {"reset_after": 6 * km.LINE_BEATS + 100}))
     cases.append(("reset_core_b", "from reset: lines 24-32 skipped without a set, ACS 33-35, lines 36-40",
                   lines(r_b, range(24, 33, 2)) + lines(r_b, [33, 34, 35], 1) + lines(r_b, [36, 38, 40]), {}))
+
+    # ties in the solver's products, a target of zero weights, saturated
+    # results in I and Q, and one-cycle input gaps while the input waits for
+    # the solve and for slots
+    cases.append(("extremes", "ACS 0-2 of integers with A(0,0) a power of 4 and target 5 zero, TIKHONOV 0, "
+                  "lines 4-12 with full-scale samples, missing 3-11, random one-cycle input gaps",
+                  [LineSpec(n, 1, x, gaps=100 + n) for n in (0, 1, 2)]
+                  + [LineSpec(n, 0, x, gaps=100 + n) for n in range(4, 13, 2)],
+                  {"tikhonov": 0, "pivot_floor": 0x00800000}))
 
     # one sticky error each
     cases.append(("err_tag", "line 0; five damaged copies of line 2; line 0 again",

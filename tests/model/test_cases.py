@@ -23,6 +23,7 @@ EXPECTED = {
     "err_pivot": (0x04, 0, 0, 0x10000, 0x80, []),
     "err_no_triple": (0x08, 0, 0, 0x10000, 0x80, []),
     "err_no_weights": (0x10, 0, 2, 0x00000, 0x80, []),
+    "extremes": (0x00, 5, 0, 0x00001, 0x08, [3, 5, 7, 9, 11]),
 }
 
 
@@ -62,7 +63,7 @@ def test_input_lines_count():
 
 
 @pytest.mark.parametrize("name", ["workload", "frames", "reset_core_b", "err_tag", "err_seq", "err_pivot",
-                                  "err_no_triple", "err_no_weights"])
+                                  "err_no_triple", "err_no_weights", "extremes"])
 def test_committed_cases_are_current(name, tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--only", name])
     for file in ("in.hex", "out.hex", "meta.hex"):
@@ -80,3 +81,26 @@ def test_reset_point_inside_the_stream():
     meta = read_hex(CASES / "reset_core_a" / "meta.hex")
     assert 0 < meta[10] < meta[0]
     assert read_hex(CASES / "reset_core_b" / "meta.hex")[10] == 0
+
+
+def test_extremes_reach_the_limits():
+    outputs = read_hex(CASES / "extremes" / "out.hex")
+    samples = []
+    for beat in outputs:
+        point, target = (beat >> 64) & 0xFF, (beat >> 72) & 0x7
+        for half in range(2):
+            word = (beat >> (32 * half)) & 0xFFFFFFFF
+            samples.append((point + half, target, word & 0xFFFF, word >> 16))
+
+    # both limits in I and in Q, also in the first lane of a group
+    for part in (2, 3):
+        for limit in (0x7FFF, 0x8000):
+            assert any(sample[part] == limit and sample[0] % 12 == 0 for sample in samples)
+
+    # the dead coil's target has weights of zero only
+    assert all(sample[2] == 0 and sample[3] == 0 for sample in samples if sample[1] == 5)
+    assert any(sample[2] != 0 for sample in samples if sample[1] == 4)
+
+    inputs = read_hex(CASES / "extremes" / "in.hex")
+    gaps = [beat >> 144 for beat in inputs]
+    assert set(gaps) == {0, 1}
