@@ -80,7 +80,8 @@
       "+test=swap",
       "+test=frames",
       "+test=cal_twice",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=extremes"
     ]
   },
   "spec": "doc/spec.rst",

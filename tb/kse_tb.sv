@@ -643,6 +643,25 @@ module kse_tb;
     write_register(CTRL, 32'h1);
   endtask
 
+  // +test=extremes: CTRL.run at 0 for a while as line 10 loads, so that the
+  // input stops at the first beat of line 12 between one-cycle gaps
+
+  task automatic test_extremes();
+    reset_both();
+    fork
+      run_case("extremes", 1'b0);
+      begin
+        while (u_source.accepted < 6 * 512 + 100)
+          @(posedge clk);
+        write_register(CTRL, 32'h0);
+        repeat (3000) @(posedge clk);
+        if (u_source.accepted % 512 != 0)
+          fail($sformatf("extremes: CTRL.run at 0 left the input at beat %0d, inside a line", u_source.accepted));
+        write_register(CTRL, 32'h1);
+      end
+    join
+  endtask
+
   // +test=reset_core
 
   task automatic test_reset_core();
@@ -1215,6 +1234,7 @@ module kse_tb;
       "frames":      test_rerun("frames", 30);
       "cal_twice":   test_rerun("cal_twice", 60);
       "short_reset": test_short_reset();
+      "extremes":    test_extremes();
       default:       fail($sformatf("no run named %s", test));
     endcase
     finish_pass();
