@@ -9,7 +9,7 @@
 SHELL := /bin/bash
 
 BENCH_BUILD ?= build/bench
-BENCH_RUNS ?= workload stalls reset_core reset_ring ring errors edges swap frames cal_twice short_reset
+BENCH_RUNS ?= workload stalls reset_core reset_ring ring errors edges swap frames cal_twice short_reset extremes
 BENCH_PERIOD_NS ?= 8.928
 BENCH_FILES := tb/kse_ring_driver.sv tb/kse_stream_source.sv tb/kse_stream_sink.sv tb/kse_tb.sv
 BENCH_DESIGN = $(shell cat rtl/kit/ihp.f rtl/files.f) $(shell sed -e 's|\$$PDK_ROOT|$(PDK_ROOT)|' rtl/kit/ihp_models.f)
