@@ -42,7 +42,11 @@ set clock_tree_built 1
 read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# The timer takes extracted parasitics only through a SPEF file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $env(DEF_FILE)]_[file rootname [file tail [info script]]].spef
+write_spef $spef
+read_spef $spef
 
 # Midway between early and late arrival of the clock's rising edge
 proc arrival {pin} {
@@ -58,7 +62,7 @@ proc arrival {pin} {
 proc register_arrivals {clock} {
   set found {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-    set master [get_property [get_property $pin instance] ref_name]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match RM_IHPSG13_* $master] || [string match *lgcp* $master]} continue
     lappend found [arrival $pin]
   }

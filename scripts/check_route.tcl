@@ -59,7 +59,11 @@ set clock_tree_built 1
 read_sdc $env(SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# The timer takes extracted parasitics only through a SPEF file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $env(DEF_FILE)]_[file rootname [file tail [info script]]].spef
+write_spef $spef
+read_spef $spef
 
 set pending {}
 if {[file exists $pending_file]} {
