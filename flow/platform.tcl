@@ -42,6 +42,24 @@ foreach folder {drc lvs} {
   file copy -force $stock/$folder $destination
 }
 
+# Via resistance as the technology LEF gives it. The stock wire settings put 2 ohms on a cut of
+# Via1 to Via4 where the LEF has 20, which made the clock tree 0.75 ns faster than sign-off's
+# extraction finds it. Each cut layer's RESISTANCE replaces the stock value, in kilohms.
+set channel [open $destination/lef/sg13g2_tech.lef]
+set tech [read $channel]
+close $channel
+set channel [open $destination/setRC.tcl]
+set rc [read $channel]
+close $channel
+foreach {block layer} [regexp -all -inline {\nLAYER (\w+)\n.*?\nEND \1\n} $tech] {
+  if {[regexp {\n\s*TYPE\s+CUT ;} $block] && [regexp {\n\s*RESISTANCE ([0-9.]+) ;} $block -> ohms]} {
+    regsub -line "^set_layer_rc -via $layer -resistance .*$" $rc "set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]" rc
+  }
+}
+set channel [open $destination/setRC.tcl w]
+puts -nonewline $channel $rc
+close $channel
+
 # Routing tracks on the cell grid. Sites are 0.48 um wide and rows 3.78 um (9 x 0.42) tall, so the
 # vertical tracks of Metal1 to Metal5 sit on 0.48 um and the horizontal ones on 0.42 um. The stock
 # tracks miss that grid, which slows the router. TopMetal2 is the chip's and gets no tracks.
