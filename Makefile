@@ -119,7 +119,7 @@ $(IHP)/place/$(DESIGN_NAME).odb: $(BUILD)/keys/place $(IHP)/floorplan/$(DESIGN_N
 	rm -rf $(IHP)/place
 	mkdir -p $(IHP)/place
 	$(LAYOUT) flow/place.tcl > $(IHP)/place/place.log 2>&1 || { tail -30 $(IHP)/place/place.log; exit 1; }
-	grep "^place:" $(IHP)/place/place.log | head -12
+	grep -m 12 "^place:" $(IHP)/place/place.log
 
 check-floorplan: $(IHP)/place/$(DESIGN_NAME).odb
 	DEF_FILE=$(IHP)/place/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/place/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/place/check_floorplan.log; exit 1; }
@@ -153,7 +153,7 @@ $(IHP)/cts/$(DESIGN_NAME).odb: $(BUILD)/keys/cts $(IHP)/place/$(DESIGN_NAME).odb
 	mkdir -p $(IHP)/cts
 	$(LAYOUT) flow/cts.tcl > $(IHP)/cts/cts.log 2>&1 || { tail -30 $(IHP)/cts/cts.log; exit 1; }
 	$(LAYOUT) flow/scan_hold.tcl > $(IHP)/cts/scan_hold.log 2>&1 || { tail -30 $(IHP)/cts/scan_hold.log; exit 1; }
-	grep "^cts:" $(IHP)/cts/cts.log | head -24
+	grep -m 24 "^cts:" $(IHP)/cts/cts.log
 	grep "^scan hold:" $(IHP)/cts/scan_hold.log
 
 $(IHP)/route/$(DESIGN_NAME).odb: export CLOCK_TREE = $(IHP)/cts/$(DESIGN_NAME).odb

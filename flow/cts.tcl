@@ -98,9 +98,25 @@ if {[llength $delay_cells]} {
 }
 puts [format "cts: SRAM clock offset %.3f ns slow, %.3f ns fast, %d delay cells" {*}$offsets [llength $delay_cells]]
 
+# Scan shift times both clocks together, so the ring tree is delayed to the core registers' mean
+# arrival, in steps like those above, to keep the crossings' hold.
+set ring_loads [get_pins -of_objects [get_nets ring_clk] -filter "direction == input"]
+set core_mean [lindex [register_means] 0]
+for {set step 0} {$step < 40} {incr step} {
+  if {[mean_clock_arrival ring_clk slow] > $core_mean - 0.05} break
+  set delay [insert_buffer -buffer_cell $clock_delay_cell -load_pins $ring_loads -load_pins_on_diff_nets \
+    -buffer_name ring_clock_delay -net_name ring_clock]
+  set ring_loads [get_pins -of_objects $delay -filter "direction == input"]
+  lappend delay_cells [get_full_name $delay]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: ring_clk mean arrival %.3f ns, clk %.3f ns at the slow corner, after %d delay cells" \
+  [mean_clock_arrival ring_clk slow] $core_mean $step]
+
 # Repair keeps its hands off the SRAM branch and the delays, which set the offset.
 set_dont_touch [concat $delay_cells sram_clock_tap]
-set_dont_touch [get_nets {sram_clock* register_clock*}]
+set_dont_touch [get_nets {sram_clock* register_clock* ring_clock*}]
 
 # Repair at both corners. The SRAMs' inputs need a hold margin.
 repair_design

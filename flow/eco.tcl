@@ -20,7 +20,10 @@ proc report_stage {when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# The timer takes extracted parasitics only through a SPEF file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $env(RESULTS)/$env(DESIGN_NAME)_repair.spef
+read_spef $env(RESULTS)/$env(DESIGN_NAME)_repair.spef
 report_stage "trimmed"
 
 # One round of repair, only where something fails. Touched nets are routed again and the rest keep

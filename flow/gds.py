@@ -49,5 +49,7 @@ print("gds: %d cells, %d without layout %s, %d orphans %s" % (result.cells(), le
 if empty or orphans:
     sys.exit(1)
 
-result.write(out)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+result.write(out, options)
 print("gds: wrote %s" % out)

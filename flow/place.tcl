@@ -22,8 +22,10 @@ stitch_scan_chains $scan_chains
 
 # Timing-driven placement from scratch, with the chains in place
 global_placement -timing_driven -density $place_density
+# Every port that switches gets a buffer of its own. buffer_ports leaves out scan_en and test_mode,
+# which case analysis holds here; repair gives them buffer trees for scan.
+buffer_ports
 estimate_parasitics -placement
-# scan_en and test_mode are held by case analysis here, but still need buffer trees for scan.
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
