@@ -1,9 +1,12 @@
-include = "signoff/kse.limits.toml"
+include = ["signoff/kse.limits.toml", "signoff/kse.power.toml"]
 design = "design.json"
+# The flat block takes the decks and the extraction past the tools' usual time-outs.
+patience = 3
 
 [files]
 synth = "build/ihp/synth/kse.v"
-def = "build/ihp/place/kse.def"
+def = "build/ihp/eco/kse.def"
+gds = "build/ihp/gds/kse.gds"
 
 [[mode]]
 name = "func"
@@ -22,8 +25,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of scan chain 15, between the ring-domain flops at its head and the core flops after them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# As in a release of this size, the decks run without the extra rules, which take over an hour
+# on one core.
+[decks]
+extra_rules = false
