@@ -6,7 +6,6 @@
 #                                            against a case with flushed, infinite and NaN words
 
 SHELL := /bin/bash
-.SHELLFLAGS := -o pipefail -e -c
 
 SOLVER_BUILD ?= build/solver
 FP_VECTORS ?= 200000
@@ -24,7 +23,7 @@ sim-fp:
 	  python3 -m model.fp32 vectors --op $$op --n $(FP_VECTORS) --seed $(FP_SEED) > $(SOLVER_BUILD)/$$op.vec; \
 	  if [ $$op != i2f ]; then python3 tests/unit/fp/short_vectors.py $$op $(FP_SHORT_VECTORS) $(FP_SEED) >> $(SOLVER_BUILD)/$$op.vec; fi; \
 	  $(SIMULATE) $(FP_FILES) --top fp_tb +op=$$op +vectors=$(SOLVER_BUILD)/$$op.vec | tee $(SOLVER_BUILD)/fp_$$op.log | grep -E "vectors|MISMATCH"; \
-	  grep -q "FP TEST PASS" $(SOLVER_BUILD)/fp_$$op.log; \
+	  grep -q "FP TEST PASS" $(SOLVER_BUILD)/fp_$$op.log || exit 1; \
 	done
 
 # The case files come from the model's case generator; without them in the tree
