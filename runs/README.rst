@@ -3,8 +3,10 @@ Runs
 
 One row per run that reached a stage worth recording. Slacks are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.27 ns setup uncertainty, from placement parasitics and ideal
-clocks until the tree is built. Area is the die unless the stage is synthesis, where it is the
-cells and macros as synthesized. The RTL column gives the last commit under ``rtl/`` when the run
+clocks until the tree is built. From the tree on, hold is the worse of the slow and the fast corner
+(1.32 V, -40 C), and after detailed routing all slacks come from extracted wires. Overflow is that
+of global routing. Area is the die unless the stage is synthesis, where it is the cells and macros
+as synthesized. The RTL column gives the last commit under ``rtl/`` when the run
 started.
 
 .. list-table::
@@ -90,3 +92,63 @@ started.
      -
      - 7.900 mm2
      - place_first.rst
+   * - cts-t1
+     - 6d00f49
+     - clock tree on lane regions (trial)
+     - -1.84
+     -
+     - -2.20
+     -
+     -
+     - 7.934 mm2
+     - layout_first.rst
+   * - route-t1
+     - 6d00f49
+     - global route, lanes placed in regions (trial)
+     - +0.308
+     - 0
+     - +0.100
+     - 12% of the die
+     -
+     - 7.934 mm2
+     - layout_first.rst
+   * - route-t2
+     - 6d00f49
+     - detailed route, no lane regions, old grid (stopped)
+     - +0.645
+     - 0
+     - +0.100
+     - 5% of the die
+     - 1,295,599 (first pass)
+     - 7.934 mm2
+     - layout_first.rst
+   * - layout-1
+     - 88dd515
+     - detailed route, timed without wires
+     - +1.502
+     - 0
+     - -0.036
+     - 3 tracks
+     - 0
+     - 7.336 mm2
+     - layout_first.rst
+   * - layout-2
+     - 88dd515
+     - closing repairs, sign-off run full-1
+     - -0.265
+     - -2.765
+     - -1.188 (shift)
+     - 113 tracks
+     - 0
+     - 7.336 mm2
+     - layout_first.rst
+   * - layout-3
+     - 88dd515
+     - closing repairs
+     - +0.033
+     - 0
+     - +0.102
+     - 81 tracks
+     - 0
+     - 7.336 mm2
+     - layout_first.rst
