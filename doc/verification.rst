@@ -150,6 +150,20 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
        0, never part of it), some must time out, and the next access
        completes.
      - S3, R5, ring status 3
+   * - ``extremes``
+     - Case ``extremes``: ACS lines 0 to 2 of integers with ``TIKHONOV`` at
+       0, where A(0, 0) is a power of 4, so that R(0) is exact and the
+       solver's products in later columns often round at a tie or near one.
+       Line 2 nearly repeats line 0, so the system is badly conditioned and
+       a changed rounding of those products shows in the weights. Target 5
+       is zero in the middle line and must get a shift of 47 and zero
+       results. Missing lines 3 to 11 come from samples with full-scale
+       values and saturate at both limits in I and Q. Every input beat has a
+       random gap of 0 or 1 cycles, also while the input waits for the solve
+       and for slots, and ``CTRL.run`` is 0 for 3,000 cycles from the middle
+       of line 10.
+     - rounding ties in the solver, saturation, a shift of 47, input gaps,
+       ``CTRL.run``
 
 The case runs ``edges``, ``swap``, ``frames`` and ``cal_twice`` first send
 their case up to 50, 70, 30 and 60% of its input beats, reset the core, and
@@ -203,7 +217,8 @@ Results
 
 When this table was made every run passed in Verilator and in poppy. The times
 below are Verilator's CPU seconds as sign-off builds the bench, on a shared
-machine, so they vary by about a third from run to run.
+machine, so they vary by about a third from run to run. They were taken
+under a load of about 12 on 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +228,13 @@ machine, so they vary by about a third from run to run.
      - seconds
    * - ``workload``
      - 151,305
-     - 1.3
+     - 1.4
    * - ``stalls``
      - 191,127
-     - 1.9
+     - 1.8
    * - ``reset_core``
      - 211,444
-     - 1.7
+     - 2.0
    * - ``reset_ring``
      - 7,774
      - 0.1
@@ -228,25 +243,28 @@ machine, so they vary by about a third from run to run.
      - 0.3
    * - ``errors``
      - 413,367
-     - 5.2
+     - 4.7
    * - ``edges``
      - 371,506
-     - 5.0
+     - 3.4
    * - ``swap``
      - 394,679
-     - 3.5
+     - 5.7
    * - ``frames``
      - 334,275
-     - 4.4
+     - 5.6
    * - ``cal_twice``
      - 308,926
-     - 2.9
+     - 3.3
    * - ``short_reset``
      - 29,275
-     - 0.2
+     - 0.3
+   * - ``extremes``
+     - 135,131
+     - 1.3
    * - all
      -
-     - 26.5
+     - 29.9
 
 The workload gives ``line_cycles`` = 8,448, one missing line every
 8 x 22 x 48 cycles with no idle cycle between lines.
