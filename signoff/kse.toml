@@ -40,3 +40,25 @@ reason = "the scan chains are stitched after placement; functional mode holds sc
 # on one core.
 [decks]
 extra_rules = false
+
+# Clock-domain crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_bridge.ack", "u_ring_bridge.core_ready"]
+reason = "the ring's four-phase request and acknowledge, and the core's ready flag, each through kse_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd", "u_ring_node.wdata"]
+reason = "held in the ring domain while the request is high; the core takes them on its synchronized copy of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.rdata", "u_ring_bridge.rstatus"]
+reason = "held in the core domain while the acknowledge is high; the node takes them on its synchronized copy of the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through kse_reset_sync in each domain"
