@@ -164,6 +164,24 @@ setup at -0.015 ns on one endpoint and resized one cell, and the SRAM offsets ne
    PASS  sram_offset    0.515 to 0.550 ns ahead of the registers' mean (0.5 to 100.0)
    PASS  clk_skew       0.138 ns over 13341 registers, 2.339 to 2.477 ns (at most 0.30)
 
+Sign-off of layout-3
+--------------------
+
+The whole run on layout-3 (full-2) passed lock, design, size, placement, structure, bench, grid,
+antenna, coverage, equiv, parasitics, electrical, corners, macros, exceptions, constrained,
+clocks, sdc and routing. Port buffers, the lockup latch and the shift hold now pass. Two items
+still fail, both listed in signoff/pending:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.13718 ns (at least 0), u_solver.u_add_sum_im.leading_3[0]$_DFF_P_/Q
+        to u_solver.u_add_sum_im.sum[1]$_DFF_P_/D; 1 of 28151 endpoints miss, by 0.1372 ns in all
+   fail unlisted/func: 1112 crossings with no [[crossing]] entry
+
+The flow's closing repairs time the nominal extraction (+0.033 ns on that path), while sign-off's
+slow corner takes 1.12 times the capacitance. A setup margin in the closing repairs is the next
+step.
+
 Equivalence
 -----------
 
