@@ -46,6 +46,9 @@ run_step place make place
 run_step scan-flush make scan-flush SCAN_STAGE=place
 run_step early signoff run signoff/kse.toml --early build/ihp/place/kse.def --out build/signoff/ci-early -j "${NUM_CORES:-8}"
 run_step floorplan make check-floorplan
+run_step route make route
+run_step layout make check-layout
+run_step clocks make check-clocks
 run_step equivalence make eqcheck
 
 echo "ci: $passed passed, $failed failed"
