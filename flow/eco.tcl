@@ -56,6 +56,42 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_margin || [sta::max
   detailed_route -check_only -output_drc $env(RESULTS)/drc.rpt
 }
 
+# Nets that the router left with a violation lose their wires and are routed again, the rest keep
+# theirs. Two rounds at most.
+proc violation_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set names [violation_nets $env(RESULTS)/drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "eco: round $round routes again [llength $names] nets with violations: [lrange $names 0 9]"
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $env(RESULTS)/drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+}
+
 write_db $env(RESULTS)/$env(DESIGN_NAME).odb
 write_def $env(RESULTS)/$env(DESIGN_NAME).def
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $env(RESULTS)/$env(DESIGN_NAME).v

@@ -141,6 +141,13 @@ proc stitch_scan_chains {chains} {
       foreach item [lsort -integer -index 1 $ring] {
         lappend members [lindex $item 2]
       }
+      # The ring flops end at the lockup latch, which no synchronizer's first stage may feed
+      for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![synchronizer_input [lindex $members $index]]} {
+          set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+          break
+        }
+      }
       set length [expr {$length - [llength $ring]}]
     }
     set stripe [lrange $core $taken [expr {$taken + $length - 1}]]
