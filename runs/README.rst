@@ -144,8 +144,8 @@ started.
      - layout_first.rst
    * - layout-3
      - 88dd515
-     - closing repairs
-     - +0.033
+     - closing repairs, sign-off run full-2
+     - -0.137 (sign-off), +0.033 (flow)
      - 0
      - +0.102
      - 81 tracks

@@ -169,7 +169,9 @@ Sign-off of layout-3
 
 The whole run on layout-3 (full-2) passed lock, design, size, placement, structure, bench, grid,
 antenna, coverage, equiv, parasitics, electrical, corners, macros, exceptions, constrained,
-clocks, sdc and routing. Port buffers, the lockup latch and the shift hold now pass. Two items
+clocks, sdc, routing, power and drc (the kit's main rules, without the extra ones, in 23 minutes
+of KLayout). Port buffers, the lockup latch and the shift hold now pass. lvs, ir, rtl, gatesim
+and mutants had not reported after 66 minutes, when this record was written. Two items
 still fail, both listed in signoff/pending:
 
 ::
@@ -250,6 +252,7 @@ those of layout-3 are its own extraction with the LEF's via resistance.
 Not checked
 -----------
 
-drc and lvs of the merged GDS have not run on layout-1 or layout-2. The SRAMs' own hold at the
+lvs, the IR drop at the chip's strap crossings, the RTL comparison and the gate-level runs of
+sign-off had not finished on layout-3; drc and lvs never ran on layout-1 or layout-2. The SRAMs' own hold at the
 fast corner rests on the 0.1 ns margin of the repair. The strict antenna deck that the kit's
 notes give for the nets at the SRAM pins was not run; the diodes stand there in any case.
