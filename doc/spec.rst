@@ -438,9 +438,13 @@ The line-window macros stand in rows along the north and south core edges
 with their pins facing the logic between them, the weight macros in the south
 east, and the normal-equation store four deep in the north east as two pairs
 whose pins face a shared channel. The aligner and the input sit west of centre
-between the window rows, the lanes fill the centre in lane order with
-``kse_cal`` in the middle of the array, the solver west of the store column,
-and ``kse_out`` with the weight broadcast root in the south east. The
+between the window rows, the lanes fill the centre with ``kse_cal`` among
+them, the solver west of the store column, and ``kse_out`` with the weight
+broadcast root in the south east. The first layouts kept each lane in a region
+of its own, in lane order; the legalizer then kept clock and repair buffers
+out of the whole lane band, which gave 1.9 ns of clock skew and overflow on
+13% of the die, so the placer now places the lanes freely, and each lane
+still settles as a block about 450 um across. The
 floorplan script finds every macro by query and derives its place from the
 core edges and the LEF sizes, snapped to the 3.78 um rows and 0.48 um sites.
 
@@ -450,9 +454,12 @@ no power grid. The input stream enters on the west edge above it, the output
 leaves on the east edge, and the ring, clocks, resets and scan enter on the
 north edge. Routing uses Metal1 to TopMetal1; TopMetal2 is the chip's.
 
-Power: Metal1 rails, horizontal Metal5 straps that also cross the SRAMs'
-Metal4 supply pins, and vertical TopMetal1 straps, which are the block's
-supply pins for the chip's TopMetal2. Static IR drop is at most 3% on each
+Power: Metal1 rails joined directly to vertical TopMetal1 straps, which are
+the block's supply pins for the chip's TopMetal2, and Metal5 straps over the
+SRAMs that cross their Metal4 supply pins. Metal5 straps across the core were
+tried first: joining them to the rails of their own net made a via stack the
+width of the core at every strap, which closed Metal2 to Metal4 to vertical
+wires. Static IR drop is at most 3% on each
 rail at the workload's power, fed only where the chip's TopMetal2 straps cross
 the block's pins (pitch in doc/integration.rst).
 
