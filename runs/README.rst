@@ -152,3 +152,23 @@ started.
      - 0
      - 7.336 mm2
      - layout_first.rst
+   * - ci-1
+     - 0bf6e89
+     - closing repairs (CI run from a clean checkout)
+     - +0.553
+     - 0
+     - +0.071
+     -
+     - 1
+     - 6.979 mm2
+     - layout_4.rst
+   * - layout-4
+     - 0bf6e89
+     - closing repairs
+     - +0.554
+     - 0
+     - +0.081
+     -
+     - 0
+     - 6.979 mm2
+     - layout_4.rst
