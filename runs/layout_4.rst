@@ -34,3 +34,13 @@ Utilization is 58.4%, against the plan's 62%. The floorplan sizes the core from 
 cell area plus 20% for the tree, repair and scan, and those added 18% here. A core sized to 62%
 would be about 0.39 mm2 smaller; it has not been tried, since the lanes' band already fills the
 middle of the core and global routing of layout-3 overflowed by 81 tracks before repair.
+
+ci-2, the whole CI driver from a clean checkout of commit 12c8e86 at 8 threads, reproduced
+layout-4 figure for figure and closed with ``ci: 17 passed, 0 failed`` in about 35 minutes. Its
+equivalence check proved the final netlist equal to the RTL in 71 s:
+
+::
+
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+   control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their
+   pins alone: 10
