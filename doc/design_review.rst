@@ -81,17 +81,17 @@ tb/kse_tb.sv), the model test or the flow run that covers the finding.
      - At a 0.6 ns SRAM clock offset the data hold fails at the slow corner.
      - medium
      - Offset 1.0 to 1.3 ns at the slow corner and at least 0.5 ns at the fast one; 6.0 ns budget into SRAM pins.
-     - the SRAM clock offset script (first full pass, not run yet)
+     - ``make check-clocks`` at both corners, in CI (layout-4: 1.214 to 1.269 ns slow, 0.528 to 0.554 ns fast)
    * - R14
      - IR drop fed along every TopMetal1 strap cannot fail.
      - medium
      - Feed only at the crossings with the chip's TopMetal2 straps at the pitch of the integration notes.
-     - sign-off ``ir`` with those sources (first full pass, not run yet)
+     - sign-off ``ir`` fed at the 1,236 crossings of the chip's straps with the block's pins (signoff/kse.power.toml, written by ``make power-sources``)
    * - R15
      - The lane area is underestimated.
      - medium
      - Lane 0.08 mm2, outline recomputed, 2.35 mm2 cell ceiling.
-     - cell count and area at first synthesis in runs/
+     - cell count and area at first synthesis in runs/ (1.3 times the plan), and the area work that followed
    * - R16
      - One flat level may not fit the CI time.
      - none
