@@ -1,0 +1,59 @@
+Whole sign-off runs
+===================
+
+full-2 ran on layout-3 (RTL 88dd515, die 7.336 mm2) and full-3 on layout-4 (RTL 0bf6e89, the
+frozen RTL, die 6.979 mm2), each as ``signoff run signoff/kse.toml`` from a checkout with the
+locked limits beside it. full-3 took 74 minutes at 8 threads and wrote runs/signoff.csv
+(``--record``).
+
+::
+
+   full-3: SIGNOFF FAIL kse (not signed off): 26 passed; failed: rtl, ir; open: mutants;
+           not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed (the kit's extra rules not run: decks.extra_rules = false)
+   PASS  lvs          12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  crossings    6 of 6 items passed
+   ERROR ir           power.sources: ['TopMetal1', 3119.76, 75.0] lies on no wire of VDD
+   FAIL  rtl          1766 of 11436 registers' next states differ from the RTL: u_cal.g_walk[0].odd,
+                      u_cal.stage_valid[1], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-2 (layout-3)
+     - full-3 (layout-4)
+   * - setup slack, func, slow (ns)
+     - -0.137
+     - +0.562
+   * - hold slack, fast (ns)
+     - +0.023
+     - +0.091
+   * - power (mW, workload)
+     - 114.1
+     - 105.8
+   * - static IR drop (%)
+     - 0.058
+     - not measured (feed points)
+   * - clock skew (ns)
+     -
+     - 0.259
+   * - DRC markers
+     - 0
+     - 0
+
+Causes and what followed:
+
+- ir stopped because signoff/kse.power.toml still held the feed points of layout-3, whose die
+  is wider; they are now regenerated from layout-4 (``make power-sources``, 594 points on VDD
+  and 571 on VSS at the 150 um pitch of the integration notes). The rerun ir-4 of power and ir
+  on layout-4 had finished power (pass) and not ir when this was written.
+- rtl compares the final netlist with the RTL register by register from matching start
+  states. The same netlist is proved equal to the RTL from reset by the equivalence checker
+  (ci-2). The registers that differ are control registers such as ``u_cal.stage_valid`` and
+  ``u_ring_node.pipe_frame``; states that no run reaches after reset are the likely cause, and
+  the cause is not yet diagnosed. Both rtl items are listed in signoff/pending.
+- The setup miss of full-2 is gone on layout-4, and its row was taken out of signoff/pending.
+- mutants is open: runs/mutants.rst.
