@@ -172,3 +172,13 @@ started.
      - 0
      - 6.979 mm2
      - layout_4.rst
+   * - full-3
+     - 0bf6e89
+     - whole sign-off run on layout-4
+     - +0.562
+     - 0
+     - +0.091
+     -
+     - 0
+     - 6.979 mm2
+     - signoff_full.rst
