@@ -36,7 +36,7 @@ locked limits beside it. full-3 took 74 minutes at 8 threads and wrote runs/sign
      - 105.8
    * - static IR drop (%)
      - 0.058
-     - not measured (feed points)
+     - 0.073 (ir-4)
    * - clock skew (ns)
      -
      - 0.259
@@ -49,7 +49,7 @@ Causes and what followed:
 - ir stopped because signoff/kse.power.toml still held the feed points of layout-3, whose die
   is wider; they are now regenerated from layout-4 (``make power-sources``, 594 points on VDD
   and 571 on VSS at the 150 um pitch of the integration notes). The rerun ir-4 of power and ir
-  on layout-4 had finished power (pass) and not ir when this was written.
+  on layout-4 passes: ``drop/VDD 0.073 % (at most 3), 0.876 mV``, ``drop/VSS 0.058 %``.
 - rtl compares the final netlist with the RTL register by register from matching start
   states. The same netlist is proved equal to the RTL from reset by the equivalence checker
   (ci-2). The registers that differ are control registers such as ``u_cal.stage_valid`` and
