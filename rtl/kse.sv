@@ -1,7 +1,7 @@
 // GRAPPA k-space synthesis engine, top level
 
 module kse #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -10,7 +10,7 @@
 // fed from the two extra samples kept here.
 
 module kse_align #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -7,7 +7,7 @@
 // the same bank. The first update of a fresh start writes without a read.
 
 module kse_cal #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -66,7 +66,6 @@ module kse_cal #(
   end
 
   // Stage 1: sums of each half of the lanes, past point 255 as zero
-  logic [LANES-1:0]             lane_valid;
   logic signed [HALF_WIDTH-1:0] term_re [LANES];
   logic signed [HALF_WIDTH-1:0] term_im [LANES];
   logic signed [HALF_WIDTH-1:0] partial_re [2];
@@ -74,12 +73,26 @@ module kse_cal #(
   logic signed [HALF_WIDTH-1:0] half_re [2];
   logic signed [HALF_WIDTH-1:0] half_im [2];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_valid[lane] = (LAST_POINT + lane <= 255) || (cal_point != 8'(LAST_POINT));
-      term_re[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_re[lane])) : '0;
-      term_im[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_im[lane])) : '0;
+  if (256 % LANES != 0) begin : g_partial
+    logic [LANES-1:0] lane_valid;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_valid[lane] = (LAST_POINT + lane <= 255) || (cal_point != 8'(LAST_POINT));
+        term_re[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_re[lane])) : '0;
+        term_im[lane] = lane_valid[lane] ? HALF_WIDTH'($signed(product_im[lane])) : '0;
+      end
     end
+  end else begin : g_whole
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        term_re[lane] = HALF_WIDTH'($signed(product_re[lane]));
+        term_im[lane] = HALF_WIDTH'($signed(product_im[lane]));
+      end
+    end
+  end
+
+  always_comb begin
     for (int part = 0; part < 2; part++) begin
       partial_re[part] = '0;
       partial_im[part] = '0;

@@ -52,8 +52,7 @@ module kse_lane (
   output logic [31:0] chain_out1
 );
 
-  // A sum of 48 products of 16-bit parts stays below 1.5 x 2^36
-  localparam int WIDTH = 38;
+  localparam int WIDTH = 48;
 
   logic gclk;
 

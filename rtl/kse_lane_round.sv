@@ -2,7 +2,7 @@
 // sat16(floor(value / 2^shift) + value[shift - 1]), and sat16(value) for a shift of 0.
 
 module kse_lane_round #(
-  parameter int WIDTH = 38
+  parameter int WIDTH = 48
 ) (
   input  logic [WIDTH-1:0] value,
   input  logic [5:0]       shift,

@@ -5,7 +5,7 @@
 // head drives the port, so m_axis_tready only selects the next head.
 
 module kse_out #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -91,11 +91,16 @@ module kse_out #(
   assign chain_empty_next[1] = !pending_next[1];
 
   // Points of a group past 255 stay in the chain
-  logic [8:0]            points_left;
   logic [COUNT_BITS-1:0] load_count;
 
-  assign points_left = 9'd256 - 9'(out_point);
-  assign load_count = (points_left < 9'(LANES)) ? COUNT_BITS'(points_left) : COUNT_BITS'(LANES);
+  if (256 % LANES != 0) begin : g_partial
+    logic [8:0] points_left;
+
+    assign points_left = 9'd256 - 9'(out_point);
+    assign load_count = (points_left < 9'(LANES)) ? COUNT_BITS'(points_left) : COUNT_BITS'(LANES);
+  end else begin : g_whole
+    assign load_count = COUNT_BITS'(LANES);
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

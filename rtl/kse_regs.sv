@@ -1,7 +1,7 @@
 // Register file of the core domain
 
 module kse_regs #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

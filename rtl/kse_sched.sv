@@ -10,7 +10,7 @@
 // parity of the store updates alternates every cycle.
 
 module kse_sched #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
