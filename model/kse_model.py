@@ -126,7 +126,7 @@ def solve_cycles(abort_column=None):
     return cycles
 
 
-def cycle_counts(lanes=12):
+def cycle_counts(lanes=8):
     check_lanes(lanes)
     group = len(synthesis_group_schedule())
     calibration = calibration_group_schedule()
@@ -501,7 +501,7 @@ class Job:
 
 
 class Kse:
-    def __init__(self, lanes=12, tikhonov=TIKHONOV_RESET, pivot_floor=PIVOT_FLOOR_RESET,
+    def __init__(self, lanes=8, tikhonov=TIKHONOV_RESET, pivot_floor=PIVOT_FLOOR_RESET,
                  solve_estimate=None):
         check_lanes(lanes)
         self.lanes = lanes
@@ -892,7 +892,7 @@ class Kse:
         return worst
 
 
-def run_stream(beats, lanes=12, tikhonov=TIKHONOV_RESET, pivot_floor=PIVOT_FLOOR_RESET):
+def run_stream(beats, lanes=8, tikhonov=TIKHONOV_RESET, pivot_floor=PIVOT_FLOOR_RESET):
     block = Kse(lanes, tikhonov, pivot_floor)
     block.run(beats)
     block.margins()

@@ -51,8 +51,9 @@ def test_case_files(name):
         beats = outputs[1024 * index:1024 * (index + 1)]
         assert [(beat >> 83) & 1 for beat in beats] == [0] * 1023 + [1]
         assert {(beat >> 75) & 0xFF for beat in beats} == {line}
-        first = [(beat >> 64) & 0x7FF for beat in beats[:6]]
-        assert first == [0, 2, 4, 6, 8, 10]
+        half = gen_cases.LANES // 2
+        first = [(beat >> 64) & 0x7FF for beat in beats[:2 * half]]
+        assert first == [(index // half) << 8 | 2 * (index % half) for index in range(2 * half)]
 
 
 def test_input_lines_count():

@@ -17,6 +17,12 @@ def test_counts_at_twelve_lanes():
     assert 40000 <= counts["solve"] <= 50000
 
 
+def test_counts_at_eight_lanes():
+    counts = km.cycle_counts(8)
+    assert counts["missing line"] == 12288
+    assert counts["calibration triple"] == 32 * 1632
+
+
 def test_counts_follow_lanes():
     assert km.cycle_counts(14)["missing line"] == 8 * 19 * 48
     assert km.cycle_counts(4)["calibration triple"] == 64 * 1632

@@ -6,7 +6,7 @@
 
 module round_tb;
 
-  localparam int WIDTH = 38;
+  localparam int WIDTH = 48;
 
   logic [WIDTH-1:0] value;
   logic [5:0]       shift;
