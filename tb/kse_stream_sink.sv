@@ -134,20 +134,24 @@ module kse_stream_sink (
     end
   end
 
-  // {tlast, tuser} of beat index of one missing line at 12 lanes: 22 groups,
-  // each target in turn, two points a beat, points above 255 left out
+  // {tlast, tuser} of beat index of one missing line: each group gives every
+  // target in turn, two points a beat, and points above 255 are left out
+  int lanes = 8;
+
   function automatic logic [19:0] order_tags(input int index);
-    int group;
+    int whole;
+    int left;
     int target;
     int point;
 
-    if (index < 21 * 48) begin
-      group = index / 48;
-      target = index % 48 / 6;
-      point = 12 * group + 2 * (index % 6);
+    whole = 256 / lanes;
+    if (index < whole * 4 * lanes) begin
+      target = index % (4 * lanes) / (lanes / 2);
+      point = lanes * (index / (4 * lanes)) + 2 * (index % (lanes / 2));
     end else begin
-      target = (index - 21 * 48) / 2;
-      point = 252 + 2 * ((index - 21 * 48) % 2);
+      left = (256 - whole * lanes) / 2;
+      target = (index - whole * 4 * lanes) / left;
+      point = whole * lanes + 2 * ((index - whole * 4 * lanes) % left);
     end
     return {index == 1023, 8'(order_line), 3'(target), 8'(point)};
   endfunction

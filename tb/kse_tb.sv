@@ -15,7 +15,7 @@ module kse_tb;
   localparam logic [6:0] IN_STALLS     = 7'h0A;
   localparam logic [6:0] SOLVES        = 7'h0B;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4B53450C;
+  localparam logic [31:0] ID_VALUE          = 32'h4B534508;
   localparam logic [31:0] TIKHONOV_RESET    = 32'h3A83126F;
   localparam logic [31:0] PIVOT_FLOOR_RESET = 32'h3F800000;
 
@@ -629,14 +629,14 @@ module kse_tb;
     write_register(CTRL, 32'h0);
     received[0] = u_sink.received;
     accepted[0] = u_source.accepted;
-    repeat (20000) @(posedge clk);
+    repeat (40000) @(posedge clk);
     received[1] = u_sink.received;
     accepted[1] = u_source.accepted;
     repeat (10000) @(posedge clk);
     received[2] = u_sink.received;
     accepted[2] = u_source.accepted;
     if (received[1] - received[0] > 2 * 1024 + 48 || received[2] != received[1])
-      fail($sformatf("CTRL.run at 0: %0d output beats in the first 20,000 cycles and %0d in the next 10,000",
+      fail($sformatf("CTRL.run at 0: %0d output beats in the first 40,000 cycles and %0d in the next 10,000",
                      received[1] - received[0], received[2] - received[1]));
     if (accepted[2] != accepted[1] || accepted[1] % 512 != 0)
       fail($sformatf("CTRL.run at 0: the input stopped after beat %0d and took %0d more", accepted[1], accepted[2] - accepted[1]));
