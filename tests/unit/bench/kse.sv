@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 // Behavioural stand-in of the engine's ports for the testbench's own checks
 module kse #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

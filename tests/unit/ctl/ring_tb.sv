@@ -110,7 +110,7 @@ module ring_tb;
   );
 
   kse_regs #(
-    .LANES (12)
+    .LANES (8)
   ) u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -249,7 +249,7 @@ module ring_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [7:0] status;
-    expect_read(7'h00, 32'h4B53450C);
+    expect_read(7'h00, 32'h4B534508);
     expect_read(7'h01, 32'h1);
     expect_read(7'h02, 32'h3A83126F);
     expect_read(7'h03, 32'h3F800000);
@@ -262,7 +262,7 @@ module ring_tb;
     access(1'b1, 7'h7F, 32'h1234, data, status);
     check("unmapped write status", 32'(status), 32'h2);
     expect_write(7'h00, 32'hFFFFFFFF);
-    expect_read(7'h00, 32'h4B53450C);
+    expect_read(7'h00, 32'h4B534508);
     expect_write(7'h02, 32'h12345678);
     expect_read(7'h02, 32'h12345678);
     expect_write(7'h01, 32'h3);

@@ -7,7 +7,7 @@
 
 module engine_tb;
 
-  parameter int LANES = 12;
+  parameter int LANES = 8;
 
   localparam int MAX_BEATS = 16384;
 

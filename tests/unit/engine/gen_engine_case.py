@@ -40,7 +40,7 @@ def word(re, im):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
