@@ -21,7 +21,7 @@ engine-check: engine-verilator engine-poppy engine-round
 
 engine-verilator: $(foreach lanes,$(ENGINE_LANES),$(addprefix engine-verilator-$(lanes)-,$(ENGINE_RUNS)))
 
-engine-poppy: engine-poppy-12
+engine-poppy: engine-poppy-8
 
 $(ENGINE_BUILD)/case%/counts.hex: tests/unit/engine/gen_engine_case.py
 	python3 tests/unit/engine/gen_engine_case.py --lanes $* --out $(ENGINE_BUILD)/case$*
