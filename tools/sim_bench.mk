@@ -2,7 +2,7 @@
 # Works included from the root Makefile or alone:
 #
 #   make -f tools/sim_bench.mk bench-verilator    every run in Verilator, with its time
-#   make -f tools/sim_bench.mk bench-poppy        every run in poppy (four-state)
+#   make -f tools/sim_bench.mk bench-four-state        every run in poppy (four-state)
 #   make -f tools/sim_bench.mk bench-unit         the bench against a stand-in, with seeded faults
 #   make -f tools/sim_bench.mk bench-verilator BENCH_RUNS="ring errors"
 
@@ -23,9 +23,9 @@ define bench_verdict
 	grep -v -E '^(- |FIGURE |%Error: .*Verilog \$$stop|Aborting)' $(1) | grep -v '^\s*$$' | tail -1 | grep -q '^BENCH PASS$$'
 endef
 
-.PHONY: bench-check bench-verilator bench-poppy bench-unit
+.PHONY: bench-check bench-verilator bench-four-state bench-unit
 
-bench-check: bench-verilator bench-poppy
+bench-check: bench-verilator bench-four-state
 
 $(BENCH_BUILD)/verilator/obj/bench: $(BENCH_FILES) rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 	@mkdir -p $(BENCH_BUILD)/verilator
@@ -43,7 +43,7 @@ bench-verilator: $(BENCH_BUILD)/verilator/obj/bench
 		grep '^FIGURE' $$log | sed 's/^/             /'; \
 	done; test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_BUILD)/poppy
 	@failed=""; for run in $(BENCH_RUNS); do \
 		log=$(BENCH_BUILD)/poppy/$$run.log; \
