@@ -33,7 +33,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks eqcheck power-sources FORCE
+.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks equiv power-sources FORCE
 all: place
 
 # Technology set-up
@@ -211,7 +211,7 @@ power-sources: $(IHP)/eco/$(DESIGN_NAME).odb
 	DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def OUTPUT=signoff/kse.power.toml $(LAYOUT) scripts/power_sources.tcl
 
 # Equivalence of the final netlist with the RTL
-eqcheck: $(IHP)/eco/$(DESIGN_NAME).odb
+equiv: $(IHP)/eco/$(DESIGN_NAME).odb
 	$(call EQUIVALENCE,$(IHP)/eco/$(DESIGN_NAME).v)
 
 FORCE:

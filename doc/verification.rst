@@ -199,7 +199,7 @@ Running
 -------
 
 tools/sim_bench.mk has the commands: ``bench-verilator`` builds the bench as
-sign-off does and runs every run with its time, ``bench-poppy`` runs them in
+sign-off does and runs every run with its time, ``bench-four-state`` runs them in
 the four-state simulator, and ``bench-unit`` runs the bench's own check.
 That check builds the bench around a behavioural stand-in of the engine's
 ports (tests/unit/bench/kse.sv), which answers the ring and checks input
@@ -215,7 +215,7 @@ Runs that fail for a known reason are listed in tb/pending with the reason.
 Results
 -------
 
-When this table was made every run passed in Verilator and in poppy. The times
+When this table was made every run passed in Verilator and in the four-state simulator. The times
 below are Verilator's CPU seconds as sign-off builds the bench, on a shared
 machine, so they vary by about a third from run to run. They were taken
 under a load of about 12 on 15 cores.

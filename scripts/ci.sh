@@ -49,7 +49,7 @@ run_step floorplan make check-floorplan
 run_step route make route
 run_step layout make check-layout
 run_step clocks make check-clocks
-run_step equivalence make eqcheck
+run_step equivalence make equiv
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
