@@ -107,9 +107,12 @@ set north_window [put_macro [lindex $window 2] 0 $window_top R0]
 set north_window_end [lindex [put_macro [lindex $window 3] [expr {$window_width + $macro_gap}] $window_top R0] 0]
 set north_window_end [expr {$north_window_end + $window_width}]
 
-# Weights at the south-east corner, pins north
-set east_weight [put_macro [lindex $weights 1] [expr {$core_width - $weight_width}] 0 MX]
-put_macro [lindex $weights 0] [expr {[lindex $east_weight 0] - $macro_gap - $weight_width}] 0 MX
+# Weights stacked at the south-east corner, between the lanes and the output, with their pins
+# facing a shared channel that opens west toward the broadcast pipeline
+set weight_x [expr {$core_width - $weight_width}]
+put_macro [lindex $weights 1] $weight_x 0 MX
+set weight_top [lindex [put_macro [lindex $weights 0] $weight_x [expr {$weight_height + $weight_channel}] R0] 1]
+set weight_top [expr {$weight_top + $weight_height}]
 
 # Normal-equation store four deep at the north-east: two pairs, each facing a shared pin channel
 set store_x [expr {$core_width - $store_width}]
@@ -147,8 +150,8 @@ foreach row [$block getRows] {
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width $strap_pitch
 
 # Pins by side: the input stream west between the keep-out and the north window row, the output
-# east below the store column, and clocks, resets, ring and scan north between the window row and
-# the store column
+# east between the weights and the store column, and clocks, resets, ring and scan north between
+# the window row and the store column
 proc ports_like {patterns} {
   set found {}
   foreach bterm [$::block getBTerms] {
@@ -164,7 +167,7 @@ proc ports_like {patterns} {
 
 set west_low [expr {$keepout_y2 + $pin_clearance}]
 set west_high [expr {$core_margin_y + $window_top - $pin_clearance}]
-set east_low [expr {$core_margin_y + $weight_height + $pin_clearance}]
+set east_low [expr {$core_margin_y + $weight_top + $pin_clearance}]
 set east_high [expr {$core_margin_y + $store_bottom - $pin_clearance}]
 set north_low [expr {$core_margin_x + $north_window_end + $pin_clearance}]
 set north_high [expr {$core_margin_x + $store_x - $pin_clearance}]

@@ -3,8 +3,9 @@
 # Floorplan
 set utilization 0.62
 set aspect_ratio 1.4
-# Clock tree and repair add about a fifth to the synthesized cell area.
-set cell_growth 1.2
+# The clock tree, repair and antenna cells add this share to the cell area counted with scan
+# flops: layout-4 ended at 2,086,716 um2 from 1,939,293 um2 at its floorplan.
+set cell_growth 1.076
 # The core's corner sits on the site grid (42 x 0.48 um) and the row grid (6 x 3.78 um), where
 # the tracks of the technology set-up also start.
 set core_margin_x 20.16
@@ -14,6 +15,7 @@ set macro_gap 40.0
 set keepout_channel 50.0
 set store_channel 120.0
 set store_pair_gap 40.0
+set weight_channel 80.0
 set pin_clearance 40.0
 
 # Power grid
