@@ -6,11 +6,13 @@ set platform $env(PLATFORM_DIR)
 
 # Targets
 set utilization_target 62.0
-# Placement holds the scan flops and the first repair; the clock tree and timing repair add
-# about a fifth of the cell area later, so the placed figure may lie up to 7 points below.
-set utilization_below 7.0
-set utilization_above 2.0
-set die_limit 7.0
+set utilization_below 1.0
+set utilization_above 1.0
+# A placed layout still lacks the clock tree and the closing repairs, which added 4.1% to the
+# placed cell area in layout-5 (1,667,949 to 1,736,183 um2), so its cells count with that share.
+set stage [expr {[info exists env(LAYOUT_STAGE)] ? $env(LAYOUT_STAGE) : "final"}]
+set cell_share [dict get {place 1.041 final 1.0} $stage]
+set die_limit 6.0
 set aspect_ratio 1.4
 set aspect_tolerance 0.05
 set keepout {0 0 280 280}
@@ -22,7 +24,7 @@ set site_width 0.48
 set row_height 3.78
 set orientations {
   lw_mem0 MX lw_mem1 MX lw_mem2 R0 lw_mem3 R0
-  w_mem0 MX w_mem1 MX
+  w_mem0 R0 w_mem1 MX
   ne_mem0 MX ne_mem1 R0 ne_mem2 MX ne_mem3 R0
 }
 
@@ -90,10 +92,10 @@ foreach inst [$block getInsts] {
 }
 set keep_in_core [expr {max(0, [um [expr {min($keep_x2, [$core xMax]) - max($keep_x1, [$core xMin])}]]) * max(0, [um [expr {min($keep_y2, [$core yMax]) - max($keep_y1, [$core yMin])}]])}]
 set usable [expr {[um [$core dx]] * [um [$core dy]] - $keep_in_core}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
+set utilization [expr {100.0 * ($cell_area * $cell_share + $macro_area) / $usable}]
 verdict utilization [expr {$utilization >= $utilization_target - $utilization_below && $utilization <= $utilization_target + $utilization_above}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2; allowed %.0f to %.0f%%)" \
-    $utilization $cell_area $macro_area $usable [expr {$utilization_target - $utilization_below}] [expr {$utilization_target + $utilization_above}]]
+  [format "%.1f%% at the %s stage (cells %.0f um2 x %.3f, macros %.0f um2, core less keep-out %.0f um2; allowed %.0f to %.0f%%)" \
+    $utilization $stage $cell_area $cell_share $macro_area $usable [expr {$utilization_target - $utilization_below}] [expr {$utilization_target + $utilization_above}]]
 
 # Keep-out: no cell, no row, no supply wire, and blockages on every layer below TopMetal1
 set intruders {}
@@ -167,6 +169,7 @@ proc macro_box {wrapper} {
 }
 set west_top [[macro_box lw_mem2] yMin]
 set east_top [[macro_box ne_mem0] yMin]
+set east_bottom [[macro_box w_mem0] yMax]
 set north_west [[macro_box lw_mem3] xMax]
 set north_east [[macro_box ne_mem0] xMin]
 set sides {
@@ -199,7 +202,7 @@ dict for {side patterns} $sides {
         set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $keep_y2 && [$box yMax] <= $west_top}]
       }
       east {
-        set ok [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $east_top}]
+        set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $east_bottom && [$box yMax] <= $east_top}]
       }
       north {
         set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $north_west && [$box xMax] <= $north_east}]
