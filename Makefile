@@ -33,7 +33,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks equiv power-sources FORCE
+.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks equiv power-sources picture FORCE
 all: place
 
 # Technology set-up
@@ -122,7 +122,7 @@ $(IHP)/place/$(DESIGN_NAME).odb: $(BUILD)/keys/place $(IHP)/floorplan/$(DESIGN_N
 	grep -m 12 "^place:" $(IHP)/place/place.log
 
 check-floorplan: $(IHP)/place/$(DESIGN_NAME).odb
-	DEF_FILE=$(IHP)/place/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/place/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/place/check_floorplan.log; exit 1; }
+	LAYOUT_STAGE=place DEF_FILE=$(IHP)/place/$(DESIGN_NAME).def $(LAYOUT) scripts/check_floorplan.tcl > $(IHP)/place/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/place/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/place/check_floorplan.log
 
 # Clock tree, routing and the closing repairs
@@ -205,6 +205,11 @@ $(IHP)/gds/$(DESIGN_NAME).gds: $(IHP)/eco/$(DESIGN_NAME).odb flow/gds.py
 	  -rd out=$@.part -r flow/gds.py > $(IHP)/gds/gds.log 2>&1 || { tail -20 $(IHP)/gds/gds.log; exit 1; }
 	mv $@.part $@
 	grep "^gds:" $(IHP)/gds/gds.log
+
+# Floorplan picture of the final layout for the README
+picture: $(IHP)/eco/$(DESIGN_NAME).odb
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def=$(IHP)/eco/$(DESIGN_NAME).def -rd 'lefs=$(IHP_LEFS)' \
+	  -rd image=doc/layout.png -r scripts/layout_image.py
 
 # Feed points of the IR-drop analysis, from the final layout's supply pins
 power-sources: $(IHP)/eco/$(DESIGN_NAME).odb

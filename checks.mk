@@ -6,3 +6,11 @@ ci:
 	bash scripts/ci.sh
 
 unit-check: ctl-check sim-fp sim-solver engine-check bench-unit gates-unit
+
+# Sign-off of a clean checkout: every stage to GDS, the feed points of the IR-drop analysis from
+# that layout, the sign-off command and the project's own checks of the final layout
+.PHONY: signoff
+
+signoff: gds
+	$(MAKE) power-sources
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
