@@ -3,6 +3,14 @@
 module kse_trace_top;
   kse_tb bench ();
 
+  // The final netlist has live scan chains, so functional mode is forced here and does not rest on
+  // the bench's own settings. scan_out is left untraced because the RTL ties it to zero.
+  initial begin
+    force bench.scan_en = 1'b0;
+    force bench.test_mode = 1'b0;
+    force bench.scan_in = 16'h0000;
+  end
+
   kse_trace_monitor monitor (
     .clk            (bench.clk),
     .ring_clk       (bench.ring_clk),

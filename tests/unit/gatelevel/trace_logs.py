@@ -3,8 +3,8 @@
 
   trace_logs.py DIRECTORY
 
-Case same must compare equal to the reference; differ, short, no_trace, bench_fail and no_verdict
-must not.
+Case same must compare equal to the reference; differ, moved, short, no_trace, bench_fail and
+no_verdict must not.
 """
 import os
 import sys
@@ -35,6 +35,9 @@ def main(directory):
     changed = list(EVENTS)
     changed[5] = changed[5].replace("c0ffee01", "c0ffee03")
     log(os.path.join(directory, "differ.log"), changed, passing)
+    late = list(EVENTS)
+    late[5] = late[5].replace("core 53 ", "core 54 ")
+    log(os.path.join(directory, "moved.log"), late, passing)
     log(os.path.join(directory, "short.log"), EVENTS[:-1], passing)
     log(os.path.join(directory, "no_trace.log"), [], passing)
     log(os.path.join(directory, "bench_fail.log"), EVENTS, ["BENCH FAIL (1 mismatches)"])
