@@ -41,12 +41,13 @@ run_step units make unit-check
 run_step synth make synth
 run_step reset-xcheck make reset-xcheck
 run_step synth-sky130 make synth-sky130
-run_step trace-compare make trace-compare TRACE_RUNS=workload
+run_step sram-latency make sram-latency
 run_step place make place
 run_step scan-flush make scan-flush SCAN_STAGE=place
 run_step early signoff run signoff/kse.toml --early build/ihp/place/kse.def --out build/signoff/ci-early -j "${NUM_CORES:-8}"
 run_step floorplan make check-floorplan
 run_step route make route
+run_step trace-compare make trace-compare TRACE_RUNS=workload
 run_step layout make check-layout
 run_step clocks make check-clocks
 run_step equivalence make equiv
