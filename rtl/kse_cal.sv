@@ -53,14 +53,14 @@ module kse_cal #(
     .gclk    (gclk)
   );
 
-  // Item flags from stage 1 to the write in stage 8
-  logic       stage_valid [1:STAGES];
-  logic       stage_fresh [1:STAGES];
-  logic       stage_last [1:STAGES];
+  // Item flags from stage 1 to the write in stage 8, stage s at index s - 1
+  logic       stage_valid [STAGES];
+  logic       stage_fresh [STAGES];
+  logic       stage_last [STAGES];
 
   always_comb begin
     busy = 1'b0;
-    for (int stage = 1; stage <= STAGES; stage++) begin
+    for (int stage = 0; stage < STAGES; stage++) begin
       busy = busy || stage_valid[stage];
     end
   end
@@ -144,8 +144,8 @@ module kse_cal #(
   logic [8:0] walk_row [2];
   logic       walk_end [2];
 
-  assign walk_step[READ] = stage_valid[1];
-  assign walk_step[WRITE] = stage_valid[STAGES];
+  assign walk_step[READ] = stage_valid[0];
+  assign walk_step[WRITE] = stage_valid[STAGES - 1];
 
   for (genvar side = 0; side < 2; side++) begin : g_walk
     logic [4:0] pair;
@@ -200,31 +200,31 @@ module kse_cal #(
     end
   end
 
-  assert property (@(posedge gclk) disable iff (!rst_n) (stage_valid[1] && stage_last[1]) |-> walk_end[READ])
+  assert property (@(posedge gclk) disable iff (!rst_n) (stage_valid[0] && stage_last[0]) |-> walk_end[READ])
     else $error("calibration walk out of step with the schedule");
 
   // Read in stage 1, write in stage 8
-  assign cal_rd_valid = stage_valid[1] && !stage_fresh[1];
+  assign cal_rd_valid = stage_valid[0] && !stage_fresh[0];
   assign cal_rd_bank = walk_bank[READ];
   assign cal_rd_row = walk_row[READ];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
     end else begin
-      stage_valid[1] <= cal_valid;
-      for (int stage = 2; stage <= STAGES; stage++) begin
+      stage_valid[0] <= cal_valid;
+      for (int stage = 1; stage < STAGES; stage++) begin
         stage_valid[stage] <= stage_valid[stage - 1];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    stage_fresh[1] <= cal_fresh;
-    stage_last[1] <= cal_last;
-    for (int stage = 2; stage <= STAGES; stage++) begin
+    stage_fresh[0] <= cal_fresh;
+    stage_last[0] <= cal_last;
+    for (int stage = 1; stage < STAGES; stage++) begin
       stage_fresh[stage] <= stage_fresh[stage - 1];
       stage_last[stage] <= stage_last[stage - 1];
     end
@@ -235,8 +235,8 @@ module kse_cal #(
   logic [31:0] stored_im;
 
   always_ff @(posedge gclk) begin
-    stored_re <= stage_fresh[3] ? 32'd0 : rd_data[31:0];
-    stored_im <= stage_fresh[3] ? 32'd0 : rd_data[63:32];
+    stored_re <= stage_fresh[2] ? 32'd0 : rd_data[31:0];
+    stored_im <= stage_fresh[2] ? 32'd0 : rd_data[63:32];
   end
 
   // Stages 5 to 8: add
@@ -257,10 +257,10 @@ module kse_cal #(
     .sum (sum_im)
   );
 
-  assign cal_wr_valid = stage_valid[STAGES];
+  assign cal_wr_valid = stage_valid[STAGES - 1];
   assign cal_wr_bank = walk_bank[WRITE];
   assign cal_wr_row = walk_row[WRITE];
   assign cal_wr_data = {sum_im, sum_re};
-  assign cal_done = stage_valid[STAGES] && stage_last[STAGES];
+  assign cal_done = stage_valid[STAGES - 1] && stage_last[STAGES - 1];
 
 endmodule

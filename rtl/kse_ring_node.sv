@@ -35,8 +35,8 @@ module kse_ring_node (
     RELEASE
   } state_t;
 
-  logic [7:0] pipe_data [1:DEPTH];
-  logic       pipe_frame [1:DEPTH];
+  logic [7:0] pipe_data [DEPTH];
+  logic       pipe_frame [DEPTH];
 
   logic       ack_sync;
   logic       core_ready_sync;
@@ -94,30 +94,30 @@ module kse_ring_node (
   // Delay line; the hop count is decremented between stages 1 and 2
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      for (int stage = 1; stage <= DEPTH; stage++) begin
+      for (int stage = 0; stage < DEPTH; stage++) begin
         pipe_data[stage] <= '0;
         pipe_frame[stage] <= 1'b0;
       end
     end else begin
-      pipe_data[1] <= ring_in_data;
-      pipe_frame[1] <= ring_in_frame;
-      pipe_data[2] <= (in_index == 3'd0) ? (pipe_data[1] - 8'd1) : pipe_data[1];
-      pipe_frame[2] <= pipe_frame[1];
-      for (int stage = 3; stage <= DEPTH - 1; stage++) begin
+      pipe_data[0] <= ring_in_data;
+      pipe_frame[0] <= ring_in_frame;
+      pipe_data[1] <= (in_index == 3'd0) ? (pipe_data[0] - 8'd1) : pipe_data[0];
+      pipe_frame[1] <= pipe_frame[0];
+      for (int stage = 2; stage < DEPTH - 1; stage++) begin
         pipe_data[stage] <= pipe_data[stage - 1];
         pipe_frame[stage] <= pipe_frame[stage - 1];
       end
-      pipe_data[DEPTH] <= out_byte;
-      pipe_frame[DEPTH] <= pipe_frame[DEPTH - 1];
+      pipe_data[DEPTH - 1] <= out_byte;
+      pipe_frame[DEPTH - 1] <= pipe_frame[DEPTH - 2];
     end
   end
 
-  assign ring_out_data = pipe_data[DEPTH];
-  assign ring_out_frame = pipe_frame[DEPTH];
+  assign ring_out_data = pipe_data[DEPTH - 1];
+  assign ring_out_frame = pipe_frame[DEPTH - 1];
 
   // Input parser: index of the byte in stage 1
   assign in_seq_next = in_seq + 2'd1;
-  assign launch_read = (in_index == 3'd1) && in_exec && !pipe_data[1][7];
+  assign launch_read = (in_index == 3'd1) && in_exec && !pipe_data[0][7];
   assign launch_write = (in_index == 3'd5) && in_exec && in_write && !ring_in_frame;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -135,13 +135,13 @@ module kse_ring_node (
         in_index <= OUTSIDE;
       end
       if (in_index == 3'd0) begin
-        in_exec <= (pipe_data[1] == 8'd0);
-        if (pipe_data[1] == 8'd0) begin
+        in_exec <= (pipe_data[0] == 8'd0);
+        if (pipe_data[0] == 8'd0) begin
           in_seq <= in_seq_next;
         end
       end
       if (in_index == 3'd1) begin
-        in_write <= pipe_data[1][7];
+        in_write <= pipe_data[0][7];
       end
     end
   end
@@ -159,12 +159,12 @@ module kse_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (launch_read) begin
-      pend_cmd <= pipe_data[1];
+      pend_cmd <= pipe_data[0];
       pend_seq <= in_seq;
     end
     if (launch_write) begin
-      pend_cmd <= pipe_data[5];
-      pend_wdata <= {pipe_data[1], pipe_data[2], pipe_data[3], pipe_data[4]};
+      pend_cmd <= pipe_data[4];
+      pend_wdata <= {pipe_data[0], pipe_data[1], pipe_data[2], pipe_data[3]};
       pend_seq <= in_seq;
     end
   end
@@ -240,7 +240,7 @@ module kse_ring_node (
         entry_valid[index] <= 1'b0;
       end
     end else begin
-      if ((in_index == 3'd0) && (pipe_data[1] == 8'd0)) begin
+      if ((in_index == 3'd0) && (pipe_data[0] == 8'd0)) begin
         entry_complete[in_seq_next] <= 1'b0;
         entry_valid[in_seq_next] <= 1'b0;
       end
@@ -272,7 +272,7 @@ module kse_ring_node (
       out_use <= 1'b0;
       out_seq <= '0;
     end else begin
-      if (pipe_frame[DEPTH - 2]) begin
+      if (pipe_frame[DEPTH - 3]) begin
         out_index <= 3'd0;
       end else if (out_index < 3'd6) begin
         out_index <= out_index + 3'd1;
@@ -280,13 +280,13 @@ module kse_ring_node (
         out_index <= OUTSIDE;
       end
       if (frame_start) begin
-        out_exec <= (pipe_data[DEPTH - 1] == 8'hFF);
-        if (pipe_data[DEPTH - 1] == 8'hFF) begin
+        out_exec <= (pipe_data[DEPTH - 2] == 8'hFF);
+        if (pipe_data[DEPTH - 2] == 8'hFF) begin
           out_seq <= out_seq_next;
         end
       end
       if (out_index == 3'd1) begin
-        out_write <= pipe_data[DEPTH - 1][7];
+        out_write <= pipe_data[DEPTH - 2][7];
       end
       if (out_index == 3'd2) begin
         out_use <= entry_valid[out_seq];
@@ -304,7 +304,7 @@ module kse_ring_node (
   assign out_data_byte = 2'(out_index - 3'd2);
 
   always_comb begin
-    out_byte = pipe_data[DEPTH - 1];
+    out_byte = pipe_data[DEPTH - 2];
     if (out_filled && (out_index >= 3'd2) && (out_index <= 3'd5) && !out_write) begin
       out_byte = out_answered ? entry_data[out_seq][8 * out_data_byte +: 8] : 8'd0;
     end

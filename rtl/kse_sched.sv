@@ -470,46 +470,46 @@ module kse_sched #(
     end
   end
 
-  // Stages 1 to 8 of what the scheduler itself needs
+  // Stages 1 to 8 of what the scheduler itself needs, stage s at index s - 1
   localparam int STAGES = 8;
 
-  logic       stage_valid [1:STAGES];
-  logic       stage_load [1:5];
-  logic       stage_shift [1:5];
-  logic       stage_pair_check [1:5];
-  logic       stage_round [1:STAGES];
-  logic       stage_update [1:STAGES];
-  logic       stage_half [1:STAGES];
-  logic       stage_job_last [1:STAGES];
+  logic       stage_valid [STAGES];
+  logic       stage_load [5];
+  logic       stage_shift [5];
+  logic       stage_pair_check [5];
+  logic       stage_round [STAGES];
+  logic       stage_update [STAGES];
+  logic       stage_half [STAGES];
+  logic       stage_job_last [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
         stage_valid[stage] <= 1'b0;
         stage_round[stage] <= 1'b0;
         stage_update[stage] <= 1'b0;
         stage_job_last[stage] <= 1'b0;
       end
-      for (int stage = 1; stage <= 5; stage++) begin
+      for (int stage = 0; stage < 5; stage++) begin
         stage_load[stage] <= 1'b0;
         stage_shift[stage] <= 1'b0;
         stage_pair_check[stage] <= 1'b0;
       end
     end else if (!stall) begin
-      stage_valid[1] <= issue_go;
-      stage_load[1] <= issue_go && next_load;
-      stage_shift[1] <= issue_go && next_shift;
-      stage_pair_check[1] <= issue_go && next_pair_check;
-      stage_round[1] <= issue_go && issue_type == SYNTHESIS && issue_inner == 6'd47;
-      stage_update[1] <= issue_go && issue_type == CALIBRATION && next_update;
-      stage_job_last[1] <= issue_end;
-      for (int stage = 2; stage <= STAGES; stage++) begin
+      stage_valid[0] <= issue_go;
+      stage_load[0] <= issue_go && next_load;
+      stage_shift[0] <= issue_go && next_shift;
+      stage_pair_check[0] <= issue_go && next_pair_check;
+      stage_round[0] <= issue_go && issue_type == SYNTHESIS && issue_inner == 6'd47;
+      stage_update[0] <= issue_go && issue_type == CALIBRATION && next_update;
+      stage_job_last[0] <= issue_end;
+      for (int stage = 1; stage < STAGES; stage++) begin
         stage_valid[stage] <= stage_valid[stage - 1];
         stage_round[stage] <= stage_round[stage - 1];
         stage_update[stage] <= stage_update[stage - 1];
         stage_job_last[stage] <= stage_job_last[stage - 1];
       end
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 1; stage < 5; stage++) begin
         stage_load[stage] <= stage_load[stage - 1];
         stage_shift[stage] <= stage_shift[stage - 1];
         stage_pair_check[stage] <= stage_pair_check[stage - 1];
@@ -519,8 +519,8 @@ module kse_sched #(
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      stage_half[1] <= issue_half;
-      for (int stage = 2; stage <= STAGES; stage++) begin
+      stage_half[0] <= issue_half;
+      for (int stage = 1; stage < STAGES; stage++) begin
         stage_half[stage] <= stage_half[stage - 1];
       end
     end
@@ -530,7 +530,7 @@ module kse_sched #(
   // the first item of a pair or row pair, 22 items apart at the least, so
   // they wait here for that item to reach stage 8.
   logic       next_context;
-  logic       context_change [1:STAGES-1];
+  logic       context_change [STAGES-1];
   logic [7:0] pending_line;
   logic [1:0] pending_pair;
   logic [7:0] pending_point;
@@ -548,12 +548,12 @@ module kse_sched #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage < STAGES; stage++) begin
+      for (int stage = 0; stage < STAGES - 1; stage++) begin
         context_change[stage] <= 1'b0;
       end
     end else if (!stall) begin
-      context_change[1] <= next_context;
-      for (int stage = 2; stage < STAGES; stage++) begin
+      context_change[0] <= next_context;
+      for (int stage = 1; stage < STAGES - 1; stage++) begin
         context_change[stage] <= context_change[stage - 1];
       end
     end
@@ -567,7 +567,7 @@ module kse_sched #(
       pending_fresh <= queue_fresh[issue_index] && issue_group == '0;
       pending_line_last <= issue_last_group && issue_outer[1:0] == 2'd3;
     end
-    if (!stall && context_change[STAGES - 1]) begin
+    if (!stall && context_change[STAGES - 2]) begin
       context_line <= pending_line;
       context_pair <= pending_pair;
       context_point <= pending_point;
@@ -578,7 +578,7 @@ module kse_sched #(
 
   always_comb begin
     context_in_flight = 1'b0;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 0; stage < STAGES - 1; stage++) begin
       context_in_flight = context_in_flight || context_change[stage];
     end
   end
@@ -598,13 +598,13 @@ module kse_sched #(
   logic half_8_next;
   logic stall_next;
 
-  assign window_wait = (stage_load[5] && !head_ready) || (stage_pair_check[5] && !next_ready);
-  assign chain_wait = stage_round[STAGES] && !chain_empty[stage_half[STAGES]];
+  assign window_wait = (stage_load[4] && !head_ready) || (stage_pair_check[4] && !next_ready);
+  assign chain_wait = stage_round[STAGES - 1] && !chain_empty[stage_half[STAGES - 1]];
 
-  assign load_5_next = stall ? stage_load[5] : stage_load[4];
-  assign pair_check_5_next = stall ? stage_pair_check[5] : stage_pair_check[4];
-  assign round_8_next = stall ? stage_round[STAGES] : stage_round[STAGES - 1];
-  assign half_8_next = stall ? stage_half[STAGES] : stage_half[STAGES - 1];
+  assign load_5_next = stall ? stage_load[4] : stage_load[3];
+  assign pair_check_5_next = stall ? stage_pair_check[4] : stage_pair_check[3];
+  assign round_8_next = stall ? stage_round[STAGES - 1] : stage_round[STAGES - 2];
+  assign half_8_next = stall ? stage_half[STAGES - 1] : stage_half[STAGES - 2];
 
   assign stall_next = (load_5_next && !head_ready_next) || (pair_check_5_next && !next_ready_next)
                       || (round_8_next && !chain_empty_next[half_8_next]) || (stall && !stall_odd);
@@ -614,7 +614,7 @@ module kse_sched #(
 
   always_comb begin
     pipeline_busy = issue_active;
-    for (int stage = 1; stage <= STAGES; stage++) begin
+    for (int stage = 0; stage < STAGES; stage++) begin
       pipeline_busy = pipeline_busy || stage_valid[stage];
     end
   end
@@ -639,20 +639,20 @@ module kse_sched #(
   assert property (@(posedge clk) disable iff (!rst_n) stall == (window_wait || chain_wait || stall_odd))
     else $error("registered stall differs from the stall of the cycle");
 
-  assign x_load = stage_load[5];
-  assign x_shift = stage_shift[5];
+  assign x_load = stage_load[4];
+  assign x_shift = stage_shift[4];
 
   // Stage 8 outputs
-  assign out_load = stage_round[STAGES] && !stall;
-  assign out_chain = stage_half[STAGES];
+  assign out_load = stage_round[STAGES - 1] && !stall;
+  assign out_chain = stage_half[STAGES - 1];
   assign out_line = context_line;
-  assign out_coil = {context_pair, stage_half[STAGES]};
+  assign out_coil = {context_pair, stage_half[STAGES - 1]};
   assign out_point = context_point;
-  assign out_last = context_line_last && stage_half[STAGES];
+  assign out_last = context_line_last && stage_half[STAGES - 1];
 
-  assign cal_valid = stage_update[STAGES] && !stall;
+  assign cal_valid = stage_update[STAGES - 1] && !stall;
   assign cal_fresh = context_fresh;
-  assign cal_last = stage_job_last[STAGES];
+  assign cal_last = stage_job_last[STAGES - 1];
   assign cal_point = context_point;
 
   // A synthesis job is done when its last results are in the chains, a
@@ -661,7 +661,7 @@ module kse_sched #(
     if (!rst_n) begin
       job_done <= 1'b0;
     end else begin
-      job_done <= (stage_job_last[STAGES] && stage_round[STAGES] && !stall) || cal_done;
+      job_done <= (stage_job_last[STAGES - 1] && stage_round[STAGES - 1] && !stall) || cal_done;
     end
   end
 
