@@ -498,6 +498,75 @@ module seq_tb;
     expect_status("target_in_use", 8'hF8, 8'h58);
   endtask
 
+  // Two triples fill the slots, so the next frame's first line waits until the second is done and
+  // is granted in the cycle in which the solve marker starts the solver. That frame takes the
+  // waiting set 1, and the solver targets set 0, which line 25 of the frame before still needs.
+  // The lanes hold line 25 past the solve: the solver must wait for it and then write set 0.
+  task automatic scenario_set_in_use();
+    time released;
+    time solve_started;
+    int  held_cycles;
+
+    start_scenario("set_in_use");
+    send_lines(10, 12, 1, 1'b1);
+    send_lines(14, 16, 2, 1'b0);
+    wait_idle();
+    send_lines(0, 2, 2, 1'b0);
+    send_lines(3, 5, 1, 1'b1);
+    send_lines(6, 20, 2, 1'b0);
+    wait (status[6] === 1'b1);
+    fork
+      begin
+        send_lines(21, 24, 1, 1'b1);
+        send_line(26, 1'b0);
+        send_line(0, 1'b0);
+        send_line(2, 1'b0);
+      end
+      begin
+        wait (started.size() != 0 && started[started.size() - 1].cal_job && started[started.size() - 1].line == 23);
+        lanes_hold = 1'b1;
+        wait (solve_start === 1'b1);
+        solve_started = $time;
+        @(negedge clk);
+        if (status[6] !== 1'b0 || status[5] !== 1'b1)
+          fail($sformatf("set_in_use: STATUS %02x as the solver starts, expected the new frame on set 1", status));
+        if (wr_set !== 1'b0)
+          fail("set_in_use: the solver does not target set 0");
+        held_cycles = 0;
+        while (held_cycles < SOLVE_CYCLES + 200) begin
+          if (wr_set_free !== 1'b0) begin
+            fail("set_in_use: set 0 reads free while line 25 still needs it");
+            break;
+          end
+          if (status[2] !== 1'b1) begin
+            fail("set_in_use: the solver stopped while its set was in use");
+            break;
+          end
+          @(negedge clk);
+          held_cycles++;
+        end
+        if (solver_writes.size() != 2)
+          fail("set_in_use: the solver wrote set 0 while line 25 needed it");
+        released = $time;
+        lanes_hold = 1'b0;
+      end
+    join
+    wait_idle();
+    expect_jobs("set_in_use", '{"c11f", "s13/0", "s15/0", "s1/0", "c4f", "s7/0", "s9/0", "s11/0", "s13/0",
+      "s15/0", "s17/0", "s19/0", "c22f", "c23", "s25/0", "s1/1"});
+    expect_counts("set_in_use", 12, 2, 0, 0, 0, 3, 0);
+    if (solver_sets.size() != 3 || solver_sets[2] != 0 || started.size() != 16)
+      fail("set_in_use: the third solve did not write set 0");
+    else if (solver_writes[2] <= started[14].done_at || started[14].done_at <= released)
+      fail($sformatf("set_in_use: set 0 written at %0t, line 25 done at %0t, lanes released at %0t",
+                     solver_writes[2], started[14].done_at, released));
+    else
+      $display("set_in_use: the solver waited %0d cycles for set 0, until line 25 was done",
+               (solver_writes[2] - solve_started) / 10 - SOLVE_CYCLES);
+    // the new set waits for the next frame
+    expect_status("set_in_use", 8'hF8, 8'h78);
+  endtask
+
   // Fresh flag: after reset, after a solve, and after CTRL.clear; a solve abort keeps the sets
   task automatic scenario_fresh();
     start_scenario("fresh");
@@ -548,6 +617,7 @@ module seq_tb;
     scenario_errors();
     scenario_swap();
     scenario_target_in_use();
+    scenario_set_in_use();
     scenario_fresh();
     scenario_run();
     if (errors == 0) begin
