@@ -25,7 +25,7 @@ Parameters and sizes
      - value
      - meaning
    * - ``LANES``
-     - 12 (even, 4 to 14)
+     - 8 (even, 4 to 14)
      - complex MAC lanes, adjacent readout points
    * - coils
      - 8
@@ -37,7 +37,7 @@ Parameters and sizes
      - 48
      - 2 lines x 8 coils x 3 readout offsets
    * - ``G``
-     - ceil(256 / LANES), 22 at 12 lanes
+     - ceil(256 / LANES), 32 at 8 lanes
      - groups of lanes over a line
 
 Data formats
@@ -212,14 +212,13 @@ For each pair, for s = 0 to 47 and then for the two targets of the pair, one
 weight w(t, s) is broadcast and every lane adds w(t, s) times its source sample
 x_s into that target's complex accumulator. The first product of a pair
 replaces the accumulator's old value. That is 96 cycles a pair and
-8 x G x 48 cycles a line (8,448 at 12 lanes) with no idle cycle between pairs,
+8 x G x 48 cycles a line (12,288 at 8 lanes) with no idle cycle between pairs,
 groups or lines.
 
-Each part of a product is below 2^31 in magnitude, so a sum of 48 products
-stays below 1.5 x 2^36, and a 38-bit accumulator holds every sum exactly. The
-lanes therefore keep 38 bits for each of I and Q; the requirements' 48 bits
-would only add ten copies of the sign bit. Every result equals that of a
-48-bit accumulator.
+The accumulators are 48 bits for each of I and Q. Each part of a product is
+below 2^31 in magnitude, so a sum of 48 products stays below 1.5 x 2^36 and
+needs only 38 bits. The ten bits above that are headroom, and the pair-end
+rounding saturates from the full 48 bits.
 
 At the end of a pair each lane rounds its two results into two 32-bit result
 registers. For each of I and Q, with k the target's shift:
@@ -230,7 +229,8 @@ registers. For each of I and Q, with k the target's shift:
 where sat16 clamps to -32768 to 32767. The result registers form two chains
 through the lanes (one for each target of the pair) that ``kse_out`` empties
 during the next pair, 2 x LANES samples in 96 cycles. A lane whose point is
-above 255 produces a result that ``kse_out`` drops. When a pair ends before
+above 255 (only where 256 is not a multiple of LANES) produces a result that
+``kse_out`` drops. When a pair ends before
 the chains are empty (the output has stalled), the lanes, the sequencer, the
 aligner and the weight broadcast stop until they are.
 
@@ -255,14 +255,15 @@ of two cycles:
 3. for t = 0 to 7, one step takes y_t and updates B(i, t) and B(i + 1, t) the
    same way.
 
-``kse_cal`` sums the LANES products of a cycle exactly (products of lanes whose
-point is above 255 count as zero, so the fit does not depend on LANES),
+``kse_cal`` sums the LANES products of a cycle exactly (where 256 is not a
+multiple of LANES, products of lanes whose point is above 255 count as zero, so
+the fit does not depend on LANES),
 converts the sum of each of I and Q to FP32 and adds it to the store word in a
 read-modify-write with an odd latency from read to write. A group makes 1,560
-updates in 1,632 cycles, so a triple takes 35,904 cycles at 12 lanes without
+updates in 1,632 cycles, so a triple takes 52,224 cycles at 8 lanes without
 waits. The first row pairs of a group need more than one window read a cycle
 (row pair 2 needs up to 27 reads in 26 cycles), so some steps wait, and the
-RTL takes 36,960 cycles a triple. When the aligner is not ready a whole
+RTL takes a little longer (the cycle counts below). When the aligner is not ready a whole
 step waits, so the row parity still alternates
 every cycle and a read never meets a write in one bank.
 
@@ -432,11 +433,17 @@ Utilization is cells and macros over the core less the keep-out, so the core
 area is (cells + macros) / 0.62 plus the keep-out. The macros take 1.82 mm2
 (4 x 0.264, 4 x 0.150 and 2 x 0.080 mm2 from their LEF sizes). The outline is
 set from the measured cell area at RTL freeze; a cell area above 2.35 mm2
-would push the die past 7 mm2, and LANES is then the lever.
+would push the die past 7 mm2, and LANES is then the lever. At 8 lanes the
+floorplan counts 1.60 mm2 of cells with scan flops, and the clock tree, the
+repairs and the antenna diodes add 7.6% to that (measured from floorplan to
+final layout on the 12-lane layout-4), so the core is 2,842 x 2,030 um and the
+die 2,882 x 2,075 um (5.98 mm2). The final cell area then lands at 62.3%
+(layout-5).
 
 The line-window macros stand in rows along the north and south core edges
-with their pins facing the logic between them, the weight macros in the south
-east, and the normal-equation store four deep in the north east as two pairs
+with their pins facing the logic between them, the two weight macros stacked
+at the south-east corner with their pins facing a shared 80 um channel that
+opens west toward the broadcast pipeline, and the normal-equation store four deep in the north east as two pairs
 whose pins face a shared channel. The aligner and the input sit west of centre
 between the window rows, the lanes fill the centre with ``kse_cal`` among
 them, the solver west of the store column, and ``kse_out`` with the weight
@@ -452,7 +459,8 @@ The chip's process and temperature monitor needs a keep-out of 280 x 280 um at
 the south-west corner of the block: no cells, no routing below TopMetal1 and
 no power grid. The input stream enters on the west edge above it, the output
 leaves on the east edge, and the ring, clocks, resets and scan enter on the
-north edge. Routing uses Metal1 to TopMetal1; TopMetal2 is the chip's.
+north edge. The east pins lie between the weight macros and the store column.
+Routing uses Metal1 to TopMetal1; TopMetal2 is the chip's.
 
 Power: Metal1 rails joined directly to vertical TopMetal1 straps, which are
 the block's supply pins for the chip's TopMetal2, and Metal5 straps over the
