@@ -28,7 +28,8 @@ run_step() {
 }
 
 # sign-off command, with the IR feed points of this layout
-run_step signoff signoff run signoff/kse.toml --out build/signoff/full -j "$jobs"
+# --record renews runs/signoff.csv with this run's figures, to be committed with the run
+run_step signoff signoff run signoff/kse.toml --out build/signoff/full -j "$jobs" ${SIGNOFF_ARGS---record}
 
 # own checks of the final layout
 run_step route make route
