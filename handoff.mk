@@ -1,0 +1,75 @@
+# Hand-off views of the final layout for chip integration, all in build/handoff/ (make handoff).
+# Included from the root Makefile after the layout stages.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOG := $(HANDOFF)/log
+FINAL_DB := $(IHP)/eco/$(DESIGN_NAME).odb
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS_SDC := $(HANDOFF)/$(DESIGN_NAME)_func_views.sdc
+HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) \
+	$(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_VIEWS_SDC)
+HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.rst
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(IHP)/gds/$(DESIGN_NAME).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# The netlist that the equivalence check proves
+$(HANDOFF)/$(DESIGN_NAME).v: $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(IHP)/eco/$(DESIGN_NAME).v $@
+
+$(HANDOFF_SDC): $(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The timing views are written without port drivers, because the driver of the clock port would
+# be counted into every arc of a view.
+$(HANDOFF_VIEWS_SDC): constraints/$(DESIGN_NAME)_func.sdc
+	mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell' $< > $@.part
+	if grep -n set_driving_cell $@.part; then echo "FAIL handoff: set_driving_cell left in $@"; rm $@.part; exit 1; fi
+	mv $@.part $@
+
+# Abstract, netlist with supply pins and parasitics, then the abstract read back
+$(HANDOFF_LAYOUT) &: $(FINAL_DB) flow/handoff_views.tcl flow/handoff_check.tcl $(HANDOFF_SCRIPTS)
+	rm -f $(HANDOFF_LAYOUT)
+	mkdir -p $(HANDOFF_LOG)
+	LAYOUT_DB=$(FINAL_DB) HANDOFF=$(HANDOFF) HANDOFF_LOG=$(HANDOFF_LOG) $(LAYOUT) flow/handoff_views.tcl \
+	  > $(HANDOFF_LOG)/views.log 2>&1 || { tail -20 $(HANDOFF_LOG)/views.log; rm -f $(HANDOFF_LAYOUT); exit 1; }
+	rm -f $(HANDOFF_LOG)/$(DESIGN_NAME)_nominal.spef
+	grep "^handoff:" $(HANDOFF_LOG)/views.log
+	LEF_FILE=$(HANDOFF)/$(DESIGN_NAME).lef PORTS=$(HANDOFF_LOG)/ports.txt $(LAYOUT) flow/handoff_check.tcl \
+	  > $(HANDOFF_LOG)/abstract_check.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|CHECK|Error" $(HANDOFF_LOG)/abstract_check.log; rm -f $(HANDOFF_LAYOUT); exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(HANDOFF_LOG)/abstract_check.log
+
+# One session per corner with only that corner loaded; with both loaded, the fast view takes the
+# slow corner's minimum period. Each view is then read back in the static timer, and the fast
+# one must be faster than the slow one at every output.
+$(HANDOFF)/$(DESIGN_NAME)_fast.lib: $(HANDOFF)/$(DESIGN_NAME)_slow.lib
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF_VIEWS_SDC) $(FINAL_DB) \
+	  flow/handoff_timing.tcl flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
+	rm -f $@
+	CORNER=$* LAYOUT_DB=$(FINAL_DB) SPEF_FILE=$< SDC_FILE=$(HANDOFF_VIEWS_SDC) OUTPUT=$@ $(LAYOUT) flow/handoff_timing.tcl \
+	  > $(HANDOFF_LOG)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_LOG)/timing_$*.log; rm -f $@; exit 1; }
+	grep "^handoff:" $(HANDOFF_LOG)/timing_$*.log
+	CORNER=$* LIBERTY=$@ PORTS=$(HANDOFF_LOG)/ports.txt WRAPPER=$(HANDOFF_LOG)/view_top_$*.v \
+	  FIGURES=$(HANDOFF_LOG)/liberty_$*.txt $(if $(filter fast,$*),REFERENCE=$(HANDOFF_LOG)/liberty_slow.txt) \
+	  sta -no_splash -exit flow/handoff_liberty.tcl > $(HANDOFF_LOG)/liberty_$*.log 2>&1 \
+	  || { cat $(HANDOFF_LOG)/liberty_$*.log; echo "FAIL handoff: the $* view was not read back"; rm -f $@; exit 1; }
+	cat $(HANDOFF_LOG)/liberty_$*.log
+
+$(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff_manifest.py
+	python3 flow/handoff_manifest.py $(HANDOFF) $(FINAL_DB) > $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+	@echo "handoff: $(words $(HANDOFF_FILES)) files listed in $@"
