@@ -54,9 +54,9 @@ module kse_cal #(
   );
 
   // Item flags from stage 1 to the write in stage 8, stage s at index s - 1
-  logic       stage_valid [STAGES];
-  logic       stage_fresh [STAGES];
-  logic       stage_last [STAGES];
+  logic       stage_valid [STAGES - 1:0];
+  logic       stage_fresh [STAGES - 1:0];
+  logic       stage_last [STAGES - 1:0];
 
   always_comb begin
     busy = 1'b0;
@@ -66,12 +66,12 @@ module kse_cal #(
   end
 
   // Stage 1: sums of each half of the lanes, past point 255 as zero
-  logic signed [HALF_WIDTH-1:0] term_re [LANES];
-  logic signed [HALF_WIDTH-1:0] term_im [LANES];
-  logic signed [HALF_WIDTH-1:0] partial_re [2];
-  logic signed [HALF_WIDTH-1:0] partial_im [2];
-  logic signed [HALF_WIDTH-1:0] half_re [2];
-  logic signed [HALF_WIDTH-1:0] half_im [2];
+  logic signed [HALF_WIDTH-1:0] term_re [LANES - 1:0];
+  logic signed [HALF_WIDTH-1:0] term_im [LANES - 1:0];
+  logic signed [HALF_WIDTH-1:0] partial_re [1:0];
+  logic signed [HALF_WIDTH-1:0] partial_im [1:0];
+  logic signed [HALF_WIDTH-1:0] half_re [1:0];
+  logic signed [HALF_WIDTH-1:0] half_im [1:0];
 
   if (256 % LANES != 0) begin : g_partial
     logic [LANES-1:0] lane_valid;
@@ -139,10 +139,10 @@ module kse_cal #(
   localparam int READ = 0;
   localparam int WRITE = 1;
 
-  logic       walk_step [2];
-  logic [1:0] walk_bank [2];
-  logic [8:0] walk_row [2];
-  logic       walk_end [2];
+  logic       walk_step [1:0];
+  logic [1:0] walk_bank [1:0];
+  logic [8:0] walk_row [1:0];
+  logic       walk_end [1:0];
 
   assign walk_step[READ] = stage_valid[0];
   assign walk_step[WRITE] = stage_valid[STAGES - 1];

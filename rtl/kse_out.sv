@@ -48,12 +48,12 @@ module kse_out #(
   );
 
   // Chain state
-  logic                  pending [2];
-  logic [COUNT_BITS-1:0] remaining [2];
-  logic [7:0]            point [2];
-  logic [7:0]            line [2];
-  logic [2:0]            coil [2];
-  logic                  last [2];
+  logic                  pending [1:0];
+  logic [COUNT_BITS-1:0] remaining [1:0];
+  logic [7:0]            point [1:0];
+  logic [7:0]            line [1:0];
+  logic [2:0]            coil [1:0];
+  logic                  last [1:0];
   logic                  current;
 
   // Beat assembly
@@ -75,7 +75,7 @@ module kse_out #(
   assign chain_empty[1] = !pending[1];
 
   // Chains empty in the next cycle, for the scheduler's stall register
-  logic pending_next [2];
+  logic pending_next [1:0];
 
   always_comb begin
     pending_next = pending;

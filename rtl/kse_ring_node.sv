@@ -35,8 +35,8 @@ module kse_ring_node (
     RELEASE
   } state_t;
 
-  logic [7:0] pipe_data [DEPTH];
-  logic       pipe_frame [DEPTH];
+  logic [7:0] pipe_data [DEPTH - 1:0];
+  logic       pipe_frame [DEPTH - 1:0];
 
   logic       ack_sync;
   logic       core_ready_sync;
@@ -65,10 +65,10 @@ module kse_ring_node (
   logic [31:0] answer_data;
 
   // Answer entries, one per sequence number
-  logic        entry_complete [4];
-  logic        entry_valid [4];
-  logic [7:0]  entry_status [4];
-  logic [31:0] entry_data [4];
+  logic        entry_complete [3:0];
+  logic        entry_valid [3:0];
+  logic [7:0]  entry_status [3:0];
+  logic [31:0] entry_data [3:0];
 
   // Output side
   logic [2:0] out_index;

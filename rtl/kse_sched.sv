@@ -90,16 +90,16 @@ module kse_sched #(
 
   // Job queue of two: the issue side runs the older job, the fetch side may
   // already have moved to the younger one
-  logic       queued [2];
-  logic       fetched [2];
-  logic       queue_type [2];
-  logic [7:0] queue_line [2];
-  logic [1:0] queue_slot_lo [2];
-  logic [1:0] queue_slot_mid [2];
-  logic [1:0] queue_slot_hi [2];
-  logic       queue_hi_zero [2];
-  logic       queue_set [2];
-  logic       queue_fresh [2];
+  logic       queued [1:0];
+  logic       fetched [1:0];
+  logic       queue_type [1:0];
+  logic [7:0] queue_line [1:0];
+  logic [1:0] queue_slot_lo [1:0];
+  logic [1:0] queue_slot_mid [1:0];
+  logic [1:0] queue_slot_hi [1:0];
+  logic       queue_hi_zero [1:0];
+  logic       queue_set [1:0];
+  logic       queue_fresh [1:0];
   logic       write_index;
   logic       fetch_index;
   logic       issue_index;
@@ -473,14 +473,14 @@ module kse_sched #(
   // Stages 1 to 8 of what the scheduler itself needs, stage s at index s - 1
   localparam int STAGES = 8;
 
-  logic       stage_valid [STAGES];
-  logic       stage_load [5];
-  logic       stage_shift [5];
-  logic       stage_pair_check [5];
-  logic       stage_round [STAGES];
-  logic       stage_update [STAGES];
-  logic       stage_half [STAGES];
-  logic       stage_job_last [STAGES];
+  logic       stage_valid [STAGES - 1:0];
+  logic       stage_load [4:0];
+  logic       stage_shift [4:0];
+  logic       stage_pair_check [4:0];
+  logic       stage_round [STAGES - 1:0];
+  logic       stage_update [STAGES - 1:0];
+  logic       stage_half [STAGES - 1:0];
+  logic       stage_job_last [STAGES - 1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -530,7 +530,7 @@ module kse_sched #(
   // the first item of a pair or row pair, 22 items apart at the least, so
   // they wait here for that item to reach stage 8.
   logic       next_context;
-  logic       context_change [STAGES-1];
+  logic       context_change [STAGES - 2:0];
   logic [7:0] pending_line;
   logic [1:0] pending_pair;
   logic [7:0] pending_point;
