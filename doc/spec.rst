@@ -332,9 +332,9 @@ solve, from its start, makes the next triple start fresh and forgets the
 triples accumulated so far, so a second solve marker with no new triple
 aborts at once.
 
-A solve takes 52,282 cycles (measured on the RTL), not counting a wait for
-its set to come free. A completed solve writes its set only once no queued or
-running job uses that set, so it never writes a set in use.
+A solve takes 52,282 cycles, not counting a wait for its set to come free.
+A completed solve writes its set only once no queued or running job uses
+that set, so it never writes a set in use.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,7 +388,7 @@ registers keep their values.
 Cycle counts
 ------------
 
-From the model at LANES = 12 (model/kse_model.py, ``--counts``):
+From the model at LANES = 8 (model/kse_model.py, ``--counts --lanes 8``):
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +398,26 @@ From the model at LANES = 12 (model/kse_model.py, ``--counts``):
    * - one synthesis group
      - 384
    * - one missing line
-     - 8,448
+     - 12,288
    * - one calibration group
      - 1,632 (1,560 updates)
    * - one calibration triple
-     - 35,904 without waits (RTL 36,960)
-   * - one solve (RTL, solver unit test)
-     - 52,282
+     - 52,224 without waits (RTL 53,250 between two missing lines, engine unit test)
+   * - one solve
+     - 52,282, equal to the RTL's in the solver unit test
+
+The solve count does not depend on LANES. The model counts it as the solver's
+sequencer schedules it, from the start pulse to the done pulse: one cycle to
+the first step, 300 cycles for the Tikhonov term, 28,540 for Cholesky, 11,075
+and 11,471 for the forward and back substitution, one cycle in which the set
+is found free and 894 for the weights. Cholesky and the substitutions run
+whole revolutions of the nine-cycle ring, one for each term of a group and one
+for each group's scaling (3,164 revolutions in Cholesky). Empty revolutions
+come at the start of each of these steps and where a revolution must wait for
+a write or for the last reciprocal square root: 7 in Cholesky, 6 forward and
+50 back (one for each back row after the first). An abort at pivot column k
+comes 16 cycles after the revolution that holds the pivot, 326 cycles from the
+start at column 0.
 
 Timing budget
 -------------

@@ -39,12 +39,11 @@ ERROR_NO_WEIGHTS = 1 << 4
 # progress, because no frame uses a set yet.
 FIRST_SET = 0
 
-# solver pipeline, in cycles
-READ_LATENCY = 2
-MUL_LATENCY = 3
-ADD_LATENCY = 4
-RSQRT_LATENCY = 8
-DOT_DRAIN = READ_LATENCY + MUL_LATENCY + 2 * ADD_LATENCY
+# solver schedule, in cycles
+RING = 9              # load slot and eight sums of a revolution
+TRACE_RING = 4        # load slot and four partial traces
+STEP_DRAIN = 14       # after a step's last operation, until the pipeline is empty
+PIVOT_TO_ABORT = 16   # from the revolution that holds the pivot to the abort
 
 
 def groups(lanes):
@@ -101,29 +100,48 @@ def calibration_group_schedule():
     return steps
 
 
-def solve_cycles(abort_column=None):
-    """Estimated solve length at one complex multiply-add a cycle.
+def column_groups(k):
+    """Groups of eight rows in Cholesky column k."""
+    return -(-(SOURCES - k) // 8)
 
-    Per-row overheads: a Cholesky column loads row k of L (k cycles), runs its
-    rows in blocks of four interleaved dot products and drains the pipeline,
-    rsqrt and scaling (25 cycles); a substitution row loads its L row or column
-    and R, runs eight interleaved dot products and drains (17 cycles).
+
+def solve_cycles(abort_column=None):
+    """Solve length in cycles, from the start pulse to the done or abort pulse.
+
+    This follows the solver's sequencer. The Tikhonov term issues 49
+    revolutions of four cycles (the first loads zero), two scalar products and
+    48 diagonal updates, each step then draining the pipeline. Cholesky and the
+    substitutions issue whole nine-cycle revolutions: a group's dot products
+    (one revolution a term), one scaling revolution a group, and empty ones
+    where the next revolution has to wait for a write.
     """
-    tikhonov = SOURCES * ADD_LATENCY + 2 * MUL_LATENCY + SOURCES + READ_LATENCY + ADD_LATENCY + 1
-    cycles = tikhonov
-    for k in range(SOURCES):
-        if abort_column is not None and k == abort_column:
-            return cycles + k + max(k, 1) + DOT_DRAIN + 2
-        blocks = -(-(SOURCES - k) // 4)
-        cycles += k + 4 * blocks * max(k, 1) + DOT_DRAIN + RSQRT_LATENCY + MUL_LATENCY + 1
-    for i in range(SOURCES):
-        cycles += i + 1 + TARGETS * max(i, 1) + DOT_DRAIN + MUL_LATENCY + 1
-    for i in range(SOURCES):
-        n = SOURCES - 1 - i
-        cycles += n + 1 + TARGETS * max(n, 1) + DOT_DRAIN + MUL_LATENCY + 1
-    # block floating point: exponent pass, conversion pass, shifts
-    cycles += 2 * (SOURCES * TARGETS + READ_LATENCY) + 4 + TARGETS
-    return cycles
+    # the update's last write leaves one cycle after its operation
+    front = 1 + (TRACE_RING * SOURCES + 1 + STEP_DRAIN) + 2 * (1 + STEP_DRAIN) + (SOURCES + STEP_DRAIN + 1)
+
+    # Empty revolutions of Cholesky: one as the step starts; 2 and 1 before the
+    # pivot groups of columns 1 and 2, whose last revolution reads L(k, k - 1)
+    # before the column before has its scaling written; at the end 2 waiting
+    # for R(47) and 1 behind the last scaling.
+    waits_before = {0: 1, 1: 3, 2: 4}
+    if abort_column is not None:
+        k = abort_column
+        revolutions = sum(column_groups(j) * (j + 2) for j in range(k)) + waits_before.get(k, 4) + k
+        return front + RING * revolutions + PIVOT_TO_ABORT
+
+    cholesky = RING * (sum(column_groups(k) * (k + 2) for k in range(SOURCES)) + 4 + 3) + 1
+    # A forward row waits like a column (2 and 1 revolutions at rows 1 and 2)
+    # and a back row one revolution for the row above it; each step also has
+    # its first empty revolution, two at the end and 5 drain cycles.
+    substitution_revolutions = sum(i + 2 for i in range(SOURCES))
+    forward = RING * (1 + substitution_revolutions + 3 + 2) + 5
+    back = RING * (1 + substitution_revolutions + (SOURCES - 1) + 2) + 5
+    set_free = 1
+    # One cycle in which the solver finds its set free, then for each target a
+    # pass for the largest exponent and one converting, 96 reads in all. The
+    # pipeline drains before each shift is known (one cycle less before the
+    # first) and after the last weight (one cycle more, for its write).
+    weights = TARGETS * 2 * SOURCES + (STEP_DRAIN - 1) + (TARGETS - 1) * STEP_DRAIN + (STEP_DRAIN + 1)
+    return front + cholesky + forward + back + set_free + weights
 
 
 def cycle_counts(lanes=8):
@@ -902,7 +920,7 @@ def run_stream(beats, lanes=8, tikhonov=TIKHONOV_RESET, pivot_floor=PIVOT_FLOOR_
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.kse_model")
     parser.add_argument("--counts", action="store_true", help="print the cycle counts")
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=8)
     arguments = parser.parse_args(argv)
     if not arguments.counts:
         parser.print_help()

@@ -1,5 +1,6 @@
 import filecmp
 from pathlib import Path
+from types import SimpleNamespace
 
 import pytest
 
@@ -105,3 +106,11 @@ def test_extremes_reach_the_limits():
     inputs = read_hex(CASES / "extremes" / "in.hex")
     gaps = [beat >> 144 for beat in inputs]
     assert set(gaps) == {0, 1}
+
+
+def test_long_hold_spreads_over_earlier_beats():
+    beats = [SimpleNamespace(gap=gap) for gap in (0, 3, 1)]
+    gen_cases.hold_back(beats, 2, 2 * gen_cases.GAP_LIMIT)
+    assert [beat.gap for beat in beats] == [4, gen_cases.GAP_LIMIT, gen_cases.GAP_LIMIT]
+    with pytest.raises(RuntimeError):
+        gen_cases.hold_back(beats, 2, gen_cases.GAP_LIMIT)

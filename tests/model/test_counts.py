@@ -14,13 +14,33 @@ def test_counts_at_twelve_lanes():
     assert counts["calibration group"] == 1632
     assert counts["calibration updates"] == 1560
     assert counts["calibration triple"] == 35904
-    assert 40000 <= counts["solve"] <= 50000
 
 
 def test_counts_at_eight_lanes():
     counts = km.cycle_counts(8)
     assert counts["missing line"] == 12288
     assert counts["calibration triple"] == 32 * 1632
+
+
+def test_solve_count_matches_the_rtl():
+    # the solver unit test: start pulse to done, with the set free, and to the aborts at
+    # columns 0 and 19 of its case
+    assert km.solve_cycles() == 52282
+    assert km.solve_cycles(0) == 326
+    assert km.solve_cycles(19) == 9812
+    assert all(km.cycle_counts(lanes)["solve"] == 52282 for lanes in (4, 8, 12, 14))
+
+
+def test_solve_count_by_step():
+    # the steps as the solver unit test counts them: Tikhonov term 300, Cholesky 28,540,
+    # forward 11,075, back 11,471, weights 894
+    revolutions = sum(km.column_groups(k) * (k + 2) for k in range(km.SOURCES))
+    assert revolutions == 3164
+    assert km.RING * (revolutions + 7) + 1 == 28540
+    assert 1 + 300 + 28540 + 11075 + 11471 + 1 + 894 == km.solve_cycles()
+    # aborts come in order, each before the full solve
+    aborts = [km.solve_cycles(k) for k in range(km.SOURCES)]
+    assert aborts == sorted(aborts) and aborts[-1] < km.solve_cycles()
 
 
 def test_counts_follow_lanes():
@@ -32,6 +52,9 @@ def test_counts_command():
     result = subprocess.run([sys.executable, "-m", "model.kse_model", "--counts", "--lanes", "12"],
                             cwd=ROOT, capture_output=True, text=True, check=True)
     assert "missing line" in result.stdout and "8448" in result.stdout
+    result = subprocess.run([sys.executable, "-m", "model.kse_model", "--counts"],
+                            cwd=ROOT, capture_output=True, text=True, check=True)
+    assert "LANES 8" in result.stdout and "12288" in result.stdout and "52282" in result.stdout
 
 
 def test_store_map_is_one_to_one():
