@@ -224,3 +224,4 @@ FORCE:
 # Simulation targets of the units and the testbench
 include $(wildcard tools/sim_*.mk)
 include checks.mk
+include handoff.mk
