@@ -1,73 +1,324 @@
 KSE integration notes
 =====================
 
-The KSE is a hard block of one flat level for IHP SG13G2. It comes with its
-GDS, LEF, Liberty views at the slow, typical and fast corners, the routed
-netlist, SPEF, the SDC of each mode and the sky130 reference netlist
-(``make handoff``). This note tells the chip's team what the block needs from
-the top.
+The KSE is a hard block of one flat level for IHP SG13G2. It is placed by the
+chip as a macro, fed from the chip's TopMetal2 power straps, and clocked by
+the core clock ``clk`` and the ring clock ``ring_clk``. This note tells the
+chip's team what the block needs from the top and what it delivers.
 
-Placement
----------
+Figures below come from the layout of RTL 5e4fc61 (8 lanes), routed and
+closed on 22 December, unless a row names another run. The outline, pins,
+straps and timing views are read from that layout's hand-off views
+(``make handoff``).
 
-The block is a landscape rectangle of about 1.4:1; the outline is in the LEF
-and in the README's results table. Its south-west corner holds a keep-out of
-280 x 280 um for the chip's process and temperature monitor, which the top
-places at die centre: there are no cells, no routing below TopMetal1 and no
-power grid in it, so the top may route over it on TopMetal1 and TopMetal2.
-The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip.
+Outline and layers
+------------------
+
+The block is 2882.40 x 2075.22 um (5.982 mm2), with its origin at the
+south-west corner. It uses Metal1 to TopMetal1. TopMetal2 is left to the
+chip, which may route over the whole block on it.
+
+Inside the outline the block's abstract closes Metal1 to TopMetal1 over the
+whole area, except for the keep-out described below. The chip may not route
+through the block on those layers.
+
+Keep-out
+--------
+
+The south-west corner holds a keep-out of 280 x 280 um (from 0,0 to 280,280
+in block coordinates) for the chip's process and temperature monitor. It has
+no cells, no rows, no power grid and no block wiring below TopMetal1, and the
+abstract leaves Metal1 to Metal5 and their vias open there. The chip places
+the monitor inside it and brings its wires in across the block's west and
+south edges, which the keep-out touches.
+
+TopMetal1 stays closed over the keep-out in the abstract, because the block's
+router may use that layer there. The current layout has no TopMetal1 wire in
+the keep-out, but a later one may. TopMetal2 is free over the keep-out as
+everywhere.
 
 Pins
 ----
+
+Signal pins are 0.72 x 0.20 um rectangles at the outline, on Metal3 on the
+west and east edges and on Metal2 on the north edge. The south edge has no
+pins. Positions are from the south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-   * - west, above the keep-out
-     - ``s_axis_*`` (143 pins), from the DMA
-   * - east, below the store column
-     - ``m_axis_*`` and ``irq`` (87 pins), to the reconstruction FFT
+     - ports
+     - span along the edge (um)
+     - closest pitch (um)
+   * - west
+     - Metal3
+     - 143
+     - ``s_axis_*``, from the DMA
+     - y 1021.02 to 1294.86
+     - 0.84
+   * - east
+     - Metal3
+     - 87
+     - ``m_axis_*`` and ``irq``, to the reconstruction FFT
+     - y 828.66 to 957.18
+     - 0.84
    * - north
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``, ``scan_*``, ``test_mode`` (56 pins)
+     - Metal2
+     - 56
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
+       ``scan_*``, ``test_mode``
+     - x 1668.96 to 1793.76
+     - 0.96
 
-The budgets at the pins are in the interface document (doc/interface.rst).
-Each input is assumed to be driven by an ``sg13g2_buf_2`` and each output to
-drive 25 fF. The output budget of 4.5 ns leaves the top room to cross the die
-to the FFT.
+The floorplan keeps each edge's pins 40 um clear of the SRAMs and the
+keep-out, so their places may shift between layouts. The LEF abstract has
+the exact place of every pin.
 
 Power
 -----
 
-The supply pins are the block's vertical TopMetal1 straps, VDD and VSS. The
-chip joins them with its horizontal TopMetal2 straps, which must cross the
-block at a pitch of 150 um or less for each net. The block's static IR-drop
-analysis is fed only at those crossings, at 150 um, and the block keeps its
-drop within 3% of the supply on each rail. The block is the only level of its
-own hierarchy, so the 3% is all its own; the chip's grid down to TopMetal2
-must be budgeted on top of it.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1
+straps, 2.2 um wide. Each net has a strap every 75.6 um, and the two nets
+alternate 37.8 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first and last strap centre (x, um)
+     - extent (y, um)
+   * - ``VDD``
+     - 37
+     - 95.76 to 2817.36
+     - 22.46 to 2053.17
+   * - ``VSS``
+     - 38
+     - 57.96 to 2855.16
+     - 22.05 to 2052.76
+
+The straps over the keep-out (x below 280 um) start at y = 281.64 um.
+
+The chip feeds the block only through its own horizontal TopMetal2 straps,
+with a TopVia2 at every crossing. They must cross the block at a pitch of
+150 um or less for each net. The block's static IR-drop analysis is fed at
+exactly those crossings: ``VDD`` at y = 75, 225, 375 um and so on, ``VSS``
+at y = 150, 300, 450 um and so on, which gives 512 crossings on ``VDD`` and
+491 on ``VSS`` on the current outline. If the chip's straps land elsewhere,
+or wider apart, the analysis must be run again with the chip's positions.
+
+The specification allows the block 3% static drop on each rail, counted
+from the chip's straps. On layout-4 (12 lanes, a wider die) sign-off read
+0.073% on ``VDD`` (0.88 mV at 1.2 V) and 0.058% on ``VSS``, fed at 1,165
+crossings. That is about 2.4% and 1.9% of the allowance. The drop of the
+chip's own grid down to TopMetal2 comes on top of it. The block drew
+105.8 mW in the workload on layout-4.
 
 Clocks and resets
 -----------------
 
-``clk`` is the 112 MHz core clock, half the frame memory's 224 MHz LPDDR2
-clock. ``ring_clk`` is the 25 MHz control-ring clock and is asynchronous to
-``clk``. Both are balanced inside the block; the Liberty views carry the
-insertion delay. The SRAM clock pins are clocked 1.0 to 1.3 ns ahead of the
-registers on purpose, for the macros' hold.
+``clk`` is the 112 MHz (8.928 ns) core clock, half the frame memory's
+224 MHz LPDDR2 clock. ``ring_clk`` is the 25 MHz (40 ns) control-ring clock
+and is asynchronous to ``clk``. Both trees are built inside the block, and
+the Liberty views carry their insertion delay. The ten SRAM clock pins sit
+on an early branch of the ``clk`` tree, 1.0 to 1.3 ns ahead of the mean
+register arrival at the slow corner, on purpose, for the macros' hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin capacitance
+     - latest sink, slow / fast
+     - earliest sink, slow / fast
+   * - ``clk``
+     - 41 fF
+     - 2.46 / 1.05 ns
+     - 0.96 / 0.43 ns (the SRAM branch)
+   * - ``ring_clk``
+     - 15 fF
+     - 2.35 / 1.01 ns
+     - 2.29 / 0.98 ns
+
+The insertion delays are the views' clock tree paths at a sharp clock edge.
+The chip should balance its own registers on the port paths to the block's
+mean register arrival, which is what the port budgets count from.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-at any time: each is released through two flip-flops in its own domain. A
-reset of one domain alone is safe (see the specification, Resets).
+at any time. Each is released through two flip-flops in its own domain. A
+reset of one domain alone is safe, as the specification describes under
+Resets.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the chip may use outside
+the block, counted from the mean clock arrival at the block's registers
+(``set_input_delay`` and ``set_output_delay`` with the SDC's
+``at_mean_arrival``). Every input is taken to be driven by an
+``sg13g2_buf_2`` and every output to drive 25 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode
+     - scan shift
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - clk
+     - 3.6 ns in
+     - 12 ns in
+   * - ``s_axis_tready``
+     - clk
+     - 4.5 ns out
+     - 12 ns out
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tlast``, ``irq``
+     - clk
+     - 4.5 ns out
+     - 12 ns out
+   * - ``m_axis_tready``
+     - clk
+     - 4.5 ns in
+     - 12 ns in
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ring_clk
+     - 18 ns in
+     - 12 ns in
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ring_clk
+     - 18 ns out
+     - 12 ns out
+   * - ``scan_in[14:0]``, ``scan_en``, ``test_mode``
+     - clk
+     - 3.6 ns in, held
+     - 12 ns in
+   * - ``scan_in[15]``
+     - ring_clk
+     - 3.6 ns in, held
+     - 12 ns in
+   * - ``scan_out``
+     - clk
+     - 4.5 ns out
+     - 12 ns out
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 8.928 ns to the synchronizers, no hold check
+     - the same
+
+The output budget of 4.5 ns leaves the chip room to cross the die to the
+FFT. Minimum delays are 0 ns everywhere: the block meets hold for any input
+that changes at or after its mean clock arrival, and the chip must allow for
+outputs that change right after it.
+
+The timing views of the current layout show what the block itself uses
+(ns, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to output
+     - input setup
+     - input hold
+   * - slow (1.08 V, 125 C)
+     - 0.630 to 1.780
+     - -0.172 to 3.469
+     - -1.141 to -0.462
+   * - fast (1.32 V, -40 C)
+     - 0.249 to 0.623
+     - -0.104 to 1.356
+     - -0.448 to -0.186
 
 Scan and test
 -------------
 
-There are 16 mux-D scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) with
-``scan_en``, balanced within 2%. Chain 15 starts with the ring-domain
-registers and crosses to the core domain through a lockup latch. In shift mode
-both clocks run at 28 MHz and every port has a 12 ns budget. ``test_mode``
-bypasses both reset synchronizers and enables every clock gate; it must be low
-in functional mode, as must ``scan_en``. The SRAMs are not scanned and their
-BIST inputs are tied inactive inside the block.
+There are 16 mux-D scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
+with ``scan_en``. Each chain holds 640 or 641 flops. Chain 15 begins with the
+ring-domain registers and crosses to the core domain through a lockup latch
+(``sg13g2_dllrq_1``, open while ``ring_clk`` is low), so ``scan_in[15]`` is
+timed to ``ring_clk``. The SRAMs are not scanned, and their BIST inputs are
+tied inactive inside the block.
+
+In shift mode both clocks run in phase at 28 MHz (35.714 ns), ``scan_en``
+and ``test_mode`` are high, and every port has a 12 ns budget. ``test_mode``
+bypasses both reset synchronizers, so the resets reach the flops straight
+from the pins, and opens every clock gate. In functional mode the chip must
+hold ``scan_en`` and ``test_mode`` low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/``, with a
+manifest (``MANIFEST.rst``) that gives each file's sha256, the database it
+was written from, and the repository and RTL commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner or mode
+   * - ``kse.gds``
+     - layout, the standard cells' and SRAMs' layouts merged in
+     -
+   * - ``kse.lef``
+     - abstract: pins, Metal1 to TopMetal1 closed, the keep-out open below
+       TopMetal1
+     -
+   * - ``kse.v``
+     - netlist without supply pins, without fill cells and antenna diodes;
+       the netlist that the equivalence check proves equal to the RTL
+     -
+   * - ``kse_pg.v``
+     - netlist with ``VDD`` and ``VSS``, antenna diodes kept, fill cells left
+       out, for LVS and power
+     -
+   * - ``kse_slow.lib``, ``kse_fast.lib``
+     - timing views, cell ``kse`` in libraries ``kse_slow`` and ``kse_fast``
+     - slow (1.08 V, 125 C, max RC), fast (1.32 V, -40 C, min RC),
+       functional mode
+   * - ``kse_slow.spef``, ``kse_fast.spef``
+     - parasitics of the whole block
+     - max RC, min RC
+   * - ``kse_func.sdc``, ``kse_shift.sdc``
+     - the block's constraints
+     - functional, scan shift
+   * - ``kse_func_views.sdc``
+     - the functional constraints that the timing views were written from,
+       without ``set_driving_cell``
+     - functional
+
+Notes on using them:
+
+- Each Liberty view was written in a session with only its own corner
+  loaded. With both corners loaded, the fast view took the slow corner's
+  minimum period.
+- The views leave out the path exceptions that end at a clock (the bounds on
+  the crossings between ``clk`` and ``ring_clk``), so they may be tighter
+  than the block. The crossings are bounded and checked inside the block.
+- In functional mode ``scan_en`` and ``test_mode`` are held low, so the scan
+  ports carry no arcs in the views. There are no views of the shift mode.
+  For scan timing at the chip, use the netlist with the SPEF and
+  ``kse_shift.sdc``.
+- The kit's extraction rules are nominal only. The SPEF files are one
+  extraction whose capacitance unit is scaled, by 1.12 for max RC and 0.88
+  for min RC (``*C_UNIT 1.12 PF``), as sign-off does. Resistance is nominal
+  in both.
+- Both SDC files source the sign-off command's helper for
+  ``at_mean_arrival``, from its installed place. A tool without it must
+  replace those lines by the clock and a reference pin of its own.
+
+Open points
+-----------
+
+- The slow view's minimum period for ``clk`` is 9.170 ns, above the
+  8.928 ns clock. With the max-RC parasitics the block's worst internal
+  setup path (from ``u_ne_store.bank_second`` to ``u_solver.largest``) misses
+  by 0.242 ns at the slow corner, where the flow's own nominal extraction
+  gave +0.291 ns. This must be mended before release.
+- The IR figure and the power are from layout-4. Both must be read again on
+  the current layout, once its feed points are regenerated.
