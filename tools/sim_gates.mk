@@ -51,6 +51,7 @@ TRACE_RUNS ?= $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)",\{0,1\}$$/\1/p' design
 TRACE_NETLIST ?= final
 TRACE_TIMEOUT ?= 1800
 TRACE_DIR = $(GATES_BUILD)/trace
+TRACE_INPUTS = $(TRACE_DIR)/inputs
 TRACE_SKY130_CELLS = sky130_fd_sc_hd__ss_100C_1v60.lib
 
 ifeq ($(TRACE_NETLIST),synth)
@@ -69,6 +70,12 @@ python3 -c 'import json, sys; \
 	print("\n".join(sorted(i["path"] + " " + i["sha256"] for i in inputs)))' $(1)
 endef
 
+# Every RTL input of a synthesis run, kit included, as sha256sum -c reads it
+define gates_rtl_hashes
+python3 -c 'import json, sys; \
+	print("\n".join(i["sha256"] + "  " + i["path"] for i in json.load(open(sys.argv[1]))["inputs"] if i["role"] == "rtl"))' $(1)
+endef
+
 # Exactly one cell library, the slow one, and a synthesis run that ended well
 define gates_sky130_corner
 python3 -c 'import json, sys; \
@@ -77,37 +84,48 @@ python3 -c 'import json, sys; \
 	sys.exit(0 if record.get("end") == "pass" and [c.rsplit("/", 1)[-1] for c in cells] == [sys.argv[2]] else 1)' $(1) $(2)
 endef
 
-# One simulation: arguments run and build. The SRAM model prints every access, which is dropped.
+# One simulation: arguments run and build. It runs in the snapshot of its inputs, because the bench
+# reads its cases from tests/cases below the working folder. The SRAM model prints every access,
+# which is dropped.
 TRACE_JOB = run=$$1; build=$$2; \
 	case $$build in \
 	  rtl) sources="$(GATES_RTL_IHP) $(GATES_IHP_MODELS)";; \
-	  ihp) sources="$(TRACE_IHP) $(GATES_IHP_MODELS)";; \
-	  sky130) sources="$(SKY130)/synth/$(DESIGN_NAME).v $(GATES_SKY130_MODELS)";; \
+	  ihp) sources="ihp.v $(GATES_IHP_MODELS)";; \
+	  sky130) sources="sky130.v $(GATES_SKY130_MODELS)";; \
 	esac; \
+	log=$(abspath $(TRACE_DIR))/$$run.$$build; \
 	start=$$(date +%s); \
+	cd $(TRACE_INPUTS); \
 	timeout $(TRACE_TIMEOUT) $(GATES_POPPY) --threads 1 --build-threads 1 --top kse_trace_top $$sources $(GATES_BENCH) \
-	  +test=$$run 2>&1 | { grep -v -E "^ *[0-9]+ (Reading|Writing) " || true; } > $(TRACE_DIR)/$$run.$$build.log; \
-	echo "$${PIPESTATUS[0]} $$(( $$(date +%s) - start ))" > $(TRACE_DIR)/$$run.$$build.status
+	  +test=$$run 2>&1 | { grep -v -E "^ *[0-9]+ (Reading|Writing) " || true; } > $$log.log; \
+	echo "$${PIPESTATUS[0]} $$(( $$(date +%s) - start ))" > $$log.status
 
 trace-compare: $(TRACE_IHP_STAGE) $(SKY130)/synth/$(DESIGN_NAME).v
-	@mkdir -p $(TRACE_DIR)
 	@test -s $(TRACE_IHP) || { echo "FAIL trace-compare: no netlist $(TRACE_IHP)"; exit 1; }
 	@test $(TRACE_IHP) = $(IHP)/synth/$(DESIGN_NAME).v -o $(TRACE_IHP) -nt $(IHP)/synth/$(DESIGN_NAME).v \
 		|| { echo "FAIL trace-compare: $(TRACE_IHP) is older than the synthesized netlist"; exit 1; }
 	@$(call gates_sky130_corner,$(SKY130)/synth/run.json,$(TRACE_SKY130_CELLS)) \
 		|| { echo "FAIL trace-compare: $(SKY130)/synth/run.json shows no passing synthesis on $(TRACE_SKY130_CELLS) alone"; exit 1; }
+	@test -n "$(strip $(TRACE_RUNS))" || { echo "FAIL trace-compare: no bench runs"; exit 1; }
+
+# Every simulation reads the same copy of the RTL, bench, cases and netlists, taken here
+	@rm -rf $(TRACE_DIR)
+	@mkdir -p $(TRACE_INPUTS)
+	@tar -c $(GATES_RTL_IHP) $(GATES_BENCH) tests/cases | tar -x -C $(TRACE_INPUTS)
+	@cp $(TRACE_IHP) $(TRACE_INPUTS)/ihp.v
+	@cp $(SKY130)/synth/$(DESIGN_NAME).v $(TRACE_INPUTS)/sky130.v
+
 	@$(call gates_rtl_inputs,$(IHP)/synth/run.json) > $(TRACE_DIR)/rtl_ihp.txt
 	@$(call gates_rtl_inputs,$(SKY130)/synth/run.json) > $(TRACE_DIR)/rtl_sky130.txt
 	@test -s $(TRACE_DIR)/rtl_ihp.txt || { echo "FAIL trace-compare: no RTL inputs in $(IHP)/synth/run.json"; exit 1; }
 	@cmp -s $(TRACE_DIR)/rtl_ihp.txt $(TRACE_DIR)/rtl_sky130.txt \
 		|| { echo "FAIL trace-compare: the netlists come from different RTL"; \
 		     diff $(TRACE_DIR)/rtl_ihp.txt $(TRACE_DIR)/rtl_sky130.txt | grep '^<' | cut -c3- | cut -d' ' -f1; exit 1; }
-	@sed 's/ .*//' $(TRACE_DIR)/rtl_ihp.txt | xargs sha256sum | awk '{print $$2 " " $$1}' \
-		| cmp -s - $(TRACE_DIR)/rtl_ihp.txt \
-		|| { echo "FAIL trace-compare: the RTL has changed since synthesis"; exit 1; }
-	@test -n "$(strip $(TRACE_RUNS))" || { echo "FAIL trace-compare: no bench runs"; exit 1; }
+	@$(call gates_rtl_hashes,$(IHP)/synth/run.json) > $(TRACE_DIR)/rtl_hashes.txt
+	@cd $(TRACE_INPUTS) && sha256sum --quiet -c $(abspath $(TRACE_DIR))/rtl_hashes.txt > $(abspath $(TRACE_DIR))/rtl_changed.txt 2>&1 \
+		|| { echo "FAIL trace-compare: the RTL has changed since synthesis"; sed 's/^/  /' $(abspath $(TRACE_DIR))/rtl_changed.txt; exit 1; }
+
 	@echo "trace-compare of $(TRACE_IHP), $(SKY130)/synth/$(DESIGN_NAME).v and the RTL, $(words $(TRACE_RUNS)) runs, $(GATES_THREADS) at a time"
-	@rm -f $(TRACE_DIR)/*.log $(TRACE_DIR)/*.status
 	@for build in ihp sky130 rtl; do for run in $(TRACE_RUNS); do echo "$$run $$build"; done; done \
 		| xargs -P $(GATES_THREADS) -L 1 bash -c '$(TRACE_JOB)' trace
 	@failed=""; for run in $(TRACE_RUNS); do \
