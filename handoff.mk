@@ -69,7 +69,9 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF_VIEW
 	  || { cat $(HANDOFF_LOG)/liberty_$*.log; echo "FAIL handoff: the $* view was not read back"; rm -f $@; exit 1; }
 	cat $(HANDOFF_LOG)/liberty_$*.log
 
+# The manifest names the RTL commit that synthesis read, from its run record.
 $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff_manifest.py
-	python3 flow/handoff_manifest.py $(HANDOFF) $(FINAL_DB) > $@.part || { rm -f $@.part; exit 1; }
+	$(call gates_rtl_inputs,$(IHP)/synth/run.json) > $(HANDOFF_LOG)/rtl_inputs.txt
+	python3 flow/handoff_manifest.py $(HANDOFF) $(FINAL_DB) $(HANDOFF_LOG)/rtl_inputs.txt > $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
 	@echo "handoff: $(words $(HANDOFF_FILES)) files listed in $@"

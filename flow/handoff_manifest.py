@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Writes the manifest of the hand-off folder: each file, what it is, its corner or mode, its sha256.
 
-  handoff_manifest.py HANDOFF_DIR LAYOUT_DB > MANIFEST.rst
+  handoff_manifest.py HANDOFF_DIR LAYOUT_DB RTL_INPUTS > MANIFEST.rst
 
-Fails on a listed file that is missing or empty, and on a file in the folder that is not listed.
+RTL_INPUTS holds a line "path sha256" for each RTL file that synthesis read. Fails on a listed
+file that is missing or empty, on a file in the folder that is not listed, and on an empty
+RTL_INPUTS.
 """
 import hashlib
 import pathlib
@@ -40,6 +42,18 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
+def rtl_commit(inputs):
+    """The newest commit whose RTL files all have the contents that synthesis read, or None."""
+    for commit in git("log", "-100", "--format=%h", "--", "rtl").split():
+        for path, digest in inputs:
+            shown = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
+            if shown.returncode or hashlib.sha256(shown.stdout).hexdigest() != digest:
+                break
+        else:
+            return commit
+    return None
+
+
 def figures(path):
     found = {}
     for line in path.read_text().splitlines():
@@ -48,8 +62,11 @@ def figures(path):
     return found
 
 
-def main(folder, database):
+def main(folder, database, rtl_inputs):
     problems = []
+    inputs = [line.split() for line in rtl_inputs.read_text().splitlines() if line.strip()]
+    if not inputs or any(len(entry) != 2 for entry in inputs):
+        problems.append(f"no RTL inputs of synthesis in {rtl_inputs}")
     rows = []
     for name, what, scope in FILES:
         path = folder / name
@@ -72,15 +89,21 @@ def main(folder, database):
             print(f"FAIL handoff manifest: {problem}", file=sys.stderr)
         return 1
 
-    dirty = git("status", "--porcelain", "--", "rtl", "flow", "constraints")
+    commit = rtl_commit(inputs)
+    changed = [path for path, digest in inputs
+               if not pathlib.Path(path).is_file() or sha256(path) != digest]
+    if commit is None:
+        rtl = "RTL found in no commit (synthesized from uncommitted changes)"
+    else:
+        rtl = f"RTL {commit}"
+    if changed:
+        rtl += f"; the checkout's RTL differs in {len(changed)} files"
     lines = [
         "KSE hand-off",
         "============",
         "",
-        f"Written by flow/handoff_manifest.py from ``{database}``"
-        f" (sha256 {sha256(database)[:16]}), repository {git('rev-parse', '--short', 'HEAD')}"
-        f"{' with changes in rtl, flow or constraints' if dirty else ''},"
-        f" RTL {git('log', '-1', '--format=%h', '--', 'rtl')}.",
+        f"Written by flow/handoff_manifest.py from ``{database}`` (sha256 {sha256(database)[:16]}),"
+        f" {rtl}, repository {git('rev-parse', '--short', 'HEAD')}.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -113,6 +136,6 @@ def main(folder, database):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
-    sys.exit(main(pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])))
+    sys.exit(main(*(pathlib.Path(argument) for argument in sys.argv[1:])))
