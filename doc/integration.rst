@@ -6,10 +6,9 @@ chip as a macro, fed from the chip's TopMetal2 power straps, and clocked by
 the core clock ``clk`` and the ring clock ``ring_clk``. This note tells the
 chip's team what the block needs from the top and what it delivers.
 
-Figures below come from the layout of RTL 5e4fc61 (8 lanes), routed and
-closed on 22 December, unless a row names another run. The outline, pins,
-straps and timing views are read from that layout's hand-off views
-(``make handoff``).
+Figures below come from layout-7 (RTL b310369, 8 lanes) unless the text
+names another run. The outline, pins, straps and timing figures are read
+from that layout's hand-off views (``make handoff``).
 
 Outline and layers
 ------------------
