@@ -307,6 +307,11 @@ Notes on using them:
   extraction whose capacitance unit is scaled, by 1.12 for max RC and 0.88
   for min RC (``*C_UNIT 1.12 PF``), as sign-off does. Resistance is nominal
   in both.
+- The SPEF files hold the antenna diodes' pins. Read with ``kse.v``, which
+  has no diodes, the static timer warns of each of them (about 10,600
+  warnings) and still annotates every driver. ``kse_pg.v`` has the diodes.
+  Read so in OpenSTA, layout-7 gave -0.238 ns of setup and +0.265 ns of hold
+  at the slow corner in functional mode.
 - Both SDC files source the sign-off command's helper for
   ``at_mean_arrival``, from its installed place. A tool without it must
   replace those lines by the clock and a reference pin of its own.
@@ -320,4 +325,5 @@ Open points
   by 0.242 ns at the slow corner, where the flow's own nominal extraction
   gave +0.291 ns. This must be mended before release.
 - The IR figure and the power are from layout-4. Both must be read again on
-  the current layout, once its feed points are regenerated.
+  layout-7, whose feed points are regenerated (512 on ``VDD``, 491 on
+  ``VSS``).
