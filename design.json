@@ -100,7 +100,7 @@
   },
   "goal": {
     "figure": "bench_line_cycles",
-    "claimed": 8448
+    "claimed": 12288
   },
   "lineage": {
     "kind": "own",
