@@ -35,9 +35,12 @@ only cell library. The reference netlist and all traces are build products and a
 Result
 ------
 
-All 12 runs are identical in the three builds, at RTL b310369 on layout-7. The 12 runs took 6 min
-20 s, four single-thread simulations at a time, while a sign-off run shared the machine. The same
-runs against the synthesized IHP netlist took 3 min 53 s.
+All 12 runs are identical in the three builds, at RTL b310369 on layout-7, in a clean copy of
+commit 09161a4 (testbench and cases included). The 12 runs took 5 min 56 s, four single-thread
+simulations at a time, while a sign-off run shared the machine. The same runs against the
+synthesized IHP netlist took 3 min 53 s. A second run on layout-7, with the errors run waiting
+64,000 cycles instead of 45,000 before ``CTRL.clear`` (a testbench change then in progress), was
+also identical in all 12 runs (109,681 events in errors).
 
 .. list-table::
    :header-rows: 1
@@ -53,22 +56,22 @@ runs against the synthesized IHP netlist took 3 min 53 s.
      - 42,854
      - 7,168
      - 34,972
-     - 65
-     - 28
-     - 10
+     - 56
+     - 27
+     - 5
    * - stalls
      - 52,467
      - 7,168
      - 44,709
-     - 67
-     - 29
-     - 9
+     - 77
+     - 32
+     - 8
    * - reset_core
      - 60,402
      - 3,077
      - 56,758
-     - 66
-     - 35
+     - 65
+     - 31
      - 9
    * - reset_ring
      - 1,307
@@ -82,57 +85,57 @@ runs against the synthesized IHP netlist took 3 min 53 s.
      - 0
      - 6,303
      - 8
-     - 4
-     - 4
+     - 5
+     - 1
    * - errors
-     - 109,681
+     - 107,043
      - 6,144
-     - 102,040
-     - 125
-     - 60
-     - 18
+     - 99,264
+     - 110
+     - 58
+     - 11
    * - edges
      - 100,273
      - 9,256
      - 89,849
-     - 116
-     - 57
-     - 16
+     - 137
+     - 62
+     - 13
    * - swap
      - 122,919
      - 16,408
      - 103,541
-     - 143
-     - 67
-     - 18
+     - 132
+     - 60
+     - 10
    * - frames
      - 97,080
      - 9,216
      - 85,723
-     - 174
-     - 60
-     - 13
+     - 155
+     - 52
+     - 9
    * - cal_twice
      - 79,188
      - 4,096
      - 73,700
-     - 89
-     - 48
-     - 12
+     - 100
+     - 40
+     - 10
    * - short_reset
      - 7,087
      - 0
      - 7,085
-     - 9
-     - 6
-     - 2
+     - 8
+     - 5
+     - 1
    * - extremes
      - 36,016
      - 5,120
      - 30,604
-     - 62
-     - 26
-     - 6
+     - 57
+     - 21
+     - 4
 
 CI runs the workload alone, after routing.
 
