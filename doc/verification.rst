@@ -296,13 +296,16 @@ commands are in tools/sim_gates.mk.
        edge of ``ring_clk``.
      - about 2 s
    * - ``trace-compare``
-     - The bench runs of ``TRACE_RUNS`` (``workload`` by default) on the
-       RTL, the IHP netlist and the sky130 netlist. A monitor beside the
+     - Every bench run of design.json (or those of ``TRACE_RUNS``; CI runs
+       ``workload``) on the RTL, the final IHP netlist of the layout (the
+       synthesized one with ``TRACE_NETLIST=synth``) and the sky130
+       reference netlist, synthesized at ss, 1.60 V, 100 C. Scan inputs are
+       held low. A monitor beside the
        bench (tests/gatelevel/kse_trace_top.sv) prints every output beat,
        every change of ``s_axis_tready`` and ``irq`` with its core cycle,
        and every change of the ring output with its ring cycle. The three
        traces must be identical and every run must end with ``BENCH PASS``.
-     - 20 to 30 s a run
+     - 6 minutes for the 12 runs, four simulations at a time (runs/trace_compare.rst)
    * - ``scan-flush``
      - The netlist of the latest layout database (``eco``, ``route``,
        ``cts`` or ``place``, or ``SCAN_STAGE``) in shift mode, with
