@@ -22,7 +22,7 @@ module kse_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS = 3.17;
 
-  // A solve and a calibration triple together stay under 100,000 cycles, and
+  // A solve and a calibration triple together take about 106,000 cycles, and
   // the input may wait for both.
   localparam int QUIET_LIMIT = 250000;
   localparam int RUN_LIMIT = 1500000;
@@ -995,12 +995,12 @@ module kse_tb;
     end
 
     // CTRL.clear after a triple: the solve that line 14 starts has no triple.
-    // A triple takes 36,960 cycles, so 45,000 leave a fifth in hand.
+    // A triple takes 53,250 cycles, so 64,000 leave a fifth in hand.
     reset_core();
     u_sink.start(0, 1'b0);
     send_lines(10, 3, 1'b1);
     wait_input(3000, "ACS lines 10 to 12");
-    repeat (45000) @(posedge clk);
+    repeat (64000) @(posedge clk);
     write_register(CTRL, 32'h3);
     send_lines(14, 1, 1'b0);
     wait_input(QUIET_LIMIT, "line 14 after CTRL.clear");
