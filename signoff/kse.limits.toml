@@ -74,7 +74,12 @@ output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_2"
 load_ff = 25
 
-# sustained synthesis: one missing line in 8 x ceil(256/12) x 48 cycles
+# sustained synthesis at LANES = 8: one missing line in 8 x ceil(256/8) x 48 cycles
 [[goal]]
 figure = "bench_line_cycles"
-max = 8448
+max = 12288
+
+# outline at 62% utilization of the core less the keep-out, for LANES = 8
+[[goal]]
+figure = "die_area_um2"
+max = 6000000
