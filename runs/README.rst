@@ -182,3 +182,53 @@ started.
      - 0
      - 6.979 mm2
      - signoff_full.rst
+   * - synth-2
+     - b310369
+     - IHP synthesis at 8 lanes, flat
+     - estimate -1.63
+     -
+     -
+     -
+     -
+     - 111,516 cells, 3.264 mm2
+     - freeze.rst
+   * - rtlprobe-1 to -3
+     - 5e4fc61 to b310369
+     - sign-off's rtl check alone on the placed DEF
+     -
+     -
+     -
+     -
+     -
+     - 5.982 mm2
+     - rtl_check.rst
+   * - layout-5
+     - 5e4fc61
+     - closing repairs, 8 lanes, new floorplan
+     - +0.508
+     - 0
+     - +0.089
+     - cleared
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
+   * - layout-7
+     - b310369
+     - closing repairs
+     - +0.291
+     - 0
+     - +0.070
+     - 253 tracks, cleared
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
+   * - full-4
+     - b310369
+     - whole make signoff on layout-7 (working checkout)
+     - +0.084
+     - 0
+     - +0.078
+     -
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
