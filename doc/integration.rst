@@ -110,11 +110,11 @@ at y = 150, 300, 450 um and so on, which gives 512 crossings on ``VDD`` and
 or wider apart, the analysis must be run again with the chip's positions.
 
 The specification allows the block 3% static drop on each rail, counted
-from the chip's straps. On layout-4 (12 lanes, a wider die) sign-off read
-0.073% on ``VDD`` (0.88 mV at 1.2 V) and 0.058% on ``VSS``, fed at 1,165
-crossings. That is about 2.4% and 1.9% of the allowance. The drop of the
+from the chip's straps. On layout-7 sign-off (run full-4) read 0.070% on
+``VDD`` (0.84 mV at 1.2 V) and 0.067% on ``VSS``, fed at those 1,003
+crossings. That is about 2.3% of the allowance on each rail. The drop of the
 chip's own grid down to TopMetal2 comes on top of it. The block drew
-105.8 mW in the workload on layout-4.
+94.2 mW in the workload on layout-7 (full-4).
 
 Clocks and resets
 -----------------
@@ -311,7 +311,8 @@ Notes on using them:
   has no diodes, the static timer warns of each of them (about 10,600
   warnings) and still annotates every driver. ``kse_pg.v`` has the diodes.
   Read so in OpenSTA, layout-7 gave -0.238 ns of setup and +0.265 ns of hold
-  at the slow corner in functional mode.
+  at the slow corner in functional mode, where sign-off's own extraction of
+  the same layout gives +0.084 ns (full-4). See the open points.
 - Both SDC files source the sign-off command's helper for
   ``at_mean_arrival``, from its installed place. A tool without it must
   replace those lines by the clock and a reference pin of its own.
@@ -319,11 +320,12 @@ Notes on using them:
 Open points
 -----------
 
-- The slow view's minimum period for ``clk`` is 9.170 ns, above the
-  8.928 ns clock. With the max-RC parasitics the block's worst internal
-  setup path (from ``u_ne_store.bank_second`` to ``u_solver.largest``) misses
-  by 0.242 ns at the slow corner, where the flow's own nominal extraction
-  gave +0.291 ns. This must be mended before release.
-- The IR figure and the power are from layout-4. Both must be read again on
-  layout-7, whose feed points are regenerated (512 on ``VDD``, 491 on
-  ``VSS``).
+- The hand-off extraction reads 2.3% more wire capacitance in total than
+  sign-off's extraction of the same layout (5.7% more on the median net),
+  although both use the kit's rule file and scale it by 1.12 for max RC. With
+  it the worst internal setup path at the slow corner (from
+  ``u_ne_store.bank_second`` to ``u_solver.largest``) misses by 0.242 ns and
+  the slow view's minimum period for ``clk`` is 9.170 ns, while sign-off
+  times the same path at +0.084 ns. The cause has not been found, so the
+  views are pessimistic by about 0.33 ns on that path. Sign-off's figures are
+  the block's timing.
