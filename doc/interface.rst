@@ -139,6 +139,48 @@ valid and a solve is queued or running (see the specification, line
 bookkeeping). Within a line it may also drop for a cycle or two while the
 window's write queue is full.
 
+The port's timing follows from the schedules alone, so a given input is
+always taken in the same cycles. For the workload case (ACS lines 10 to 12,
+then lines 14 to 26, offered with no gaps) the lines are taken as in the
+table, counted in core cycles from the last beat of the line before to the
+first beat, and from the first beat to the last. These figures are measured on
+the RTL: the model does not time the window's port. The testbench holds the
+design to them, so a change of the window reads or of the port's buffer must
+come with a new table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - wait before the first beat
+     - first to last beat
+     - why
+   * - 10
+     -
+     - 512
+     - one beat a cycle
+   * - 11, 12
+     - 7
+     - 512
+     - one beat a cycle, 6 idle cycles between lines
+   * - 14
+     - 7
+     - 545
+     - the triple of lines 10 to 12 starts, and its first row pairs take
+       window cycles
+   * - 16
+     - 105,004
+     - 581
+     - waits for the first set, then loads as line 13 is synthesized
+   * - 18
+     - 9
+     - 766
+     - loads during synthesis
+   * - 20 to 26
+     - 10,944, then 11,702
+     - 587
+     - each waits for a free slot and loads during synthesis
+
 The block counts the beats of a line. The line is accepted when beat n has
 coil n / 64, every beat has the line number and cal flag of the first beat,
 and ``s_axis_tlast`` is high on beat 511 and on no other. Otherwise the line is

@@ -65,11 +65,14 @@ A run is selected with ``+test=NAME``. The stall run also takes ``+seed=N``
      - covers
    * - ``workload``
      - Case ``workload``: calibration of lines 10 to 12, the solve, and missing
-       lines 13 to 25 from an input that never pauses. Prints
-       ``FIGURE line_cycles``, the longest interval between the last beats of
-       consecutive missing lines from the third line on, and the window
-       ``synthesis_from_ns`` to ``synthesis_to_ns`` for the power activity.
-     - R3, R6, R7 (first set used at once), S2; cycles of a missing line
+       lines 13 to 25 from an input that never pauses. Every input line must
+       wait and load for exactly the cycles that the interface gives for this
+       case (Input stream). Prints ``FIGURE line_cycles``, the longest
+       interval between the last beats of consecutive missing lines from the
+       third line on, and the window ``synthesis_from_ns`` to
+       ``synthesis_to_ns`` for the power activity.
+     - R3, R6, R7 (first set used at once), S2; cycles of a missing line;
+       input timing
    * - ``stalls``
      - Case ``workload`` with random output stalls, some of 100 to 355 cycles
        (longer than a pair, so the lanes must stop), one stall of 20,000

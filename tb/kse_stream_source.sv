@@ -10,6 +10,7 @@ module kse_stream_source (
   input  logic         s_axis_tready
 );
   localparam int BEATS = 65536;
+  localparam int LINES = 128;
 
   // {gap[15:0], 3'b0, tlast, tuser[11:0], tdata[127:0]} as in the case files
   logic [159:0] beats [BEATS];
@@ -26,6 +27,11 @@ module kse_stream_source (
   logic [31:0] random_state;
   logic [31:0] draw;
 
+  // edges at which the first and the last beat of each line of 512 were taken
+  int   cycle;
+  int   line_first [LINES];
+  int   line_last [LINES];
+
   initial begin
     s_axis_tdata = '0;
     s_axis_tuser = '0;
@@ -41,6 +47,7 @@ module kse_stream_source (
     ready_seen = 1'b0;
     skip_first_gap = 1'b0;
     random_state = 32'h1D872B41;
+    cycle = 0;
   end
 
   function automatic logic [31:0] next_random();
@@ -71,7 +78,12 @@ module kse_stream_source (
   // from a register, so its value now is the one that edge will see.
   always @(negedge clk) begin
     // the rising edge just passed
+    cycle++;
     if (s_axis_tvalid && ready_seen) begin
+      if (accepted / 512 < LINES && accepted % 512 == 0)
+        line_first[accepted / 512] = cycle;
+      if (accepted / 512 < LINES && accepted % 512 == 511)
+        line_last[accepted / 512] = cycle;
       accepted++;
       s_axis_tvalid = 1'b0;
       if (accepted < count)

@@ -564,6 +564,7 @@ module kse_tb;
 
     reset_both();
     run_case("workload", 1'b0);
+    check_workload_input();
     if (u_sink.lines < 4) begin
       fail($sformatf("workload: %0d missing lines came out, too few for a steady interval", u_sink.lines));
       return;
@@ -578,6 +579,27 @@ module kse_tb;
     $display("FIGURE line_cycles %0d", longest);
     $display("FIGURE synthesis_from_ns %0.1f", u_sink.first_beat_ns);
     $display("FIGURE synthesis_to_ns %0.1f", u_sink.last_line_ns);
+  endtask
+
+  // The input timing of the workload as the interface gives it: for each line, the
+  // cycles from the last beat of the line before to its first beat, and from its
+  // first beat to its last. Lines 10 to 12 take a beat every cycle, 14 loses cycles
+  // to the triple's reads of the window, 16 waits for the first set, and from 20 on
+  // a line waits for a slot and loads during synthesis.
+  localparam int WORKLOAD_WAIT [10] = '{0, 7, 7, 7, 105004, 9, 10944, 11702, 11702, 11702};
+  localparam int WORKLOAD_TAKEN [10] = '{512, 512, 512, 545, 581, 766, 587, 587, 587, 587};
+
+  task automatic check_workload_input();
+    int wait_cycles;
+    int taken;
+
+    for (int line = 0; line < 10; line++) begin
+      wait_cycles = line > 0 ? u_source.line_first[line] - u_source.line_last[line - 1] : 0;
+      taken = u_source.line_last[line] - u_source.line_first[line] + 1;
+      if (wait_cycles != WORKLOAD_WAIT[line] || taken != WORKLOAD_TAKEN[line])
+        fail($sformatf("workload: input line %0d after a wait of %0d cycles and taken in %0d, expected %0d and %0d",
+                       line, wait_cycles, taken, WORKLOAD_WAIT[line], WORKLOAD_TAKEN[line]));
+    end
   endtask
 
   // +test=stalls
