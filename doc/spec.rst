@@ -120,7 +120,10 @@ beats into one 8-sample write, so a line loads in 256 writes.
 Reads and writes share the single port of each macro. Reads take priority; a
 write that has waited 16 cycles is forced, and the aligner's two-window
 prefetch covers that cycle. During synthesis the reads use at most half of the
-cycles, so the input loses no bandwidth to them.
+cycles, and a write waits at most 16 cycles behind them. A line that loads
+during synthesis then takes somewhat more than its 512 beats (up to 587 cycles
+in the workload, as the interface's Input stream section tabulates), far inside
+the 12,288 cycles of a missing line.
 
 Slot rules
 ~~~~~~~~~~
