@@ -218,10 +218,10 @@ Runs that fail for a known reason are listed in tb/pending with the reason.
 Results
 -------
 
-When this table was made every run passed in Verilator and in the four-state simulator. The times
-below are Verilator's CPU seconds as sign-off builds the bench, on a shared
-machine, so they vary by about a third from run to run. They were taken
-under a load of about 12 on 15 cores.
+When this table was made (RTL b310369, testbench of commit 488e741) every run
+passed in Verilator. The times below are Verilator's CPU seconds as sign-off
+builds the bench, on a shared machine, so they vary by about a third from run
+to run. They were taken under a load of about 20 on 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -230,47 +230,47 @@ under a load of about 12 on 15 cores.
      - core cycles
      - seconds
    * - ``workload``
-     - 151,305
-     - 1.4
+     - 194,293
+     - 1.5
    * - ``stalls``
-     - 191,127
-     - 1.8
+     - 247,310
+     - 1.9
    * - ``reset_core``
-     - 211,444
-     - 2.0
+     - 255,552
+     - 2.1
    * - ``reset_ring``
      - 7,774
      - 0.1
    * - ``ring``
      - 32,915
-     - 0.3
+     - 0.2
    * - ``errors``
-     - 413,367
-     - 4.7
+     - 536,974
+     - 4.3
    * - ``edges``
-     - 371,506
+     - 468,675
      - 3.4
    * - ``swap``
-     - 394,679
-     - 5.7
+     - 521,354
+     - 3.6
    * - ``frames``
-     - 334,275
-     - 5.6
+     - 433,679
+     - 3.1
    * - ``cal_twice``
-     - 308,926
-     - 3.3
+     - 378,424
+     - 2.8
    * - ``short_reset``
      - 29,275
-     - 0.3
+     - 0.2
    * - ``extremes``
-     - 135,131
+     - 170,472
      - 1.3
    * - all
      -
-     - 29.9
+     - 24.5
 
-The workload gives ``line_cycles`` = 8,448, one missing line every
-8 x 22 x 48 cycles with no idle cycle between lines.
+The workload gives ``line_cycles`` = 12,288, one missing line every
+8 x 32 x 48 cycles at 8 lanes with no idle cycle between lines.
 
 Gate-level checks
 -----------------
