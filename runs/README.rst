@@ -232,3 +232,13 @@ started.
      - 0
      - 5.982 mm2
      - layout_7.rst
+   * - full-5
+     - b310369
+     - make signoff from a clean checkout of 77d23ad (release run)
+     - +0.084
+     - 0
+     - +0.078
+     -
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
