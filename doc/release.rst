@@ -56,7 +56,7 @@ What stays open
 - The hand-off extraction reads 2.3% more wire capacitance than sign-off's, so the timing views
   are pessimistic by about 0.33 ns on the worst path (doc/integration.rst, Open points).
 - The kit's strict antenna deck found no marker on layout-7, but its full deck with the extra
-  rules has not finished a run (one table was stopped by mistake, and three were still running
+  rules has not finished a run (one table was stopped by mistake, and others were still running
   at the release), so the extra rules are unchecked (runs/decks_extra.rst). Sign-off's own drc
   runs without them.
 - The setup margin at the slow corner is small (+0.084 ns), and the flow's own extraction reads

@@ -17,14 +17,14 @@ extra rules on, the density rules off (fill is the chip's) and the deck split in
 the script runs each rule table in a KLayout process of its own. By the release it had run
 for three hours and was not finished, so it does not count as passed:
 
-- 25 tables finished with no marker: activ, activfiller, cont, gatpoly, gatpolyfiller,
-  latchup, metal1, metalslits, nbulay, npnsubstratetie, nwell, pad, passiv, psd, pwellblock,
-  schottkydiode, solderbump, thickgateox, topmetal1, topmetal1filler, topmetal2filler,
-  topvia1, topvia2, and the two of the first part's start.
-- contbar did not run: its process was stopped by mistake at 22:00 while the processes of
+- 24 tables finished with no marker: activ, activfiller, cont, gatpoly, gatpolyfiller,
+  latchup, metal1, metaln, metalslits, nbulay, npnsubstratetie, nwell, pad, passiv, psd,
+  pwellblock, schottkydiode, solderbump, thickgateox, topmetal1, topmetal1filler,
+  topmetal2filler, topvia1 and topvia2.
+- contbar did not finish: its process was stopped by mistake at 22:00 while the processes of
   another run were being stopped, and the script reported it as an exception.
-- metaln, metalnfiller and the remaining extra rules were still running when the release
-  was cut.
+- metalnfiller and the deck's remaining extra rules were still running when the release was
+  cut.
 
 The deck must be run again whole, with no process stopped, before the extra rules can be
 called clean.
