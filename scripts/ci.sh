@@ -6,25 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log_dir=build/ci
-passed=0
-failed=0
-failed_steps=()
-
-run_step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -15 "$log_dir/$name.log" | sed 's/^/   | /'
-    fi
-}
+source scripts/steps.sh
 
 # function: lock, design, the testbench and its coverage on the RTL, then mutants once it passes
 run_step function signoff run signoff/kse.toml --only lock,design,bench,coverage --out build/signoff/ci-function -j "${NUM_CORES:-8}"

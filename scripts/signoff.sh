@@ -7,25 +7,8 @@ cd "$(dirname "$0")/.."
 log_dir=build/signoff-own
 mkdir -p "$log_dir"
 jobs=${NUM_CORES:-8}
-passed=0
-failed=0
-failed_steps=()
-
-run_step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    fi
-    tail -6 "$log_dir/$name.log" | sed 's/^/   | /'
-}
+show_passed_tail=1
+source scripts/steps.sh
 
 # sign-off command, with the IR feed points of this layout
 # --record renews runs/signoff.csv with this run's figures, to be committed with the run
