@@ -242,3 +242,13 @@ started.
      - 0
      - 5.982 mm2
      - signoff_full.rst
+   * - ci-3
+     - b310369
+     - the CI driver (scripts/ci.sh, 8 threads) on a clean checkout of c6d5a23: 18 passed, 0 failed in about 27 minutes
+     - +0.291 (flow)
+     - 0
+     - +0.070
+     -
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
