@@ -7,11 +7,13 @@ FINAL_DB := $(IHP)/eco/$(DESIGN_NAME).odb
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS_SDC := $(HANDOFF)/$(DESIGN_NAME)_func_views.sdc
-HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_pg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_pg.v
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+# The parasitics are extracted in OpenROAD, as at sign-off (flow/handoff_extract.tcl says why).
+EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc)
-HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) \
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
 	$(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_VIEWS_SDC)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
 
@@ -39,13 +41,21 @@ $(HANDOFF_VIEWS_SDC): constraints/$(DESIGN_NAME)_func.sdc
 	if grep -n set_driving_cell $@.part; then echo "FAIL handoff: set_driving_cell left in $@"; rm $@.part; exit 1; fi
 	mv $@.part $@
 
-# Abstract, netlist with supply pins and parasitics, then the abstract read back
+# Parasitics of the final DEF at both corners
+$(HANDOFF_SPEF) &: $(FINAL_DB) flow/handoff_extract.tcl
+	rm -f $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_LOG)
+	DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def HANDOFF=$(HANDOFF) HANDOFF_LOG=$(HANDOFF_LOG) $(EXTRACTOR) flow/handoff_extract.tcl \
+	  > $(HANDOFF_LOG)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOG)/extract.log; rm -f $(HANDOFF_SPEF); exit 1; }
+	rm -f $(HANDOFF_LOG)/$(DESIGN_NAME)_nominal.spef
+	grep "^handoff:" $(HANDOFF_LOG)/extract.log
+
+# Abstract and netlist with supply pins, then the abstract read back
 $(HANDOFF_LAYOUT) &: $(FINAL_DB) flow/handoff_views.tcl flow/handoff_check.tcl $(HANDOFF_SCRIPTS)
 	rm -f $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_LOG)
 	LAYOUT_DB=$(FINAL_DB) HANDOFF=$(HANDOFF) HANDOFF_LOG=$(HANDOFF_LOG) $(LAYOUT) flow/handoff_views.tcl \
 	  > $(HANDOFF_LOG)/views.log 2>&1 || { tail -20 $(HANDOFF_LOG)/views.log; rm -f $(HANDOFF_LAYOUT); exit 1; }
-	rm -f $(HANDOFF_LOG)/$(DESIGN_NAME)_nominal.spef
 	grep "^handoff:" $(HANDOFF_LOG)/views.log
 	LEF_FILE=$(HANDOFF)/$(DESIGN_NAME).lef PORTS=$(HANDOFF_LOG)/ports.txt $(LAYOUT) flow/handoff_check.tcl \
 	  > $(HANDOFF_LOG)/abstract_check.log 2>&1 \

@@ -303,16 +303,17 @@ Notes on using them:
   ports carry no arcs in the views. There are no views of the shift mode.
   For scan timing at the chip, use the netlist with the SPEF and
   ``kse_shift.sdc``.
-- The kit's extraction rules are nominal only. The SPEF files are one
-  extraction whose capacitance unit is scaled, by 1.12 for max RC and 0.88
-  for min RC (``*C_UNIT 1.12 PF``), as sign-off does. Resistance is nominal
-  in both.
+- The SPEF files come from OpenROAD's ``extract_parasitics``, the extractor
+  that sign-off uses, with the kit's rules. The rules are nominal only, so
+  the files are one extraction whose capacitance unit is scaled, by 1.12 for
+  max RC and 0.88 for min RC (``*C_UNIT 1.12 PF``), as sign-off does.
+  Resistance is nominal in both.
 - The SPEF files hold the antenna diodes' pins. Read with ``kse.v``, which
-  has no diodes, the static timer warns of each of them (about 10,600
-  warnings) and still annotates every driver. ``kse_pg.v`` has the diodes.
-  Read so in OpenSTA, layout-7 gave -0.238 ns of setup and +0.265 ns of hold
-  at the slow corner in functional mode, where sign-off's own extraction of
-  the same layout gives +0.084 ns (full-4). See the open points.
+  has no diodes, the static timer warns of each of them and still annotates
+  every driver. ``kse_pg.v`` has the diodes. Read with ``kse_pg.v`` in
+  OpenSTA, the slow SPEF and ``kse_func.sdc`` give +0.084 ns of setup and
+  +0.276 ns of hold at the slow corner (run handoff-2), the same setup as
+  sign-off's (full-5).
 - Both SDC files source the sign-off command's helper for
   ``at_mean_arrival``, from its installed place. A tool without it must
   replace those lines by the clock and a reference pin of its own.
@@ -320,12 +321,7 @@ Notes on using them:
 Open points
 -----------
 
-- The hand-off extraction reads 2.3% more wire capacitance in total than
-  sign-off's extraction of the same layout (5.7% more on the median net),
-  although both use the kit's rule file and scale it by 1.12 for max RC. With
-  it the worst internal setup path at the slow corner (from
-  ``u_ne_store.bank_second`` to ``u_solver.largest``) misses by 0.242 ns and
-  the slow view's minimum period for ``clk`` is 9.170 ns, while sign-off
-  times the same path at +0.084 ns. The cause has not been found, so the
-  views are pessimistic by about 0.33 ns on that path. Sign-off's figures are
-  the block's timing.
+- None on the views. Until handoff-2 the SPEF came from the router's own
+  extractor, which reads 2.3% more wire capacitance than sign-off's on the
+  same layout. The slow view then gave a minimum period of 9.170 ns for
+  ``clk``; it is now 8.849 ns (runs/handoff_extraction.rst).

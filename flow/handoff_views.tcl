@@ -1,4 +1,5 @@
-# Hand-off views of the final layout: LEF abstract, netlist with supply pins, parasitics at both corners
+# Hand-off views of the final layout: LEF abstract and netlist with supply pins
+# (the parasitics come from flow/handoff_extract.tcl)
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -103,61 +104,3 @@ puts "handoff: abstract with $cuts obstructions cut around the keep-out on [join
 # because they are devices of the layout.
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${top}_pg.v
 
-# Parasitics
-# Every layer takes the resistance that the technology LEF states, as sign-off's extraction does,
-# because the flow's wire settings changed the database's values for Metal1 to Metal5.
-set channel [open $platform/lef/sg13g2_tech.lef]
-set text [read $channel]
-close $channel
-regsub -all -line {\s*#.*$} $text "" text
-set stated {}
-foreach {body name} [regexp -all -inline {\nLAYER (\w+)\n.*?\nEND \1\n} $text] {
-  if {[regexp {\n\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $body -> ohms]} {
-    set layer [$tech findLayer $name]
-    if {$layer ne "NULL"} {
-      $layer setResistance $ohms
-      lappend stated $name
-    }
-  }
-}
-foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
-  if {$name ni $stated} {
-    error "handoff: the technology LEF states no resistance for $name"
-  }
-}
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $scratch/${top}_nominal.spef
-
-# The kit's rules are nominal only. As at sign-off, max RC for the slow corner and min RC for the
-# fast one scale every capacitance by the spread of the kit's other rule sets, through the unit line.
-set spreads {slow 1.12 fast 0.88}
-dict for {corner scale} $spreads {
-  set source [open $scratch/${top}_nominal.spef]
-  set target [open $out/${top}_$corner.spef.part w]
-  set unit_found 0
-  while {[gets $source line] >= 0} {
-    if {[string match "*D_NET*" $line]} {
-      puts $target $line
-      break
-    }
-    if {!$unit_found && [regexp {^\*C_UNIT 1 PF\s*$} $line]} {
-      set line "*C_UNIT $scale PF"
-      set unit_found 1
-    }
-    # The layout is flat, so a divider in a name would be read as a level of hierarchy.
-    if {[regexp {^\*\d+ \S*[^\\\s]/} $line]} {
-      error "handoff: a name in the SPEF holds the divider: $line"
-    }
-    puts $target $line
-  }
-  if {!$unit_found} {
-    error "handoff: no '*C_UNIT 1 PF' line in the SPEF header"
-  }
-  chan copy $source $target
-  close $source
-  close $target
-  file rename -force $out/${top}_$corner.spef.part $out/${top}_$corner.spef
-  puts "handoff: $corner parasitics, capacitance x $scale"
-}

@@ -252,3 +252,23 @@ started.
      - 0
      - 5.982 mm2
      - layout_7.rst
+   * - rcx-1
+     - b310369
+     - one nominal extraction of the full-5 layout by each extractor: the router's 1077.891 pF, OpenROAD's 1053.714 pF, equal to sign-off's
+     -
+     -
+     -
+     -
+     -
+     - 5.982 mm2
+     - handoff_extraction.rst
+   * - handoff-2
+     - b310369
+     - make handoff (4 threads) with the parasitics extracted in OpenROAD: slow view's clk minimum period 8.849 ns; OpenSTA on the hand-off files +0.084 setup, +0.276 hold at slow
+     - +0.084
+     -
+     - +0.276 (slow)
+     -
+     -
+     - 5.982 mm2
+     - handoff_extraction.rst
