@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Run the mutant proofs and their controls with SymbiYosys and print a verdict for each."""
+
+import argparse
+import concurrent.futures
+import pathlib
+import subprocess
+import sys
+import time
+
+# sby file, task, what it shows. The longest job goes first.
+JOBS = [
+    ("out", "control", "control 29, bit 1 of pending_next set on every load"),
+    ("fp_add", "proof_3", "proof 9, kse_fp_add at 3 stages equals its mutant"),
+    ("fp_add", "proof_4", "proof 9, kse_fp_add at 4 stages equals its mutant"),
+    ("fp_add", "control_3", "control 9, smaller operand's significand changed, 3 stages"),
+    ("fp_add", "control_4", "control 9, smaller operand's significand changed, 4 stages"),
+    ("axis_in", "proof", "proof 13, kse_axis_in equals its mutant"),
+    ("axis_in", "control", "control 13, line_end dropped from the same condition"),
+    ("out", "proof", "proof 29, kse_out equals its mutant as its scheduler reads it"),
+    ("seq", "proof", "proof 104, kse_seq equals its mutant"),
+    ("seq", "control", "control 104, loading without reset"),
+    ("lane_round", "proof", "proof 14, kse_lane_round equals its mutant within the bound"),
+    ("lane_round", "control", "control 14, bit 36 stuck at 1 instead of bit 37"),
+    ("line_rules", "proof", "proof of the line rules in the top"),
+    ("line_rules", "control_grant", "control of the grant rule, line_req inverted"),
+    ("line_rules", "control_end", "control of the line end rule, beat_final on every beat but 511"),
+]
+
+# Each sby job runs a base case and an induction solver, so two jobs fill four threads.
+PARALLEL = 2
+WALL_LIMIT = 600
+
+
+def run(job, build):
+    script, task, title = job
+    prefix = build / script
+    workdir = pathlib.Path(f"{prefix}_{task}")
+    start = time.monotonic()
+    try:
+        subprocess.run(["sby", "-f", "--prefix", str(prefix), f"tests/formal/{script}.sby", task],
+                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=WALL_LIMIT)
+    except subprocess.TimeoutExpired:
+        return job, False, f"no answer after {WALL_LIMIT} s", time.monotonic() - start
+    except OSError as error:
+        return job, False, f"sby did not start: {error}", time.monotonic() - start
+    seconds = time.monotonic() - start
+
+    status_file = workdir / "status"
+    log_file = workdir / "logfile.txt"
+    if not status_file.exists() or not log_file.exists():
+        return job, False, "no status from sby", seconds
+    status = status_file.read_text().split()[0]
+    log = log_file.read_text()
+
+    if task.startswith("proof"):
+        return job, status == "PASS", status, seconds
+
+    # A control passes only on a trace from reset that breaks the goal, which sby reports as FAIL.
+    found = status == "FAIL" and "failed assertion formal_check.goal" in log
+    return job, found, f"{status}, goal broken" if found else status, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+    args.build.mkdir(parents=True, exist_ok=True)
+
+    start = time.monotonic()
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=PARALLEL) as pool:
+        for job, passed, detail, seconds in pool.map(lambda job: run(job, args.build), JOBS):
+            failed += not passed
+            print(f"{'PASS' if passed else 'FAIL'} {job[2]} ({job[0]}.sby {job[1]}: {detail}, {seconds:.1f} s)",
+                  flush=True)
+
+    print(f"{len(JOBS) - failed} passed, {failed} failed")
+    print(f"mutant proofs took {time.monotonic() - start:.0f} s")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
