@@ -1,0 +1,110 @@
+Mutant proofs
+=============
+
+The release run's mutant check left five survivors: 9, 13, 14 and 29 in the draw over all
+modules and 104 in control logic. Each now has a proof that can be rerun with
+``make mutant-proofs`` (formal.mk, to be included from the Makefile), though that of 14 rests
+on an input bound that nothing checks. The mutant is never committed. ``tests/formal/mutate.py``
+applies the change of the survivor's row to a copy of the RTL file under
+``build/formal/mutants``, with the module renamed, and stops if the line it edits is not found
+exactly once. A miter places that copy beside the module from ``rtl/``, drives both
+with the same free inputs and asserts that their outputs agree. SymbiYosys proves it by
+k-induction (smtbmc with Yices) from a start of zeros, with the reset asserted in the first
+cycle. The RTL is read without its own assertions, as the mutant check reads it.
+
+Where the induction needed more than output equality, lemmas are asserted in the same run, so
+each of them is proved along with the goal: the two copies hold the same registers, and
+invariants of the original such as the beat count of the input port. Assumptions on the module's
+inputs are named below, with what checks them.
+
+Every proof has a control, a change that is not equivalent, run by the same script with only
+the mutant file swapped and the lemmas taken out. A control passes only when sby reports a trace
+from reset on which the outputs differ. The target prints one line per proof and per control
+and exits 1 if any proof is undecided or fails or any control holds. It was seen to do so once,
+with the mutant of 13 replaced by its control:
+
+::
+
+   FAIL proof 13, kse_axis_in equals its mutant (axis_in.sby proof: FAIL, 1.8 s)
+   14 passed, 1 failed
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - proved
+     - assumptions, and what checks them
+     - control that failed
+   * - 9, ``kse_fp_add``, significand of a zero larger operand 0x080000
+     - Outputs equal at 3 and 4 stages (``fp_add.sby``).
+     - None.
+     - The same constant on the smaller operand: the sums differ in step 3 (3 stages) and
+       step 4 (4 stages).
+   * - 13, ``kse_axis_in``, ``main_valid`` dropped from the end of ``DRAIN``
+     - Outputs equal (``axis_in.sby``), with 15 lemmas on the beat bookkeeping. In a line the
+       port count equals the beats taken plus those held, and once the last beat was taken it is
+       the newest entry, so ``pop_done`` finds both entries empty.
+     - ``line_grant`` only while the port is in ``REQUEST``. Proved in the top
+       (``line_rules.sby``), and the port's RTL asserts it too.
+     - ``line_end`` dropped from the same condition: ``line_req`` rises early, in step 8.
+   * - 29, ``kse_out``, bit 0 of ``pending_next`` set on every load
+     - Outputs equal with the scheduler loading the chains as in the top (``out.sby``), where
+       ``chain_empty_next`` must agree only in the bit that the scheduler reads. The lemmas say
+       that the scheduler never has a rounding item right behind the second rounding item of a
+       pair, and that the output's registers match.
+     - None on the inputs. The reading of ``chain_empty_next`` (it goes to ``kse_sched`` alone,
+       which uses it only in ``stall_next``) is taken from the RTL text, not proved.
+     - Bit 1 set instead: ``chain_empty_next[1]`` differs in a cycle where the scheduler reads
+       it, 104 cycles from reset (found by ABC's BMC).
+   * - 14, ``kse_lane_round``, bit 37 stuck at 1 in ``fits``
+     - Result equal for every shift, for accumulator values of magnitude below 1.5 x 2^36
+       (``lane_round.sby``).
+     - The bound of the Synthesis schedule section of the specification: 48 products, each
+       part below 2^31. Nothing checks it.
+     - Bit 36 instead: the results differ within the bound.
+   * - 104 (control draw), ``kse_seq``, ``last_planned`` without reset
+     - Outputs equal from any start value of ``last_planned`` (``seq.sby``), with the two copies'
+       registers equal and ``last_planned`` equal while a line loads.
+     - ``line_end`` only while ``loading``. Proved in the top (``line_rules.sby``), and the
+       sequencer's RTL asserts it too.
+     - ``loading`` without reset: ``status[0]`` differs in step 1.
+
+The two rules of the line hand-over are proved in ``kse`` itself, with every block other than
+the input port, the sequencer and the reset synchronizer cut out and its outputs left free. Their
+controls fail too: ``line_req`` inverted breaks the grant rule in step 2, and ``beat_final`` on
+every beat but 511 breaks the line-end rule in step 8. Because the port and the sequencer with
+the mutant behave as the originals for as long as the rule holds, a rule proved on the original
+top also holds with the mutant in place.
+
+Without their lemmas, the inductions of 13 and 29 are undecided. Without its assumption, 104
+fails in step 1, and 14 fails without the bound. So the assumptions are needed, and the lemmas
+carry the proofs.
+
+Modelling
+---------
+
+``kse_out`` runs on a clock gate, which the proof holds open. A lemma on the previous cycle
+shows that a cycle in which the real gate would stop changes no register, so the open gate gives
+the same trace. We take the lost reset of 104 to leave a plain flip-flop on the clock, so the
+copy moves ``last_planned`` to a block without reset, and its start value is left free. The
+scheduler in the proof of 29 takes its other inputs free, and so do the port and the sequencer
+from the cut blocks in the rule proofs, which covers every behaviour of the real blocks.
+
+Times
+-----
+
+The whole target took 92 s at four threads (two sby jobs at a time). The control of 29 took
+92 s of it, because the scheduler needs 104 cycles to bring the first rounding item to stage 8.
+Every other job took between 1 and 17 s, the longest being the proof of 13.
+
+Open points
+-----------
+
+- The bound behind 14 is not checked. A proof would need the scheduler's replace and rounding
+  items together with the lane's accumulator, and was not tried.
+- For 29, that the scheduler is the only reader of ``chain_empty_next`` rests on reading the RTL.
+- The mutant record of the release run calls the control survivor 105, while the draw numbers
+  it 104.
