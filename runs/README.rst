@@ -242,6 +242,16 @@ started.
      - 0
      - 5.982 mm2
      - signoff_full.rst
+   * - release-1
+     - b310369
+     - signoff run --release (8 threads) on a clean checkout of v1.0 (c6d5a23): SIGNOFF PASS, 30 checks with the release bars
+     - +0.084
+     - 0
+     - +0.078
+     -
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
    * - ci-3
      - b310369
      - the CI driver (scripts/ci.sh, 8 threads) on a clean checkout of c6d5a23: 18 passed, 0 failed in about 27 minutes

@@ -116,3 +116,65 @@ corners, equivalence (59 s), scan flush, the four-state reset check, the trace c
    * - verdict
      - FAIL (lock, goals), mutants open
      - PASS
+
+release-1: the release bars
+---------------------------
+
+release-1 is ``signoff run signoff/kse.toml --release --out build/signoff/release -j 8`` at
+8 threads, in a clean checkout of the tag v1.0 (commit c6d5a23), on the build folder of full-5.
+Nothing between 77d23ad and c6d5a23 touches the RTL, constraints or flow, so every stage was up
+to date and the layout is layout-7 (the same final DEF). With ``--release`` an open item fails,
+the decks leave out the kit's extra rules at this size, and the main figures must lie within
+2% of runs/signoff.csv (the record check, which full-5 wrote). It took 59 minutes.
+
+::
+
+   PASS  slack        39 of 39 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 2722 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          12 of 12 items passed, 2864 s
+   PASS  rtl          7 of 7 items passed, 3222 s
+           note: not a full proof: 669 of 33432 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 3278 s
+   PASS  ir           2 of 2 items passed, 3565 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-5
+     - release-1
+   * - setup slack, func, slow (ns)
+     - +0.084
+     - +0.084
+   * - hold slack, fast (ns)
+     - +0.078 (shift), +0.086 (func)
+     - +0.078 (shift), +0.086 (func)
+   * - power (mW, workload)
+     - 94.2
+     - 94.2
+   * - static IR drop, VDD (%)
+     - 0.070
+     - 0.070
+   * - clock skew (ns)
+     - 0.253
+     - 0.253
+   * - coverage, lines and branches (%)
+     - 99.4, 97.8
+     - 99.4, 97.8
+   * - mutants, all and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - line cycles (workload)
+     - 12,288
+     - 12,288
+   * - verdict
+     - PASS, 29 checks
+     - PASS with the release bars, 30 checks (record included)
+
+The survivors are those of full-5 (runs/mutants.rst). The control survivor, ``last_planned``
+never reset, is number 104 in full-5's table and 105 in this run's, after the mutant that the
+rule sets aside was drawn again. The kit's extra DRC rules are not part of
+either run; runs/decks_extra.rst gives their state.
