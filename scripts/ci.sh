@@ -33,6 +33,7 @@ run_step trace-compare make trace-compare TRACE_RUNS=workload
 run_step layout make check-layout
 run_step clocks make check-clocks
 run_step equivalence make equiv
+run_step handoff make handoff
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
