@@ -10,14 +10,14 @@ import time
 
 # sby file, task, what it shows. The longest job goes first.
 JOBS = [
-    ("out", "control", "control 29, bit 1 of pending_next set on every load"),
+    ("out", "control", "control 29, bit 1 of pending_next set on every load, steady stream"),
     ("fp_add", "proof_3", "proof 9, kse_fp_add at 3 stages equals its mutant"),
     ("fp_add", "proof_4", "proof 9, kse_fp_add at 4 stages equals its mutant"),
     ("fp_add", "control_3", "control 9, smaller operand's significand changed, 3 stages"),
     ("fp_add", "control_4", "control 9, smaller operand's significand changed, 4 stages"),
     ("axis_in", "proof", "proof 13, kse_axis_in equals its mutant"),
     ("axis_in", "control", "control 13, line_end dropped from the same condition"),
-    ("out", "proof", "proof 29, kse_out equals its mutant as its scheduler reads it"),
+    ("out", "proof", "proof 29, kse_sched with kse_out equals them with its mutant"),
     ("seq", "proof", "proof 104, kse_seq equals its mutant"),
     ("seq", "control", "control 104, loading without reset"),
     ("lane_round", "proof", "proof 14, kse_lane_round equals its mutant within the bound"),
