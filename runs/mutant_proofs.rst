@@ -18,7 +18,8 @@ invariants of the original such as the beat count of the input port. Assumptions
 inputs are named below, with what checks them.
 
 Every proof has a control, a change that is not equivalent, run by the same script with only
-the mutant file swapped and the lemmas taken out. A control passes only when sby reports a trace
+the mutant file swapped and the lemmas taken out. The control of 29 also runs on ABC's BMC with
+a steady input stream, since its difference lies 105 cycles from reset. A control passes only when sby reports a trace
 from reset on which the outputs differ. The target prints one line per proof and per control
 and exits 1 if any proof is undecided or fails or any control holds. It was seen to do so once,
 with the mutant of 13 replaced by its control:
@@ -51,14 +52,13 @@ Results
        (``line_rules.sby``), and the port's RTL asserts it too.
      - ``line_end`` dropped from the same condition: ``line_req`` rises early, in step 8.
    * - 29, ``kse_out``, bit 0 of ``pending_next`` set on every load
-     - Outputs equal with the scheduler loading the chains as in the top (``out.sby``), where
-       ``chain_empty_next`` must agree only in the bit that the scheduler reads. The lemmas say
-       that the scheduler never has a rounding item right behind the second rounding item of a
-       pair, and that the output's registers match.
-     - None on the inputs. The reading of ``chain_empty_next`` (it goes to ``kse_sched`` alone,
-       which uses it only in ``stall_next``) is taken from the RTL text, not proved.
-     - Bit 1 set instead: ``chain_empty_next[1]`` differs in a cycle where the scheduler reads
-       it, 104 cycles from reset (found by ABC's BMC).
+     - ``kse_sched`` and ``kse_out`` wired as in the top, once with the mutant, agree at every
+       output of the pair (``out.sby``). Only ``chain_empty_next``, which runs between the two,
+       is left out. The lemmas say that both copies hold the same registers, that the scheduler
+       never has a rounding item right behind the second rounding item of a pair, and so that
+       the bit of ``chain_empty_next`` that the scheduler reads always agrees.
+     - None. That ``chain_empty_next`` goes nowhere else is taken from the top's wiring.
+     - Bit 1 set instead: the mutant's scheduler stalls 105 cycles from reset.
    * - 14, ``kse_lane_round``, bit 37 stuck at 1 in ``fits``
      - Result equal for every shift, for accumulator values of magnitude below 1.5 x 2^36
        (``lane_round.sby``).
@@ -90,21 +90,22 @@ Modelling
 shows that a cycle in which the real gate would stop changes no register, so the open gate gives
 the same trace. We take the lost reset of 104 to leave a plain flip-flop on the clock, so the
 copy moves ``last_planned`` to a block without reset, and its start value is left free. The
-scheduler in the proof of 29 takes its other inputs free, and so do the port and the sequencer
+schedulers in the proof of 29 take their other inputs free, and so do the port and the sequencer
 from the cut blocks in the rule proofs, which covers every behaviour of the real blocks.
 
 Times
 -----
 
-The whole target took 92 s at four threads (two sby jobs at a time). The control of 29 took
-92 s of it, because the scheduler needs 104 cycles to bring the first rounding item to stage 8.
-Every other job took between 1 and 17 s, the longest being the proof of 13.
+The whole target took 32 s at four threads (two sby jobs at a time). The longest jobs were
+the control of 29 (18 s), which needs 105 cycles for the first rounding item to reach stage 8
+and the stall, and the proof of 13 (11 s). Every other job took between 1 and 7 s.
 
 Open points
 -----------
 
 - The bound behind 14 is not checked. A proof would need the scheduler's replace and rounding
   items together with the lane's accumulator, and was not tried.
-- For 29, that the scheduler is the only reader of ``chain_empty_next`` rests on reading the RTL.
+- For 29, that ``chain_empty_next`` runs only from ``kse_out`` to ``kse_sched`` rests on reading
+  the top.
 - The mutant record of the release run calls the control survivor 105, while the draw numbers
   it 104.
