@@ -225,3 +225,4 @@ FORCE:
 include $(wildcard tools/sim_*.mk)
 include checks.mk
 include handoff.mk
+include formal.mk

@@ -1,10 +1,10 @@
 Mutant proofs
 =============
 
-The release run's mutant check left five survivors: 9, 13, 14 and 29 in the draw over all
-modules and 104 in control logic. Each now has a proof that can be rerun with
-``make mutant-proofs`` (formal.mk, to be included from the Makefile), though that of 14 rests
-on an input bound that nothing checks. The mutant is never committed. ``tests/formal/mutate.py``
+The mutant check of the release runs left five survivors: 9, 13, 14 and 29 in the draw over
+all modules, and ``last_planned`` without reset in control logic (104 in full-5's table, 105 in
+release-1's). Each now has a proof that can be rerun with ``make mutant-proofs`` (formal.mk),
+though that of 14 rests on an input bound that nothing checks. The mutant is never committed. ``tests/formal/mutate.py``
 applies the change of the survivor's row to a copy of the RTL file under
 ``build/formal/mutants``, with the module renamed, and stops if the line it edits is not found
 exactly once. A miter places that copy beside the module from ``rtl/``, drives both
@@ -107,5 +107,3 @@ Open points
   items together with the lane's accumulator, and was not tried.
 - For 29, that ``chain_empty_next`` runs only from ``kse_out`` to ``kse_sched`` rests on reading
   the top.
-- The mutant record of the release run calls the control survivor 105, while the draw numbers
-  it 104.

@@ -119,9 +119,10 @@ mutant on and off. We take them as equivalent for the reasons given:
        (the sequencer's own assertion), and a core reset also resets the
        input port, so the register is always loaded before it is used.
 
-Only survivor 9 was proved. The others rest on the reasoning above and on the
-traces, and the check could not decide them within its time. No RTL was
-changed for any mutant. The kse:mutants:all row is off signoff/pending.
+Each survivor now has a proof in ``make mutant-proofs``, with a control that fails
+(runs/mutant_proofs.rst). Those of 9, 13, 29 and the ``last_planned`` survivor are complete.
+That of 14 holds only for accumulator values within the bound above, which nothing checks. No
+RTL was changed for any mutant. The kse:mutants:all row is off signoff/pending.
 
 Coverage of the same testbench (verif-cov3): 99.39% of lines (1,955 of
 1,967) and 97.84% of branches (817 of 835). All 12 runs took 23.3 s in

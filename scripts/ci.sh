@@ -18,6 +18,7 @@ fi
 run_step model python3 -m pytest -q tests/model
 run_step rsqrt make rsqrt-check
 run_step units make unit-check
+run_step mutant-proofs make mutant-proofs
 
 # synthesis and the flow at full size, as far as it goes
 run_step synth make synth
