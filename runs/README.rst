@@ -282,3 +282,23 @@ started.
      -
      - 5.982 mm2
      - handoff_extraction.rst
+   * - ci-4
+     - b310369
+     - the CI driver (8 threads) on a clean checkout of c680e11, with the hand-off views: 19 passed, 0 failed; make mutant-proofs in the same checkout at eeed0e1 passed (15 of 15)
+     - +0.291 (flow)
+     - 0
+     - +0.070
+     -
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
+   * - ci-5
+     - b310369
+     - .ci/run as CI calls it, with an empty HOME, on a clean checkout of eeed0e1: 20 passed, 0 failed in 25 minutes
+     - +0.291 (flow)
+     - 0
+     - +0.070
+     -
+     - 0
+     - 5.982 mm2
+     - layout_7.rst
