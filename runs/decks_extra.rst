@@ -28,3 +28,49 @@ for three hours and was not finished, so it does not count as passed:
 
 The deck must be run again whole, with no process stopped, before the extra rules can be
 called clean.
+
+Second session of the full deck (drc-extra-2)
+---------------------------------------------
+
+The tables that drc-extra-1 left unfinished were run again, each in a KLayout process of its own
+with the kit's deck and the same switches as its script gives, on the GDS of the release build.
+That GDS holds the same cells and shapes as the one drc-extra-1 read (KLayout's layout
+comparison, run by hand, found no difference; the files differ only in their date stamps). The
+script leaves four tables out when it splits the deck into parts, so those were run as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - time
+     - markers
+   * - contbar
+     - 6 min
+     - 0
+   * - vian
+     - 4 min
+     - 0
+   * - forbidden
+     - 3 min
+     - 0
+   * - pin
+     - 3 min
+     - 0
+   * - angle
+     - 46 min
+     - 0
+   * - offgrid
+     - 22 min
+     - 9,216, all ``metal1_pin_Offgrid``
+
+Every offgrid marker lies inside one of the ten SRAM instances. They are Metal1 pin shapes of the
+kit's own SRAM cells (the bit-line driver ``RM_IHPSG13_1P_BLDRV``, for example, has pin edges at
+0.601 um from its origin), which sign-off takes as black boxes. No marker lies on a shape of the
+block's own.
+
+With drc-extra-1, every table of the deck has now finished: the 33 front-end and back-end tables
+and the four above, with no marker outside the kit's SRAM cells. The kit's maximal rule set
+(``sg13g2_maximal``), which holds the remaining extra rules, runs on one core and logs nothing
+until it ends. It ran for three and a half hours in drc-extra-1 without ending. In drc-extra-2 it
+started at 00:29 (6.1 GB) and had not ended two hours later, when this was written, so the
+extra rules of that set are still unchecked.
