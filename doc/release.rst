@@ -20,16 +20,15 @@ date stamp.
 - The five mutant survivors have proofs in ``make mutant-proofs``, each with a failing control
   (runs/mutant_proofs.rst). That of 14 holds only within the accumulator bound of the
   specification, which nothing checks.
-- Every table of the kit's full DRC deck has finished with no marker on the block's own shapes.
-  The offgrid table marks 9,216 Metal1 pin edges inside the kit's SRAM cells, which sign-off
-  takes as black boxes. The kit's maximal rule set has not ended a run (runs/decks_extra.rst).
+- Every part of the kit's full DRC deck with the extra rules has finished with no marker on the
+  block's own shapes, the maximal rule set included (4 h 39 min). The offgrid table marks 9,216
+  Metal1 pin edges inside the kit's SRAM cells, which sign-off takes as black boxes
+  (runs/decks_extra.rst). Density was left out, since fill is the chip's.
 - CI builds the GDS and the hand-off views and runs the mutant proofs (ci-5).
 
 What stays open at 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The kit's maximal DRC rule set, the last part of its extra rules, has not ended a run. Sign-off
-  leaves the extra rules out at this size.
 - The proof of mutant 14 rests on the specification's accumulator bound, which nothing checks.
   That of 29 takes from the top's wiring that ``chain_empty_next`` runs only between the
   scheduler and the output.

@@ -68,9 +68,13 @@ kit's own SRAM cells (the bit-line driver ``RM_IHPSG13_1P_BLDRV``, for example, 
 0.601 um from its origin), which sign-off takes as black boxes. No marker lies on a shape of the
 block's own.
 
-With drc-extra-1, every table of the deck has now finished: the 33 front-end and back-end tables
-and the four above, with no marker outside the kit's SRAM cells. The kit's maximal rule set
-(``sg13g2_maximal``), which holds the remaining extra rules, runs on one core and logs nothing
-until it ends. It ran for three and a half hours in drc-extra-1 without ending. In drc-extra-2 it
-started at 00:29 (6.1 GB) and had not ended two hours later, when this was written, so the
-extra rules of that set are still unchecked.
+The kit's maximal rule set (``sg13g2_maximal``), which holds the remaining extra rules, runs on
+one core and logs nothing until it ends. It ran for three and a half hours in drc-extra-1
+without ending. In drc-extra-2 it ran from 00:29 to 05:08 (16,744 s, up to 6.8 GB) and reported
+no marker in any of its 272 rule categories::
+
+   KLayout DRC run for maximum ruleSet completed in 16743.92 seconds
+
+With drc-extra-1, every part of the kit's full deck with the extra rules has now finished: the
+33 front-end and back-end tables, the four above and the maximal set, with no marker outside the
+kit's SRAM cells. Density was left out, since fill is the chip's.
