@@ -15,6 +15,8 @@ SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 include tools/tools.mk
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
+# Parasitics are extracted in OpenROAD, as at sign-off (flow/extract.tcl says why).
+export EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
 export SDC_HELPERS := /opt/signoff
 
 RTL_FILES = $(shell cat $(RTL_LIST))
@@ -94,8 +96,8 @@ $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
 floorplan: $(IHP)/floorplan/$(DESIGN_NAME).odb
 place: $(IHP)/place/$(DESIGN_NAME).odb
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK)
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK)
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 
 $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
 	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
@@ -130,9 +132,10 @@ cts: $(IHP)/cts/$(DESIGN_NAME).odb
 routed: $(IHP)/route/$(DESIGN_NAME).odb
 eco: $(IHP)/eco/$(DESIGN_NAME).odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
-ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/route.tcl $(LAYOUT_HOOK)
-ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/eco_clock.tcl flow/eco.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/route.tcl $(LAYOUT_HOOK)
+ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/signoff_rc.tcl flow/extract.tcl flow/eco_clock.tcl \
+	flow/eco.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 LAYOUT_CONSTRAINTS := constraints/kse_func.sdc constraints/kse_shift.sdc
 
 $(BUILD)/keys/cts: FORCE $(BUILD)/keys/place
@@ -142,7 +145,7 @@ $(BUILD)/keys/route: FORCE $(BUILD)/keys/cts
 	$(call key,$@,$(BUILD)/keys/cts $(ROUTE_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION))
 
 $(BUILD)/keys/eco: FORCE $(BUILD)/keys/route
-	$(call key,$@,$(BUILD)/keys/route $(ECO_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION))
+	$(call key,$@,$(BUILD)/keys/route $(ECO_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION) $(EXTRACTOR))
 
 $(IHP)/cts/$(DESIGN_NAME).odb: export PLACEMENT = $(IHP)/place/$(DESIGN_NAME).odb
 $(IHP)/cts/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
@@ -173,13 +176,23 @@ $(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/eco
 	mkdir -p $(IHP)/eco
 	$(LAYOUT) flow/eco_clock.tcl > $(IHP)/eco/eco_clock.log 2>&1 || { tail -30 $(IHP)/eco/eco_clock.log; exit 1; }
-	$(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco.log 2>&1 || { tail -30 $(IHP)/eco/eco.log; exit 1; }
-	grep "^eco:" $(IHP)/eco/eco_clock.log $(IHP)/eco/eco.log | grep -v "eco.log:eco:  " 
+	ECO_MODE=shift SDC_FILE=constraints/kse_shift.sdc ECO_INPUT=$(IHP)/eco/$(DESIGN_NAME)_clock.odb ECO_OUTPUT=$(IHP)/eco/$(DESIGN_NAME)_shift.odb \
+	  $(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco_shift.log 2>&1 || { tail -30 $(IHP)/eco/eco_shift.log; exit 1; }
+	ECO_MODE=func ECO_INPUT=$(IHP)/eco/$(DESIGN_NAME)_shift.odb ECO_OUTPUT=$(IHP)/eco/$(DESIGN_NAME).odb.part ECO_FINAL=1 \
+	  $(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco_func.log 2>&1 || { tail -30 $(IHP)/eco/eco_func.log; exit 1; }
+	for mode in func shift; do \
+	  ECO_MODE=$$mode SDC_FILE=constraints/kse_$$mode.sdc ECO_DB=$(IHP)/eco/$(DESIGN_NAME).odb.part \
+	    $(LAYOUT) flow/eco_report.tcl > $(IHP)/eco/report_$$mode.log 2>&1 || { tail -30 $(IHP)/eco/report_$$mode.log; exit 1; }; \
+	done
+	mv $(IHP)/eco/$(DESIGN_NAME).odb.part $@
+	grep -h "^eco: [^ ]" $(IHP)/eco/eco_clock.log $(IHP)/eco/eco_shift.log $(IHP)/eco/eco_func.log $(IHP)/eco/report_*.log
 
-# The routed layout after its closing repairs: no unrouted net, no violation left by the router, and
-# no negative slack at either corner unless signoff/pending lists it
+# The routed layout after its closing repairs: no unrouted net, no violation left by the router, no
+# overflow left to it by global routing, and no negative slack at either corner unless
+# signoff/pending lists it
 route: $(IHP)/eco/$(DESIGN_NAME).odb
-	SDC_FILE=constraints/kse_func.sdc DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def DRC_REPORT=$(IHP)/eco/drc.rpt $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route.log; exit 1; }
+	SDC_FILE=constraints/kse_func.sdc DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt \
+	  OVERFLOW=$(IHP)/route/overflow.txt $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route.log; exit 1; }
 	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/eco/check_route.log
 
 # Floorplan and scan rules on the final layout
@@ -190,7 +203,7 @@ check-layout: $(IHP)/eco/$(DESIGN_NAME).odb
 # SRAM clock offset, skew and insertion delay of the final layout, one corner per session
 check-clocks: $(IHP)/eco/$(DESIGN_NAME).odb
 	for corner in slow fast; do \
-	  CORNER=$$corner DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SDC_FILE=constraints/kse_func.sdc $(LAYOUT) scripts/check_clocks.tcl > $(IHP)/eco/check_clocks_$$corner.log 2>&1; \
+	  CORNER=$$corner DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final SDC_FILE=constraints/kse_func.sdc $(LAYOUT) scripts/check_clocks.tcl > $(IHP)/eco/check_clocks_$$corner.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_clocks_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done

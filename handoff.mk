@@ -9,8 +9,6 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS_SDC := $(HANDOFF)/$(DESIGN_NAME)_func_views.sdc
 HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_pg.v
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
-# The parasitics are extracted in OpenROAD, as at sign-off (flow/handoff_extract.tcl says why).
-EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
@@ -42,13 +40,12 @@ $(HANDOFF_VIEWS_SDC): constraints/$(DESIGN_NAME)_func.sdc
 	mv $@.part $@
 
 # Parasitics of the final DEF at both corners
-$(HANDOFF_SPEF) &: $(FINAL_DB) flow/handoff_extract.tcl
+$(HANDOFF_SPEF) &: $(FINAL_DB) flow/extract.tcl flow/settings.tcl
 	rm -f $(HANDOFF_SPEF)
 	mkdir -p $(HANDOFF_LOG)
-	DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def HANDOFF=$(HANDOFF) HANDOFF_LOG=$(HANDOFF_LOG) $(EXTRACTOR) flow/handoff_extract.tcl \
+	EXTRACT_DEF=$(IHP)/eco/$(DESIGN_NAME).def EXTRACT_OUT=$(HANDOFF) $(EXTRACTOR) flow/extract.tcl \
 	  > $(HANDOFF_LOG)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOG)/extract.log; rm -f $(HANDOFF_SPEF); exit 1; }
-	rm -f $(HANDOFF_LOG)/$(DESIGN_NAME)_nominal.spef
-	grep "^handoff:" $(HANDOFF_LOG)/extract.log
+	grep "^extract:" $(HANDOFF_LOG)/extract.log
 
 # Abstract and netlist with supply pins, then the abstract read back
 $(HANDOFF_LAYOUT) &: $(FINAL_DB) flow/handoff_views.tcl flow/handoff_check.tcl $(HANDOFF_SCRIPTS)

@@ -9,7 +9,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
   source $env(LAYOUT_HOOK)
 }
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -120,7 +120,7 @@ set_dont_touch [get_nets {sram_clock* register_clock* ring_clock*}]
 
 # Repair at both corners. The SRAMs' inputs need a hold margin.
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,54 +1,54 @@
-# Timing repairs on the routed layout, the second session of the closing repairs
+# Closing repairs of one mode on the routed layout, timed on sign-off's extraction at both corners
 
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/signoff_rc.tcl
 
-read_db $env(RESULTS)/$env(DESIGN_NAME)_clock.odb
+set mode $env(ECO_MODE)
+read_db $env(ECO_INPUT)
 if {[info exists env(LAYOUT_HOOK)]} {
   source $env(LAYOUT_HOOK)
 }
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 proc report_stage {when} {
-  puts [format "eco: %s: setup %.3f ns (tns %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d" $when \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set figures {}
+  foreach corner $::corners {
+    lappend figures [format "%s setup %.3f, hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts [format "eco: %s %s: %s ns, tns %.3f, slew %d, capacitance %d, fanout %d" $::mode $when [join $figures "; "] \
+    [total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
 
-# The timer takes extracted parasitics only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $env(RESULTS)/$env(DESIGN_NAME)_repair.spef
-read_spef $env(RESULTS)/$env(DESIGN_NAME)_repair.spef
-report_stage "trimmed"
+read_extracted ${mode}_routed
+report_stage routed
 
-# One round of repair, only where something fails. Touched nets are routed again and the rest keep
-# their wires.
-if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_margin || [sta::max_slew_violation_count] > 0 ||
-    [sta::max_capacitance_violation_count] > 0} {
+# One round of repair where a margin is short. Touched nets are routed again, the rest keep their
+# wires.
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin ||
+    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   remove_fillers
   global_route -start_incremental
-  # Ends that miss hold on the extracted wires get a delay cell each, before any repair: repair
-  # times with its own estimates of the wires, by which the ends right behind input ports meet hold.
-  set hold_delay_cell sg13g2_dlygate4sd1_1
+  # Ends short of the hold margin on the extracted wires get a delay cell each, before any repair:
+  # repair times new nets with its own estimates, by which the ends right behind input ports meet
+  # hold.
   set late_ends [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack] {get_full_name [get_property $path endpoint]}]
   foreach end $late_ends {
-    insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $end] -buffer_name hold_delay -net_name hold_delay
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $end] -buffer_name hold_delay -net_name hold_delay
   }
-  puts "eco: [llength $late_ends] delay cells for hold"
-  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-    repair_design
-  }
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup
-  }
+  puts "eco: $mode: [llength $late_ends] delay cells for hold"
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
+  report_stage repaired
   detailed_route -output_drc $env(RESULTS)/drc.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
@@ -77,7 +77,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[llength $names] == 0} {
     break
   }
-  puts "eco: round $round routes again [llength $names] nets with violations: [lrange $names 0 9]"
+  puts "eco: $mode: round $round routes again [llength $names] nets with violations: [lrange $names 0 9]"
   remove_fillers
   global_route -start_incremental
   foreach name $names {
@@ -92,11 +92,11 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 }
 
-write_db $env(RESULTS)/$env(DESIGN_NAME).odb
-write_def $env(RESULTS)/$env(DESIGN_NAME).def
-write_verilog -remove_cells [concat $fill_cells $antenna_cell] $env(RESULTS)/$env(DESIGN_NAME).v
-write_sdc $env(RESULTS)/$env(DESIGN_NAME).sdc
-
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
-set stage_name eco
-source flow/report_paths.tcl
+write_db $env(ECO_OUTPUT)
+if {[info exists env(ECO_FINAL)]} {
+  write_def $env(RESULTS)/$env(DESIGN_NAME).def
+  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $env(RESULTS)/$env(DESIGN_NAME).v
+  write_sdc $env(RESULTS)/$env(DESIGN_NAME).sdc
+  read_extracted final $env(RESULTS)/$env(DESIGN_NAME).def
+  report_stage final
+}

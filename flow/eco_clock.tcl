@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/signoff_rc.tcl
 
 read_db $env(ROUTED)
 if {[info exists env(LAYOUT_HOOK)]} {
@@ -10,7 +11,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
 }
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -20,10 +21,7 @@ proc report_stage {when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
-# The timer takes extracted parasitics only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $env(RESULTS)/$env(DESIGN_NAME)_clock.spef
-read_spef $env(RESULTS)/$env(DESIGN_NAME)_clock.spef
+read_extracted clock_routed
 report_stage "routed"
 
 # Routing moves each SRAM group's clock by up to a tenth of a nanosecond, so the offset is trimmed

@@ -10,7 +10,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
   source $env(LAYOUT_HOOK)
 }
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

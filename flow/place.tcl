@@ -9,7 +9,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
   source $env(LAYOUT_HOOK)
 }
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_dont_use $dont_use_cells
 
 # Until the tree exists the SRAM clocks are timed as early as their branch will make them, so that
@@ -29,7 +29,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 

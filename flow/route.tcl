@@ -10,7 +10,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
 }
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -52,9 +52,12 @@ global_connect
 detailed_placement
 check_placement
 
-# Global route
+# Global route. The router writes its congestion report only where gcell edges overflow, and keeps
+# the file's name for the incremental routes after repair.
 source $platform/fastroute.tcl
-global_route -congestion_report_file $env(RESULTS)/congestion.rpt -verbose
+set congestion_report $env(RESULTS)/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -62,7 +65,7 @@ report_worst_slack -min -digits 3
 # Repair on global routes, kept to the nets it touches
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -71,6 +74,18 @@ report_worst_slack -min -digits 3
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
+
+# Overflow left to detailed routing, as gcell edges in the router's last congestion report
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow_edges [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set channel [open $env(RESULTS)/overflow.txt w]
+puts $channel $overflow_edges
+close $channel
+puts "route: global routing overflow on $overflow_edges gcell edges"
 
 # Fill before detailed routing, so the router sees the fill cells' pins and rails
 filler_placement $fill_cells

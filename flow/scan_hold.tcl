@@ -11,7 +11,7 @@ if {[info exists env(LAYOUT_HOOK)]} {
 }
 set clock_tree_built 1
 read_sdc $env(SHIFT_SDC_FILE)
-source $platform/setRC.tcl
+source flow/corner_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -1,5 +1,11 @@
 # Layout settings of kse, by stage
 
+# Wire parasitics at each corner
+# Sign-off extracts with the kit's nominal rules and takes 1.12 times the capacitance for max RC at
+# the slow corner and 0.88 times for min RC at the fast one. Every estimate of the flow scales the
+# platform's wire values alike, and the closing repairs read that extraction itself.
+set corner_capacitance {slow 1.12 fast 0.88}
+
 # Floorplan
 set utilization 0.62
 set aspect_ratio 1.4
@@ -30,6 +36,9 @@ set scan_chains 16
 
 # Placement
 set place_density 0.68
+# Setup margin of the repairs before routing, on estimates at sign-off's corners: the goal of
+# +0.25 ns at sign-off and a little for what routing moves
+set setup_margin 0.3
 # Until the tree exists the SRAM clock pins are timed this much ahead of the registers.
 set sram_clock_advance 1.15
 
@@ -49,5 +58,9 @@ set hold_margin 0.1
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
-# Closing repairs on extracted wires
-set eco_hold_margin 0.03
+# Closing repairs on sign-off's extraction
+# The margins cover what the last detailed routing and fill move after the repair, and leave the
+# goals of release 1.1, +0.25 ns setup at the slow corner and +0.05 ns hold at the fast one.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.07
+set eco_hold_cell sg13g2_dlygate4sd1_1

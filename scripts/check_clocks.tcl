@@ -1,5 +1,6 @@
 # SRAM clock offset, skew and insertion delay of the routed kse at one corner, from its DEF
-# usage: CORNER=slow|fast DEF_FILE=... SDC_FILE=... (layout tool) -exit scripts/check_clocks.tcl, with PLATFORM_DIR set
+# usage: CORNER=slow|fast DEF_FILE=... SPEF_FOLDER=... SDC_FILE=... (layout tool) -exit scripts/check_clocks.tcl, with
+# PLATFORM_DIR set; SPEF_FOLDER holds the DEF's parasitics as sign-off extracts them (DESIGN_NAME_CORNER.spef).
 # Prints one line per rule and fails when any is broken or a figure cannot be read.
 
 set platform $env(PLATFORM_DIR)
@@ -40,13 +41,8 @@ foreach pattern [dict get $libraries $corner] {
 read_def $env(DEF_FILE)
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-# The timer takes extracted parasitics only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $env(DEF_FILE)]_[file rootname [file tail [info script]]].spef
-write_spef $spef
-read_spef $spef
+read_spef $env(SPEF_FOLDER)/[[ord::get_db_block] getName]_$corner.spef
 
 # Midway between early and late arrival of the clock's rising edge
 proc arrival {pin} {

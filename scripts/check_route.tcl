@@ -1,5 +1,7 @@
 # Routed kse: unrouted nets, the router's rule violations, and slack at both corners
-# usage: DEF_FILE=... DRC_REPORT=... SDC_FILE=... (layout tool) -exit scripts/check_route.tcl, with PLATFORM_DIR set
+# usage: DEF_FILE=... SPEF_FOLDER=... DRC_REPORT=... OVERFLOW=... SDC_FILE=... (layout tool) -exit scripts/check_route.tcl,
+# with PLATFORM_DIR set; SPEF_FOLDER holds the DEF's parasitics as sign-off extracts them (DESIGN_NAME_CORNER.spef),
+# OVERFLOW the global router's overflow as the routing stage counted it.
 # Negative slack passes only while signoff/pending lists it. Prints one line per rule and fails
 # when any is broken or a figure cannot be read.
 
@@ -54,16 +56,35 @@ if {![file exists $env(DRC_REPORT)]} {
   verdict router_drc [expr {$violations == 0}] "$violations violations in $env(DRC_REPORT)"
 }
 
+# Overflow that global routing left to detailed routing, unless signoff/pending lists it under the
+# key overflow
+set pending_overflow 0
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  set pending_overflow [regexp -line {^overflow\s} [read $channel]]
+  close $channel
+}
+if {![file exists $env(OVERFLOW)]} {
+  verdict overflow 0 "no file $env(OVERFLOW)"
+} else {
+  set channel [open $env(OVERFLOW)]
+  set edges [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $edges]} {
+    verdict overflow 0 "unreadable count '$edges' in $env(OVERFLOW)"
+  } else {
+    verdict overflow [expr {$edges == 0 || $pending_overflow}] \
+      "$edges gcell edges over capacity before detailed routing[expr {$edges && $pending_overflow ? ", listed in $pending_file" : ""}]"
+  }
+}
+
 # Slack, with the misses that signoff/pending lists
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-# The timer takes extracted parasitics only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $env(DEF_FILE)]_[file rootname [file tail [info script]]].spef
-write_spef $spef
-read_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $env(SPEF_FOLDER)/[$block getName]_$corner.spef
+}
 
 set pending {}
 if {[file exists $pending_file]} {
