@@ -97,7 +97,7 @@ floorplan: $(IHP)/floorplan/$(DESIGN_NAME).odb
 place: $(IHP)/place/$(DESIGN_NAME).odb
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK)
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/place.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/place.tcl flow/reset_tree.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 
 $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
 	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))

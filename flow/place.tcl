@@ -19,6 +19,7 @@ set_clock_latency [expr {-$sram_clock_advance}] [get_pins *u_macro/A_CLK]
 # Scan chains from a first placement by wire length alone
 global_placement -density $place_density
 stitch_scan_chains $scan_chains
+source flow/reset_tree.tcl
 
 # Timing-driven placement from scratch, with the chains in place
 global_placement -timing_driven -density $place_density

@@ -39,6 +39,9 @@ set place_density 0.68
 # Setup margin of the repairs before routing, on estimates at sign-off's corners: the goal of
 # +0.25 ns at sign-off and a little for what routing moves
 set setup_margin 0.3
+# Reset trees: the cell at each level from the leaves up, the last one for every level above
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Until the tree exists the SRAM clock pins are timed this much ahead of the registers.
 set sram_clock_advance 1.15
 
