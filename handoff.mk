@@ -6,11 +6,13 @@ HANDOFF_LOG := $(HANDOFF)/log
 FINAL_DB := $(IHP)/eco/$(DESIGN_NAME).odb
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS_SDC := $(HANDOFF)/$(DESIGN_NAME)_func_views.sdc
+HANDOFF_VIEWS_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_func_views_$(corner).sdc)
 HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_pg.v
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+# The standalone SDCs are resolved in OpenROAD from the DEF, as sign-off reads the layout.
+SDC_RESOLVER ?= openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
 	$(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_VIEWS_SDC)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
@@ -27,13 +29,24 @@ $(HANDOFF)/$(DESIGN_NAME).v: $(FINAL_DB)
 	mkdir -p $(@D)
 	cp $(IHP)/eco/$(DESIGN_NAME).v $@
 
-$(HANDOFF_SDC): $(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Standalone constraints, one session for each mode and corner. The port delays that count from the
+# mean clock arrival at the registers become plain numbers of this layout, so a timer without
+# sign-off's helper reads them.
+define handoff_sdc
+$(HANDOFF)/$(DESIGN_NAME)_$(1)_$(2).sdc: constraints/$(DESIGN_NAME)_$(1).sdc $(HANDOFF)/$(DESIGN_NAME)_$(2).spef $(FINAL_DB) \
+	  flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	rm -f $$@
+	mkdir -p $(HANDOFF_LOG)
+	CORNER=$(2) DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME)_$(2).spef SDC_FILE=$$< OUTPUT=$$@ \
+	  $(SDC_RESOLVER) flow/handoff_sdc.tcl > $(HANDOFF_LOG)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOG)/sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep "^handoff:" $(HANDOFF_LOG)/sdc_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # The timing views are written without port drivers, because the driver of the clock port would
-# be counted into every arc of a view.
-$(HANDOFF_VIEWS_SDC): constraints/$(DESIGN_NAME)_func.sdc
+# be counted into every arc of a view. Each corner has its own file, as its port delays differ.
+$(HANDOFF)/$(DESIGN_NAME)_func_views_%.sdc: $(HANDOFF)/$(DESIGN_NAME)_func_%.sdc
 	mkdir -p $(@D)
 	grep -v -E '^\s*set_driving_cell' $< > $@.part
 	if grep -n set_driving_cell $@.part; then echo "FAIL handoff: set_driving_cell left in $@"; rm $@.part; exit 1; fi
@@ -64,10 +77,10 @@ $(HANDOFF_LAYOUT) &: $(FINAL_DB) flow/handoff_views.tcl flow/handoff_check.tcl $
 # one must be faster than the slow one at every output.
 $(HANDOFF)/$(DESIGN_NAME)_fast.lib: $(HANDOFF)/$(DESIGN_NAME)_slow.lib
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF_VIEWS_SDC) $(FINAL_DB) \
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF)/$(DESIGN_NAME)_func_views_%.sdc $(FINAL_DB) \
 	  flow/handoff_timing.tcl flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	rm -f $@
-	CORNER=$* LAYOUT_DB=$(FINAL_DB) SPEF_FILE=$< SDC_FILE=$(HANDOFF_VIEWS_SDC) OUTPUT=$@ $(LAYOUT) flow/handoff_timing.tcl \
+	CORNER=$* LAYOUT_DB=$(FINAL_DB) SPEF_FILE=$< SDC_FILE=$(HANDOFF)/$(DESIGN_NAME)_func_views_$*.sdc OUTPUT=$@ $(LAYOUT) flow/handoff_timing.tcl \
 	  > $(HANDOFF_LOG)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_LOG)/timing_$*.log; rm -f $@; exit 1; }
 	grep "^handoff:" $(HANDOFF_LOG)/timing_$*.log
 	CORNER=$* LIBERTY=$@ PORTS=$(HANDOFF_LOG)/ports.txt WRAPPER=$(HANDOFF_LOG)/view_top_$*.v \
@@ -82,3 +95,4 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff_manifest.py
 	python3 flow/handoff_manifest.py $(HANDOFF) $(FINAL_DB) $(HANDOFF_LOG)/rtl_inputs.txt > $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
 	@echo "handoff: $(words $(HANDOFF_FILES)) files listed in $@"
+

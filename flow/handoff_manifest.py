@@ -23,9 +23,12 @@ FILES = [
     (f"{TOP}_fast.lib", "timing view, functional mode", "fast: 1.32 V, -40 C, min RC"),
     (f"{TOP}_slow.spef", "parasitics, capacitance x 1.12 of the kit's nominal rules", "slow, max RC"),
     (f"{TOP}_fast.spef", "parasitics, capacitance x 0.88 of the kit's nominal rules", "fast, min RC"),
-    (f"{TOP}_func.sdc", "constraints", "functional mode"),
-    (f"{TOP}_shift.sdc", "constraints", "scan shift mode"),
-    (f"{TOP}_func_views.sdc", "functional constraints without set_driving_cell, as the timing views were written", "functional mode"),
+    (f"{TOP}_func_slow.sdc", "constraints, standalone: port delays resolved from this layout's clock arrival", "functional mode, slow"),
+    (f"{TOP}_func_fast.sdc", "constraints, standalone: port delays resolved from this layout's clock arrival", "functional mode, fast"),
+    (f"{TOP}_shift_slow.sdc", "constraints, standalone: port delays resolved from this layout's clock arrival", "scan shift mode, slow"),
+    (f"{TOP}_shift_fast.sdc", "constraints, standalone: port delays resolved from this layout's clock arrival", "scan shift mode, fast"),
+    (f"{TOP}_func_views_slow.sdc", "functional constraints without set_driving_cell, as the slow timing view was written", "functional mode, slow"),
+    (f"{TOP}_func_views_fast.sdc", "functional constraints without set_driving_cell, as the fast timing view was written", "functional mode, fast"),
 ]
 OWN = {"MANIFEST.rst", "MANIFEST.rst.part", "log"}
 

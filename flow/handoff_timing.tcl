@@ -10,7 +10,7 @@ source flow/libraries.tcl
 
 read_db $env(LAYOUT_DB)
 
-# Parasitics go in ahead of the SDC, whose port delays count from the clock arrival that they give.
+# Parasitics of the corner
 read_spef $env(SPEF_FILE)
 with_output_to_variable text {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $text -> missing] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -21,7 +21,6 @@ if {$missing > 0 || $partial > 0} {
 }
 puts "handoff: every driver annotated from [file tail $env(SPEF_FILE)]"
 
-set clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts [format "handoff: %s setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
