@@ -13,12 +13,14 @@ HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
 # The standalone SDCs are resolved in OpenROAD from the DEF, as sign-off reads the layout.
 SDC_RESOLVER ?= openroad -no_splash -no_init -threads 1 -exit
+SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
 	$(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_VIEWS_SDC)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST.rst
+.PHONY: handoff handoff-files handoff-sdc-check
+handoff: handoff-files handoff-sdc-check
+handoff-files: $(HANDOFF)/MANIFEST.rst
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(IHP)/gds/$(DESIGN_NAME).gds
 	mkdir -p $(@D)
@@ -96,3 +98,8 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff_manifest.py
 	mv $@.part $@
 	@echo "handoff: $(words $(HANDOFF_FILES)) files listed in $@"
 
+# The standalone SDCs in the plain static timer, against sign-off's worst slacks of the same layout
+handoff-sdc-check: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_SPEF) flow/handoff_sdc_check.py flow/handoff_sdc_check.tcl
+	mkdir -p $(HANDOFF_LOG)
+	python3 flow/handoff_sdc_check.py $(SIGNOFF_REPORT) $(IHP)/eco/$(DESIGN_NAME).def $(HANDOFF) $(HANDOFF_LOG) \
+	  | tee $(HANDOFF_LOG)/sdc_check.txt

@@ -34,7 +34,8 @@ run_step trace-compare make trace-compare TRACE_RUNS=workload
 run_step layout make check-layout
 run_step clocks make check-clocks
 run_step equivalence make equiv
-run_step handoff make handoff
+# CI times no sign-off, so the standalone SDCs are compared with sign-off's slacks only in make handoff.
+run_step handoff make handoff-files
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
