@@ -157,8 +157,10 @@ Port budgets
 Each budget is the share of the clock period that the chip may use outside
 the block, counted from the mean clock arrival at the block's registers
 (``set_input_delay`` and ``set_output_delay`` with the SDC's
-``at_mean_arrival``). Every input is taken to be driven by an
-``sg13g2_buf_2`` and every output to drive 25 fF.
+``at_mean_arrival``). The hand-off SDCs hold the same budgets with that
+arrival written into the numbers, as described under Hand-off views. Every
+input is taken to be driven by an ``sg13g2_buf_2`` and every output to
+drive 25 fF.
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +285,17 @@ was written from, and the repository and RTL commits.
    * - ``kse_slow.spef``, ``kse_fast.spef``
      - parasitics of the whole block
      - max RC, min RC
-   * - ``kse_func.sdc``, ``kse_shift.sdc``
-     - the block's constraints
-     - functional, scan shift
-   * - ``kse_func_views.sdc``
-     - the functional constraints that the timing views were written from,
+   * - ``kse_func_slow.sdc``, ``kse_func_fast.sdc``
+     - the functional constraints, standalone, with the port delays of this
+       layout at the corner
+     - functional, slow and fast
+   * - ``kse_shift_slow.sdc``, ``kse_shift_fast.sdc``
+     - the scan shift constraints, standalone, likewise
+     - scan shift, slow and fast
+   * - ``kse_func_views_slow.sdc``, ``kse_func_views_fast.sdc``
+     - the functional constraints that each timing view was written from,
        without ``set_driving_cell``
-     - functional
+     - functional, slow and fast
 
 Notes on using them:
 
@@ -302,7 +308,7 @@ Notes on using them:
 - In functional mode ``scan_en`` and ``test_mode`` are held low, so the scan
   ports carry no arcs in the views. There are no views of the shift mode.
   For scan timing at the chip, use the netlist with the SPEF and
-  ``kse_shift.sdc``.
+  ``kse_shift_slow.sdc`` or ``kse_shift_fast.sdc``.
 - The SPEF files come from OpenROAD's ``extract_parasitics``, the extractor
   that sign-off uses, with the kit's rules. The rules are nominal only, so
   the files are one extraction whose capacitance unit is scaled, by 1.12 for
@@ -313,10 +319,57 @@ Notes on using them:
   every driver. ``kse_pg.v`` has the diodes. Read with ``kse_pg.v`` in
   OpenSTA, the slow SPEF and ``kse_func.sdc`` give +0.084 ns of setup and
   +0.276 ns of hold at the slow corner (run handoff-2), the same setup as
-  sign-off's (full-5).
-- Both SDC files source the sign-off command's helper for
-  ``at_mean_arrival``, from its installed place. A tool without it must
-  replace those lines by the clock and a reference pin of its own.
+  sign-off's (full-5). Without the diodes' pin capacitance, paths at the
+  SRAM pins time up to 0.05 ns away from sign-off's at the slow corner. The
+  worst slacks are the same (runs/handoff_sdc.rst).
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDCs of the hand-off stand alone. They source no file, call no
+procedure of the sign-off command, and read in any SDC timer. Each one holds
+one mode at one corner, because its port delays include this layout's clock
+arrival, which differs between the corners. All other lines are those of
+the block's own SDCs, with ``set_propagated_clock [all_clocks]`` added after
+the clocks, since the numbers count from the propagated arrival. The head
+of each file names the DEF (by its sha256), the repository commit, and the
+register that the delays of each clock count from, with its early and late
+clock arrival.
+
+The block's own SDCs give each port delay a reference pin, the clock pin of
+a register near the mean arrival. OpenSTA adds that pin's late arrival (with
+the 1.05 derate) to a ``-max`` input delay and its early arrival (0.95) to a
+``-min`` one. An output delay is met against the arrival of the same side,
+the late one for setup and the early one for hold, with no reconvergence
+credit. The hand-off files hold the sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - written as
+   * - ``set_input_delay -max``
+     - budget + late arrival
+   * - ``set_input_delay -min``
+     - budget + early arrival
+   * - ``set_output_delay -max``
+     - budget - late arrival
+   * - ``set_output_delay -min``
+     - budget - early arrival
+
+For example, ``clk`` arrives at its reference register at 2.316 ns early and
+2.560 ns late at the slow corner, so ``s_axis_tdata`` has
+``-max 6.159861`` and ``-min 2.316064``, and ``m_axis_tdata`` has
+``-max 1.940139`` and ``-min -2.316064``.
+
+``make handoff`` reads each file in plain OpenSTA with ``kse.v``, the
+corner's SPEF and the kit's Liberty files, with on-chip variation and the
+recovery, removal and clock-gating checks on, as at sign-off. It fails when
+a file refers to the sign-off command's helper, when sign-off's report is
+of another DEF or other constraints, or when a worst slack is more than
+1 ps away from sign-off's. The report is ``build/signoff/full/report.json``
+unless ``SIGNOFF_REPORT`` names another. CI runs no sign-off timing, so it
+builds the files (``make handoff-files``) without this comparison.
 
 Open points
 -----------

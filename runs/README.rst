@@ -282,6 +282,16 @@ started.
      -
      - 5.982 mm2
      - handoff_extraction.rst
+   * - handoff-3
+     - b310369
+     - make handoff (4 threads) with standalone SDCs per mode and corner: worst setup and hold of all four in plain OpenSTA within 1 fs of release-1; a delay raised by 0.1 ns fails the check
+     - +0.084
+     -
+     - +0.078 (fast)
+     -
+     -
+     - 5.982 mm2
+     - handoff_sdc.rst
    * - ci-4
      - b310369
      - the CI driver (8 threads) on a clean checkout of c680e11, with the hand-off views: 19 passed, 0 failed; make mutant-proofs in the same checkout at eeed0e1 passed (15 of 15)
