@@ -115,7 +115,7 @@ set weight_top [lindex [put_macro [lindex $weights 0] $weight_x [expr {$weight_h
 set weight_top [expr {$weight_top + $weight_height}]
 
 # Normal-equation store four deep at the north-east: two pairs, each facing a shared pin channel
-set store_x [expr {$core_width - $store_width}]
+set store_x [expr {$core_width - $store_width - $store_east_clearance}]
 set level [lindex [put_macro [lindex $store 3] $store_x [expr {$core_height - $store_height}] R0] 1]
 set level [lindex [put_macro [lindex $store 2] $store_x [expr {$level - $store_channel - $store_height}] MX] 1]
 set level [lindex [put_macro [lindex $store 1] $store_x [expr {$level - $store_pair_gap - $store_height}] R0] 1]
@@ -125,6 +125,34 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# The store column's gaps. The placer filled the pin channels and the gap between the pairs with
+# solver and calibration logic, whose nets overflowed global routing at the west mouth of the lower
+# channel and around the column's east end (runs/layout_8.rst). Soft blockages keep that logic out;
+# repair buffers and the SRAM pins' ties may still be placed there. The store's nets then leave the
+# column round its ends, so a strip east of it and a halo south and west of its lowest macro are
+# kept free of cells as well.
+set store_boxes [lsort -integer -index 1 [lmap name $store {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set column_x1 [lindex $store_boxes 0 0]
+set column_y1 [lindex $store_boxes 0 1]
+set column_x2 [lindex $store_boxes 0 2]
+set column_y2 [lindex $store_boxes end 3]
+set halo [expr {round($store_halo * $dbu)}]
+set store_blockages {}
+for {set index 1} {$index < [llength $store_boxes]} {incr index} {
+  lappend store_blockages [list $column_x1 [lindex $store_boxes $index-1 3] $column_x2 [lindex $store_boxes $index 1]]
+}
+lappend store_blockages [list $column_x2 $column_y1 [[$block getCoreArea] xMax] $column_y2]
+lappend store_blockages [list [expr {$column_x1 - $halo}] [expr {$column_y1 - $halo}] $column_x2 $column_y1]
+lappend store_blockages [list [expr {$column_x1 - $halo}] $column_y1 $column_x1 $column_y2]
+foreach box $store_blockages {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+  puts [format "floorplan: soft blockage %.2f %.2f %.2f %.2f um" {*}[lmap value $box {microns $value}]]
 }
 
 # Keep-out for the chip's monitor: no cells, no rows and no wiring below TopMetal1

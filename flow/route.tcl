@@ -52,25 +52,19 @@ global_connect
 detailed_placement
 check_placement
 
-# Global route. The router writes its congestion report only where gcell edges overflow, and keeps
-# the file's name for the incremental routes after repair.
+# Global route. The router writes its congestion report only where gcell edges overflow.
 source $platform/fastroute.tcl
 set congestion_report $env(RESULTS)/congestion.rpt
 file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
+global_route -congestion_report_file $congestion_report -congestion_iterations $route_iterations -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global routes, kept to the nets it touches
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# No timing repair on global routes. Their estimates read about 0.6 ns of setup below the
+# extraction, so a repair there mended misses that routing does not make, and the incremental
+# route behind it left one to three gcell edges over (layouts 12 to 15). The closing repairs work
+# on the extraction instead.
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement

@@ -21,6 +21,10 @@ set macro_gap 40.0
 set keepout_channel 50.0
 set store_channel 120.0
 set store_pair_gap 40.0
+# Free strip east of the store column, and halo south and west of its lowest macro, for the
+# store's nets round the column
+set store_east_clearance 20.16
+set store_halo 40.32
 set weight_channel 80.0
 set pin_clearance 40.0
 
@@ -35,9 +39,10 @@ set macro_strap_pitch 12.0
 set scan_chains 16
 
 # Placement
-set place_density 0.68
-# Setup margin of the repairs before routing, on estimates at sign-off's corners: the goal of
-# +0.25 ns at sign-off and a little for what routing moves
+# At 0.68 the lanes' multiplier arrays overflowed global routing by a track in eight gcells.
+set place_density 0.64
+# Setup margin of the repairs at placement and after the clock tree, on estimates at sign-off's
+# corners: the goal of +0.25 ns at sign-off and a little for what routing moves
 set setup_margin 0.3
 # Reset trees: the cell at each level from the leaves up, the last one for every level above
 set reset_tree_fanout 8
@@ -58,6 +63,9 @@ set clock_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 set hold_margin 0.1
 
 # Routing
+# Rounds of global routing against overflow; given a count, the router runs every round rather than
+# end early.
+set route_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
