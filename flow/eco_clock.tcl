@@ -35,10 +35,11 @@ proc report_sram_clock {} {
   }
 }
 report_sram_clock
-if {[least_margin [sram_clock_groups] [register_means]] < 0} {
+if {[least_margin [sram_clock_groups] [register_means]] < $sram_clock_margin} {
   remove_fillers
   global_route -start_incremental
-  puts [format "eco: SRAM clock margin %.3f ns after trimming" [trim_sram_clock 1]]
+  puts [format "eco: SRAM clock margin %.3f ns after trimming" [trim_sram_clock]]
+  report_sram_clock
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $env(RESULTS)/drc.rpt -verbose 1

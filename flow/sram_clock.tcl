@@ -79,53 +79,85 @@ proc buffer_after {net pins name} {
     [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name -net_name $name
 }
 
-# Trim on extracted wires. In the first round each SRAM group that leads the latest one by more
-# than the margin gets a buffer of its own, sized to come closest to it, and the registers are
-# delayed, all groups together, one buffer at a time while that gains margin. Every round then
-# gives the cell ahead of the register tree, and each group's driver, the size that leaves the most
-# margin. Sizes keep every net and its extracted wires; a new buffer's own net is short.
-proc trim_sram_clock {insert} {
-  set margin $::sram_clock_margin
-  unset_dont_touch [get_cells -quiet {register_clock_* sram_clock_*}]
+# Each group tries a buffer of its own after its driver, kept in the size that gains the group the
+# most margin, or not at all. Returns the buffers kept.
+proc compensate_groups {means} {
+  set kept {}
+  dict for {net pins} [sram_clock_groups] {
+    set group {sram_margin [sram_offsets $pins $means]}
+    set before [eval $group]
+    set delay [get_full_name [buffer_after $net $pins sram_clock_trim]]
+    if {[best_size $delay $group] <= $before} {
+      remove_buffers $delay
+    } else {
+      lappend kept $delay
+    }
+  }
+  return $kept
+}
 
-  if {$insert} {
-    set means [register_means]
-    set groups [sram_clock_groups]
-    set latest [tcl::mathfunc::min {*}[lmap {net pins} $groups {lindex [sram_offsets $pins $means] 0}]]
-    set distance {expr {abs([lindex [sram_offsets $pins $means] 0] - $latest)}}
-    dict for {net pins} $groups {
-      set before [eval $distance]
-      if {$before <= $margin} continue
-      set delay [get_full_name [buffer_after $net $pins sram_clock_trim]]
-      if {-[best_size $delay {expr {-[eval $distance]}}] >= $before} {
-        remove_buffers $delay
+# Trim on extracted wires, in rounds. A delay after the clock pin moves every group's offset at
+# both corners, and the groups differ in how their offset splits between the corners, so each
+# round tries a register delay of every size, each with the groups then delayed one by one as far
+# as that gains them margin, and keeps the best trial if it gains margin over all groups. A round
+# without one tries the group delays alone, and the rounds end when nothing gains.
+proc trim_sram_clock {} {
+  unset_dont_touch [get_cells -quiet {register_clock_* sram_clock_*}]
+  set least {least_margin [sram_clock_groups] [register_means]}
+  for {set round 0} {$round < 2} {incr round} {
+    set before [eval $least]
+    set delay [get_full_name [buffer_after clk [register_tree_inputs] register_clock_trim]]
+    set best_master ""
+    set best $before
+    foreach master $::clock_delay_sizes {
+      replace_cell $delay $master
+      set trial [compensate_groups [register_means]]
+      set margin [eval $least]
+      if {$margin > $best} {
+        set best $margin
+        set best_master $master
+      }
+      if {[llength $trial]} {
+        remove_buffers {*}$trial
       }
     }
-    for {set step 0} {$step < 4} {incr step} {
-      set groups [sram_clock_groups]
-      set before [least_margin $groups [register_means]]
-      set delay [get_full_name [buffer_after clk [register_tree_inputs] register_clock_trim]]
-      if {[best_size $delay {least_margin $groups [register_means]}] <= $before} {
-        remove_buffers $delay
+    if {$best_master ne ""} {
+      replace_cell $delay $best_master
+      compensate_groups [register_means]
+    } else {
+      remove_buffers $delay
+      set trial [compensate_groups [register_means]]
+      if {[eval $least] <= $before} {
+        if {[llength $trial]} {
+          remove_buffers {*}$trial
+        }
         break
       }
     }
+    puts [format "eco: SRAM clock trim round %d, least margin %.3f ns" [expr {$round + 1}] [eval $least]]
   }
 
-  set groups [sram_clock_groups]
-  set head [get_property [get_pins [lindex [register_tree_inputs] 0]] instance]
-  if {[string match register_clock_* [get_full_name $head]]} {
-    best_size [get_full_name $head] {least_margin $groups [register_means]}
-  }
-  set means [register_means]
-  dict for {net pins} $groups {
-    set driver [get_property [get_pins -of_objects [get_nets $net] -filter "direction == output"] instance]
-    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] == [llength $pins]} {
-      best_size [get_full_name $driver] {sram_margin [sram_offsets $pins $means]}
+  # A whole buffer moves the slow offset by 0.08 ns or more, where the window leaves a few
+  # picoseconds. The fine steps give each delay ahead of the register tree, and then each group's
+  # driver, the size that leaves the most margin.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set before [eval $least]
+    foreach cell [get_cells -quiet register_clock_*] {
+      best_size [get_full_name $cell] $least
     }
+    set means [register_means]
+    dict for {net pins} [sram_clock_groups] {
+      set driver [get_property [get_pins -of_objects [get_nets $net] -filter "direction == output"] instance]
+      if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] == [llength $pins]} {
+        best_size [get_full_name $driver] {sram_margin [sram_offsets $pins $means]}
+      }
+    }
+    set margin [eval $least]
+    puts [format "eco: SRAM clock fine pass %d, least margin %.3f ns" [expr {$pass + 1}] $margin]
+    if {$margin <= $before + 0.001} break
   }
   set_dont_touch [get_cells -quiet {register_clock_* sram_clock_*}]
-  return [least_margin [sram_clock_groups] [register_means]]
+  return [eval $least]
 }
 
 # The loads of the clock pin other than the SRAM branch: the start of the register delay chain
