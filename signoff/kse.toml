@@ -62,3 +62,35 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through kse_reset_sync in each domain"
+
+# Goals of release 1.1: margin at the sign-off view, on the die and floorplan of release 1.0, at
+# no more than 2% above its 94.2 mW at the workload
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.25
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "utilisation_pct"
+min = 61.0
+max = 63.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 5981000
+max = 5982000
+
+[[goal]]
+figure = "power_mw"
+max = 96.05
