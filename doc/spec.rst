@@ -460,7 +460,10 @@ The line-window macros stand in rows along the north and south core edges
 with their pins facing the logic between them, the two weight macros stacked
 at the south-east corner with their pins facing a shared 80 um channel that
 opens west toward the broadcast pipeline, and the normal-equation store four deep in the north east as two pairs
-whose pins face a shared channel. The aligner and the input sit west of centre
+whose pins face a shared channel. The store column stands 20 um west of the core's east edge.
+Soft blockages keep logic out of its three gaps, the strip east of it and a 40 um halo south and
+west of its lowest macro, so that the store's nets can leave the column round both ends; with
+solver logic in the channels, global routing overflowed at their mouths (runs/layout_8.rst). The aligner and the input sit west of centre
 between the window rows, the lanes fill the centre with ``kse_cal`` among
 them, the solver west of the store column, and ``kse_out`` with the weight
 broadcast root in the south east. The first layouts kept each lane in a region

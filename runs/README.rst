@@ -312,3 +312,93 @@ started.
      - 0
      - 5.982 mm2
      - layout_7.rst
+   * - layout-8
+     - b310369
+     - closing repairs on sign-off's extraction at both corners with margins; soft blockages over the store column's gaps
+     - +0.879
+     - 0
+     - +0.118
+     - 84 edges
+     - 0
+     - 5.982 mm2
+     - layout_8.rst
+   * - l8
+     - b310369
+     - signoff run --only slack,electrical,clocks on layout-8: 3 passed
+     - +0.880
+     - 0
+     - +0.119
+     -
+     -
+     - 5.982 mm2
+     - layout_8.rst
+   * - layout-9
+     - b310369
+     - pin channels capped at 35% density: global routing stopped
+     -
+     -
+     -
+     - stopped
+     -
+     - 5.982 mm2
+     - layout_8.rst
+   * - layout-10
+     - b310369
+     - fences for the store's read-data registers, to global route
+     -
+     -
+     -
+     - over 4,700 edges
+     -
+     - 5.982 mm2
+     - layout_8.rst
+   * - R1 to R7
+     - b310369
+     - floorplan trials to global route, 4 threads: east strip, halos, routability, density 0.64
+     -
+     -
+     -
+     - 25, stopped, 1,221, 13, 8, 3, 0
+     -
+     - 5.982 mm2
+     - layout_8.rst
+   * - layout-12
+     - b310369
+     - R7's floorplan at 8 threads, repair on global routes at 0.3 ns margin
+     - +0.913
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 5.982 mm2, 63.3% utilization
+     - layout_8.rst
+   * - layout-13 to -15
+     - b310369
+     - repair on global routes for misses only, then a second global route; stopped after global route
+     -
+     -
+     -
+     - 1, 3, 3
+     -
+     - 5.982 mm2
+     - layout_8.rst
+   * - layout-16
+     - b310369
+     - no repair on global routes, every round of the router run, new SRAM clock trim
+     - +0.752
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2, 62.3% utilization
+     - layout_8.rst
+   * - l16
+     - b310369
+     - signoff run --only slack,electrical,clocks,power,goals on layout-16: 4 passed, goals not judged (figures of other checks missing); 93.9 mW
+     - +0.753
+     - 0
+     - +0.092
+     -
+     -
+     - 5.982 mm2
+     - layout_8.rst

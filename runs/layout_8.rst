@@ -43,7 +43,41 @@ clock checks read the final extraction as well. On layout-8 the flow's final rep
      - +0.118
      - +0.119
 
-The table for the released layout, per mode and corner, is in runs/signoff_full.rst.
+On layout-16, the flow's final report against ``signoff run --only
+slack,electrical,clocks,power,goals`` (run l16) on the same DEF, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flow
+     - setup, sign-off
+     - hold, flow
+     - hold, sign-off
+   * - func, slow
+     - +0.752
+     - +0.7525
+     - +0.380
+     - +0.3803
+   * - func, fast
+     - +3.063
+     - +3.0660
+     - +0.092
+     - +0.0921
+   * - shift, slow
+     - +6.318
+     - +6.3189
+     - +0.380
+     - +0.3804
+   * - shift, fast
+     - +7.775
+     - +7.7751
+     - +0.092
+     - +0.0921
+
+All agree within 3 ps, inside the 10 ps asked for. The flow reads the same SPEF files as
+sign-off's extraction would write; what is left is the timers' handling of the same parasitics.
+The table for the released layout is in runs/signoff_full.rst.
 
 Global routing overflow
 -----------------------
@@ -193,7 +227,12 @@ placement stage now builds a tree for each reset net before timing-driven placem
 (``flow/reset_tree.tcl``): the loads are bisected at the median of the wider spread into groups of
 at most eight, each under a buffer at its centre, level by level up to the driver. The core
 reset's 855 pins take 123 buffers on three levels and the ring reset's 21 on two. The buffers are
-kept from later repairs.
+kept from later repairs, which still add repeaters on the tree's long nets. At sign-off on layout-16
+(run l16) the worst recovery path runs from ``u_core_reset.second`` through the test mux, the
+three levels of the tree and 16 repeaters to ``u_seq.newest_line[2]``: arrival 6.857 ns against
+7.718 ns in 1.0, the slowest cell 0.27 ns against 0.44 ns, and +3.82 ns of slack against +3.06 ns.
+The repeaters come from the length of the nets (the tree spans the die), not from a chain of one
+net's loads.
 
 SRAM clock offset at sign-off's extraction
 ------------------------------------------
@@ -223,8 +262,33 @@ Open
 ----
 
 - The specification places every SRAM output's capture register within 50 um of the macro's
-  pins. That is not checked by any script, and it does not hold: in release 1.0.1, 155 of the
-  store's 256 capture registers lay farther (up to 625 um, pin to register), and with the store's
-  channels blocked in 1.1 all of them do. The fences that would hold them there broke global
-  routing (layout-10, R2, R3). Sign-off times those paths at the slow corner with the SRAM clock
-  offset, and they meet it.
+  pins. No check holds the layout to it, and it does not hold, in 1.0 either. Probe capture-1
+  measured, pin centre to register centre, the first register behind each SRAM output (through
+  buffers) on the final databases:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - macros
+       - release 1.0.1 (layout-7)
+       - layout-16
+     * - line window (4 x 1024 x 64)
+       - 256 of 256 over 50 um, up to 1,178 um
+       - 239 of 239 reached, up to 1,266 um
+     * - store (4 x 512 x 64)
+       - 161 of 256, up to 615 um
+       - 256 of 256, up to 1,041 um
+     * - weights (2 x 512 x 32)
+       - 37 of 64, up to 195 um
+       - 40 of 64, up to 296 um
+
+  With the store's channels blocked in 1.1 its capture registers sit outside the column. The
+  fences that would hold them beside the pins broke global routing (layout-10, R2, R3). Sign-off
+  times every one of these paths at both corners with the SRAM clock offset, and they meet it;
+  the line window's reads are among the worst paths of layout-12 (+0.913 ns).
+- The reset trees hold their three levels, but repair still adds repeaters, fanout splits and
+  rebuffers of size 1 on the tree's long nets: the worst recovery path of layout-16 passes 25
+  buffers in series (3 of them the tree's), against 22 in 1.0, though faster (6.857 ns against
+  7.718 ns of arrival, +3.82 ns of slack). Run T1, with groups of six and cells of sizes 4 to 16,
+  put 7 gcell edges of overflow back at global routing and was stopped; the release keeps the
+  tree of layout-16.
