@@ -221,7 +221,7 @@ to 15 were stopped once global routing had shown the overflow.
 Reset trees
 -----------
 
-In 1.0 the synchronized core reset reached ``u_sched.stage_update`` through a serial chain of 22
+In 1.0 the synchronized core reset reached ``u_sched.stage_update`` through a serial chain of 20
 repair buffers, several of them size 1 at 0.3 to 0.43 ns each (+3.06 ns of recovery slack). The
 placement stage now builds a tree for each reset net before timing-driven placement
 (``flow/reset_tree.tcl``): the loads are bisected at the median of the wider spread into groups of
@@ -288,7 +288,7 @@ Open
   the line window's reads are among the worst paths of layout-12 (+0.913 ns).
 - The reset trees hold their three levels, but repair still adds repeaters, fanout splits and
   rebuffers of size 1 on the tree's long nets: the worst recovery path of layout-16 passes 25
-  buffers in series (3 of them the tree's), against 22 in 1.0, though faster (6.857 ns against
+  buffers in series (3 of them the tree's), against 20 in 1.0, though faster (6.857 ns against
   7.718 ns of arrival, +3.82 ns of slack). Run T1, with groups of six and cells of sizes 4 to 16,
   put 7 gcell edges of overflow back at global routing and was stopped; the release keeps the
   tree of layout-16.
