@@ -3,16 +3,16 @@ kse,bench_cycles,194293
 kse,bench_line_cycles,12288
 kse,bench_synthesis_from_ns,960519
 kse,bench_synthesis_to_ns,1.72774e+06
-kse,cell_area_um2,1.73618e+06
+kse,cell_area_um2,1.73402e+06
 kse,core_area_um2,5.76902e+06
 kse,die_area_um2,5.98161e+06
 kse,excepted_endpoints,2560
 kse,exceptions,12
-kse,hold_slack_ns,0.078356
+kse,hold_slack_ns,0.092102
 kse,max_delays_ns,8.928
 kse,period_ns,8.928
-kse,power_mw,94.1697
-kse,setup_slack_ns,0.08447
+kse,power_mw,93.9166
+kse,setup_slack_ns,0.752535
 kse,synth_cells,111506
 kse,timed_endpoints,44650
-kse,wire_length_um,6.69954e+06
+kse,wire_length_um,6.86281e+06
