@@ -69,6 +69,7 @@ dbu_per_micron = None
 die = None
 components = []
 placement_blockages = []
+soft_blockages = []
 straps = []
 nets = []
 connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -132,7 +133,8 @@ with source:
         elif section == "BLOCKAGES":
             if words[1] == "PLACEMENT":
                 values = numbers(text)
-                placement_blockages.extend(values[index:index + 4] for index in range(0, len(values), 4))
+                boxes = soft_blockages if "SOFT" in words else placement_blockages
+                boxes.extend(values[index:index + 4] for index in range(0, len(values), 4))
         elif section == "SPECIALNETS":
             # TopMetal1 straps only, without the rails, the SRAM straps and the vias
             for match in re.finditer(r"TopMetal1\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?"
@@ -228,16 +230,20 @@ def nm(value):
 
 die_box = pya.Box(nm(die[0]), nm(die[1]), nm(die[2]), nm(die[3]))
 keepout_boxes = [pya.Box(*[nm(value) for value in box]) for box in placement_blockages]
+soft_boxes = [pya.Box(*[nm(value) for value in box]) for box in soft_blockages]
 colours = LANE_SHADES + list(UNIT_COLOURS.values()) + [OTHER_COLOUR]
 layers = {colour: layout.layer(10 + index, 0) for index, colour in enumerate(colours)}
 layer_die = layout.layer(1, 0)
 layer_keepout = layout.layer(2, 0)
 layer_macro = layout.layer(3, 0)
 layer_strap = layout.layer(4, 0)
+layer_soft = layout.layer(5, 0)
 
 top.shapes(layer_die).insert(die_box)
 for box in keepout_boxes:
     top.shapes(layer_keepout).insert(box)
+for box in soft_boxes:
+    top.shapes(layer_soft).insert(box)
 
 macros = []
 cells = Counter()
@@ -306,6 +312,7 @@ def style(layer, fill, frame, dither, width=1):
 style(layer_die, "#ffffff", "#404040", 1, 1)
 for colour, layer in layers.items():
     style(layer, colour, colour, 0, 0)
+style(layer_soft, "#7070c0", "#7070c0", 8, 1)
 style(layer_keepout, "#b04040", "#b04040", 5, 2)
 style(layer_macro, "#f1f1ec", "#505050", 0, 2)
 style(layer_strap, "#c0c0c0", "#c0c0c0", 3, 0)
@@ -376,6 +383,7 @@ painter.setFont(font(13))
 metrics = pya.QFontMetrics(font(13))
 legend = [(LANE_SHADES, f"g_lane[0..{len(lanes) - 1}]")] + [([colour], unit) for unit, colour in UNIT_COLOURS.items()]
 legend += [([OTHER_COLOUR], "other logic"), (["#f1f1ec"], "SRAM"), (["#b04040"], "keep-out"),
+           (["#7070c0"], "soft blockage"),
            (["#d0d0d0"], "TopMetal1 supply")]
 x = pixel(die_box.p1).x
 y = plan_height + legend_height / 2 - 4
