@@ -6,8 +6,8 @@ chip as a macro, fed from the chip's TopMetal2 power straps, and clocked by
 the core clock ``clk`` and the ring clock ``ring_clk``. This note tells the
 chip's team what the block needs from the top and what it delivers.
 
-Figures below come from layout-7 (RTL b310369, 8 lanes) unless the text
-names another run. The outline, pins, straps and timing figures are read
+Figures below come from layout-16 of release 1.1 (RTL b310369, 8 lanes,
+runs full-6 and handoff-4) unless the text names another run. The outline, pins, straps and timing figures are read
 from that layout's hand-off views (``make handoff``).
 
 Outline and layers
@@ -56,20 +56,20 @@ pins. Positions are from the south-west corner.
      - Metal3
      - 143
      - ``s_axis_*``, from the DMA
-     - y 1021.02 to 1294.86
+     - y 1095.78 to 1322.58
      - 0.84
    * - east
      - Metal3
      - 87
      - ``m_axis_*`` and ``irq``, to the reconstruction FFT
-     - y 828.66 to 957.18
+     - y 850.50 to 957.18
      - 0.84
    * - north
      - Metal2
      - 56
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
        ``scan_*``, ``test_mode``
-     - x 1668.96 to 1793.76
+     - x 1668.96 to 2015.52
      - 0.96
 
 The floorplan keeps each edge's pins 40 um clear of the SRAMs and the
@@ -110,11 +110,11 @@ at y = 150, 300, 450 um and so on, which gives 512 crossings on ``VDD`` and
 or wider apart, the analysis must be run again with the chip's positions.
 
 The specification allows the block 3% static drop on each rail, counted
-from the chip's straps. On layout-7 sign-off (run full-4) read 0.070% on
-``VDD`` (0.84 mV at 1.2 V) and 0.067% on ``VSS``, fed at those 1,003
-crossings. That is about 2.3% of the allowance on each rail. The drop of the
-chip's own grid down to TopMetal2 comes on top of it. The block drew
-94.2 mW in the workload on layout-7 (full-4).
+from the chip's straps. On layout-16 sign-off (run full-6, release 1.1) read
+0.078% on ``VDD`` (0.94 mV at 1.2 V) and 0.069% on ``VSS``, fed at those
+1,003 crossings. That is about 2.6% of the allowance on each rail. The drop
+of the chip's own grid down to TopMetal2 comes on top of it. The block drew
+93.9 mW in the workload on layout-16 (full-6).
 
 Clocks and resets
 -----------------
@@ -134,15 +134,16 @@ register arrival at the slow corner, on purpose, for the macros' hold.
      - latest sink, slow / fast
      - earliest sink, slow / fast
    * - ``clk``
-     - 41 fF
-     - 2.46 / 1.05 ns
-     - 0.96 / 0.43 ns (the SRAM branch)
+     - 26 fF
+     - 2.36 / 0.99 ns
+     - 0.99 / 0.43 ns (the SRAM branch)
    * - ``ring_clk``
-     - 15 fF
-     - 2.35 / 1.01 ns
-     - 2.29 / 0.98 ns
+     - 6 fF
+     - 2.38 / 1.03 ns
+     - 2.36 / 1.03 ns
 
-The insertion delays are the views' clock tree paths at a sharp clock edge.
+The insertion delays are the views' clock tree paths of a rising edge at a
+sharp clock edge, on layout-16 (release 1.1, run handoff-4).
 The chip should balance its own registers on the port paths to the block's
 mean register arrival, which is what the port budgets count from.
 
@@ -316,10 +317,10 @@ Notes on using them:
   Resistance is nominal in both.
 - The SPEF files hold the antenna diodes' pins. Read with ``kse.v``, which
   has no diodes, the static timer warns of each of them and still annotates
-  every driver. ``kse_pg.v`` has the diodes. Read with ``kse_pg.v`` in
-  OpenSTA, the slow SPEF and ``kse_func.sdc`` give +0.084 ns of setup and
-  +0.276 ns of hold at the slow corner (run handoff-2), the same setup as
-  sign-off's (full-5). Without the diodes' pin capacitance, paths at the
+  every driver. ``kse_pg.v`` has the diodes. On layout-7, read with
+  ``kse_pg.v`` in OpenSTA, the slow SPEF and the functional constraints gave
+  +0.084 ns of setup and +0.276 ns of hold at the slow corner (run
+  handoff-2), the same setup as sign-off's (full-5). Without the diodes' pin capacitance, paths at the
   SRAM pins time up to 0.05 ns away from sign-off's at the slow corner. The
   worst slacks are the same (runs/handoff_sdc.rst).
 
@@ -357,10 +358,10 @@ credit. The hand-off files hold the sums:
    * - ``set_output_delay -min``
      - budget - early arrival
 
-For example, ``clk`` arrives at its reference register at 2.316 ns early and
-2.560 ns late at the slow corner, so ``s_axis_tdata`` has
-``-max 6.159861`` and ``-min 2.316064``, and ``m_axis_tdata`` has
-``-max 1.940139`` and ``-min -2.316064``.
+For example, on layout-16 ``clk`` arrives at its reference register at
+2.280 ns early and 2.520 ns late at the slow corner, so ``s_axis_tdata`` has
+``-max 6.120169`` and ``-min 2.280154``, and ``m_axis_tdata`` has
+``-max 1.979831`` and ``-min -2.280154`` (handoff-4).
 
 ``make handoff`` reads each file in plain OpenSTA with ``kse.v``, the
 corner's SPEF and the kit's Liberty files, with on-chip variation and the
@@ -377,4 +378,6 @@ Open points
 - None on the views. Until handoff-2 the SPEF came from the router's own
   extractor, which reads 2.3% more wire capacitance than sign-off's on the
   same layout. The slow view then gave a minimum period of 9.170 ns for
-  ``clk``; it is now 8.849 ns (runs/handoff_extraction.rst).
+  ``clk``, and 8.849 ns with OpenROAD's extraction on the same layout
+  (runs/handoff_extraction.rst). On layout-16 (release 1.1, handoff-4) it is
+  8.176 ns at the slow corner and 3.483 ns at the fast one.
