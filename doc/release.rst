@@ -1,6 +1,152 @@
 Release notes
 =============
 
+The repository as handed over carries no tags, so each release is named by its commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout
+   * - 1.1
+     - 9550f67
+     - layout-16 (full-6, release-2)
+   * - 1.0.1
+     - 29b23a9
+     - layout-7, with corrected hand-off parasitics
+   * - 1.0
+     - c6d5a23
+     - layout-7 (full-5, release-1)
+
+Each commit builds its own release with ``make signoff`` from a clean checkout.
+
+Release 1.1
+-----------
+
+Release 1.1 closes timing at the sign-off view with margin, on the RTL (b310369), die and
+floorplan outline of 1.0. What changed is the flow and the placement of logic round the store
+column (runs/layout_8.rst):
+
+- Every timing-driven stage times the slow corner at max RC and the fast one at min RC, as
+  sign-off does, and the closing repairs time on OpenROAD's extraction of each corner, the one
+  sign-off uses. They repair to +0.3 ns of setup and +0.07 ns of hold, in each mode. The flow's
+  final slacks agree with sign-off's within 3 ps in both modes and corners.
+- Soft blockages keep the solver and calibration logic out of the store column's gaps, and a
+  strip east of the column and a halo south and west of it carry the store's nets round it.
+  Placement density is 0.64, and global routing runs every round of its negotiation with no
+  timing repair on global routes. Detailed routing starts with no overflow, and the route check
+  fails on any overflow unless signoff/pending lists it.
+- The resets are distributed by trees of up to eight loads a buffer, built before timing-driven
+  placement.
+- The SRAM clock offset is trimmed on the extraction at max RC, with finer steps.
+- The hand-off SDCs stand alone: the port delays are numbers of the final layout, one file per
+  mode and corner, and plain OpenSTA gives sign-off's slacks with them (runs/handoff_sdc.rst).
+- The release targets stand as goals in signoff/kse.toml, and sign-off judges them.
+
+Verdict
+~~~~~~~
+
+full-6, ``make signoff`` at 8 threads from a clean checkout of 063205c (73 minutes), ended
+``SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all
+nine of its steps passed: route (with no overflow), floorplan and scan rules, clocks at both
+corners, equivalence, scan flush, the four-state reset check, the sky130 trace in all 12 bench
+runs and the rsqrt check. It renewed runs/signoff.csv, committed as 9550f67. release-2,
+``signoff run signoff/kse.toml --release`` in the same checkout at 9550f67 (60 minutes), ended
+``SIGNOFF PASS kse: 30 passed; not applicable: frozen, rebuilt, levels, faults`` with the release
+bars, the record check passing against runs/signoff.csv. ``make handoff`` (handoff-4) built the
+views in the same checkout; its manifest names 9550f67, and the standalone SDCs gave sign-off's
+worst slacks within 1 ps in both modes and corners.
+
+Against 1.0.1
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0.1 (full-5)
+     - 1.1 (full-6)
+     - goal of 1.1
+   * - setup, func, slow corner
+     - +0.084 ns
+     - +0.753 ns
+     - at least +0.25 ns
+   * - setup, shift, slow corner
+     - +5.183 ns
+     - +6.319 ns
+     - at least +0.25 ns
+   * - hold, func, fast corner
+     - +0.086 ns
+     - +0.092 ns
+     - at least +0.05 ns
+   * - hold, shift, fast corner
+     - +0.078 ns
+     - +0.092 ns
+     - at least +0.05 ns
+   * - flow's own final setup (func, slow)
+     - +0.291 ns (nominal RC)
+     - +0.752 ns (max RC)
+     -
+   * - global routing overflow
+     - 253 tracks on 226 edges
+     - 0
+     - 0
+   * - utilization (sign-off)
+     - 61.57%
+     - 61.53%
+     - 61 to 63%
+   * - die
+     - 2882.4 x 2075.2 um
+     - the same
+     - the same
+   * - power at the workload
+     - 94.17 mW
+     - 93.92 mW
+     - at most 96.05 mW
+   * - static IR drop, VDD and VSS
+     - 0.070%, 0.067%
+     - 0.078%, 0.069%
+     - at most 3%
+   * - clock skew, insertion
+     - 0.253 ns, 2.44 ns
+     - 0.173 ns, 2.41 ns
+     -
+   * - worst recovery slack (core reset)
+     - +3.06 ns
+     - +3.82 ns
+     -
+   * - line cycles, coverage, mutants
+     - 12,288; 99.4% and 97.8%; 26 of 30, 19 of 20
+     - the same
+     - as 1.0
+   * - DRC, LVS, antennas
+     - 0 markers, clean, pass
+     - 0 markers, clean, pass
+     - as 1.0
+
+What stays open at 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The specification captures every SRAM output in a register within 50 um of the macro's pins.
+  No script checks it, and it held in neither 1.0 nor 1.1: the line window's capture registers
+  lie up to 1,266 um from their pins, and with the store's channels blocked all 256 of the
+  store's lie outside the column, up to 1,041 um away (probe capture-1 in runs/layout_8.rst).
+  Sign-off times those paths with the SRAM clock offset, and they meet it.
+- The reset trees keep their three levels, but repair still strings repeaters and size-1
+  rebuffers on their long nets: the worst recovery path passes 25 buffers in series against 20
+  in 1.0, though 0.86 ns sooner. A tree with groups of six and larger cells (run T1) brought
+  overflow back and was stopped.
+- The SRAM clock offset keeps only +0.003 ns from its bounds at max RC (0.503 ns fast against
+  at least 0.5). At max RC the window leaves each group about 0.02 ns at best.
+- The rtl check proves 32,763 of 33,432 compare points and rests the other 669 on 20,000 random
+  cycles; the equivalence checker proves the whole netlist from reset.
+- The proof of mutant 14 rests on the specification's accumulator bound, which nothing checks,
+  and that of 29 on reading the top's wiring.
+- The workload's input-timing table was measured on the RTL, not predicted by the model.
+- The locked limits state 220,000 cells, twice the planned 110,000, so sign-off's size bar is
+  330,000 where the plan's would be 165,000.
+
 Release 1.0.1
 -------------
 

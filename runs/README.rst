@@ -402,3 +402,33 @@ started.
      -
      - 5.982 mm2
      - layout_8.rst
+   * - full-6
+     - b310369
+     - make signoff at 8 threads from a clean checkout of 063205c (layout-16): SIGNOFF PASS, 29 passed; own checks 9 of 9
+     - +0.753
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
+   * - release-2
+     - b310369
+     - signoff run --release (8 threads) in the same checkout at 9550f67: SIGNOFF PASS, 30 passed with the release bars (record included)
+     - +0.753
+     - 0
+     - +0.092
+     -
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
+   * - handoff-4
+     - b310369
+     - make handoff (4 threads) on full-6: manifest of 9550f67, slow view clk minimum period 8.176 ns, standalone SDCs within 1 ps of full-6 (8 of 8)
+     - +0.753
+     -
+     - +0.092
+     -
+     -
+     - 5.982 mm2
+     - handoff_sdc.rst

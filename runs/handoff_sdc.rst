@@ -106,3 +106,18 @@ Not checked
 
 CI runs no sign-off timing, so it builds the files (``make handoff-files``) without the
 comparison. The typical corner has no hand-off files.
+
+handoff-4: release 1.1
+----------------------
+
+``make handoff`` (4 threads, 12 minutes) in the clean checkout of release 1.1 at 9550f67, on
+layout-16 and full-6's report. The manifest names 9550f67. The reference registers are
+``g_lane[3].u_lane.other_re[43]`` for ``clk`` (2.280 ns early, 2.520 ns late at the slow corner)
+and ``u_ring_node.entry_data[2][21]`` for ``ring_clk``. The check passed all eight comparisons::
+
+   PASS func  slow_1p08V_125C setup sign-off  0.752535  standalone  0.752535  gap +0.000 ps
+   PASS func  fast_1p32V_m40C hold  sign-off  0.092102  standalone  0.092102  gap +0.000 ps
+   PASS shift slow_1p08V_125C setup sign-off  6.318850  standalone  6.318851  gap +0.001 ps
+   handoff sdc: 8 passed, 0 failed (tolerance 1 ps)
+
+The slow view gives ``clk`` a minimum period of 8.176 ns, the fast one 3.483 ns.

@@ -178,3 +178,68 @@ The survivors are those of full-5 (runs/mutants.rst). The control survivor, ``la
 never reset, is number 104 in full-5's table and 105 in this run's, after the mutant that the
 rule sets aside was drawn again. The kit's extra DRC rules are not part of
 either run; runs/decks_extra.rst gives their state.
+
+full-6 and release-2: release 1.1
+---------------------------------
+
+full-6 is ``make signoff`` at 8 threads from a clean checkout of 063205c, in a fresh build
+folder, in 73 minutes. Synthesis to GDS gave layout-16 again, the same final figures as the
+working checkout's run. The sign-off command ended::
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        11 of 11 items passed
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every one of the make call's own steps passed (``signoff: 9 passed, 0 failed``): route
+(``PASS overflow 0 gcell edges over capacity before detailed routing``), floorplan and scan
+rules, clocks, equivalence, scan flush, reset check, trace comparison and the rsqrt check. The
+run renewed runs/signoff.csv, committed as 9550f67. release-2 is
+``signoff run signoff/kse.toml --release --out build/signoff/release -j 8`` in the same checkout
+at 9550f67, in 60 minutes::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal full-6's.
+
+The flow's final report and sign-off on the same DEF, in ns (full-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flow
+     - setup, sign-off
+     - hold, flow
+     - hold, sign-off
+   * - func, slow
+     - +0.752
+     - +0.7525
+     - +0.380
+     - +0.3803
+   * - func, fast
+     - +3.063
+     - +3.0660
+     - +0.092
+     - +0.0921
+   * - shift, slow
+     - +6.318
+     - +6.3189
+     - +0.380
+     - +0.3804
+   * - shift, fast
+     - +7.775
+     - +7.7751
+     - +0.092
+     - +0.0921
+
+The two agree within 3 ps everywhere. Other figures of full-6: power 93.9 mW at the workload,
+static IR drop 0.078% on VDD (0.94 mV) and 0.069% on VSS, clock skew 0.173 ns, insertion
+2.41 ns, utilization 61.5% of the core, coverage 99.4% of lines and 97.8% of branches,
+mutants 26 of 30 and 19 of 20 in control logic with the survivors of full-5, 12,288 line
+cycles, 0 DRC markers without the kit's extra rules, LVS clean. The kit's extra DRC rules were
+not run on 1.1's GDS.
