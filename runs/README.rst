@@ -432,3 +432,13 @@ started.
      -
      - 5.982 mm2
      - handoff_sdc.rst
+   * - ci-6
+     - b310369
+     - .ci/run as CI calls it, with an empty HOME, on a clean checkout of 2dab0c9: 20 passed, 0 failed in 43 minutes
+     - +0.752 (flow)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - layout_8.rst
