@@ -238,4 +238,5 @@ FORCE:
 include $(wildcard tools/sim_*.mk)
 include checks.mk
 include handoff.mk
+include eco.mk
 include formal.mk
