@@ -2,7 +2,7 @@ KSE interface
 =============
 
 This is what the KSE shows at its ports and registers, in enough detail to
-verify it from. The function behind it is in the specification (doc/spec.rst).
+verify it from. The function behind it is in the KSE specification.
 
 Ports
 -----
@@ -88,7 +88,8 @@ next edge is the first cycle after the reset.
      - 1
      - clk
      - 4.5 ns out
-     - OR of the sticky errors not masked by ``IRQ_MASK``
+     - OR of the ``ERROR`` bits not masked by ``IRQ_MASK`` and, from release
+       1.2, the ``EVENT`` bits not masked by ``EVENT_MASK``
    * - ``ring_clk``
      - in
      - 1
@@ -327,15 +328,68 @@ Registers are 32 bits wide and live in the core domain.
      - RO
      - 0
      - [15:0] completed solves, [31:16] aborted solves
+   * - 0x0C
+     - ``EVENT``
+     - RW1C
+     - 0x0
+     - sticky: [0] solve completed, [1] set taken (new in release 1.2, ECO 1)
+   * - 0x0D
+     - ``EVENT_MASK``
+     - RW
+     - 0x3
+     - [1:0] 1 masks the matching ``EVENT`` bit (new in release 1.2, ECO 1)
 
-A write to a read-only register is done (status 0x00) with no effect. Unused
-bits read as 0.
+Addresses 0x0E to 0x7F hold no register and answer status 0x02. A write to a
+read-only register is done (status 0x00) with no effect. Unused bits read as 0.
+
+Release 1.1 and earlier have no ``EVENT`` or ``EVENT_MASK``, and their
+unmapped range starts at 0x0C, so they answer 0x0C and 0x0D with status 0x02.
+``ID`` is the same in both releases. Firmware that must tell them apart reads
+0x0D: release 1.2 returns 0x3 after reset, and release 1.1 answers status 0x02.
 
 ``CTRL.run`` at 0 stops the input at the next line boundary and keeps queued
 jobs from starting. Jobs that have started finish: the running one and, since
 the lanes take synthesis jobs one ahead so that lines follow without an idle
 cycle, possibly the next, so up to two lines can still come out. ``CTRL.clear`` makes the next
 triple start fresh and forgets every triple accumulated so far.
+
+Events and the interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``EVENT`` records two moments in the life of a weight set, so firmware can
+follow the solves without polling ``STATUS``:
+
+- ``EVENT[0]`` (solve completed) is set at the clock edge at which
+  ``SOLVES[15:0]`` counts a completed solve, when a new weight set has been
+  written. ``STATUS`` shows the new set one cycle earlier: ``STATUS[6]`` rises,
+  or ``STATUS[7]`` falls for the first set. A second solve before the next
+  frame overwrites the waiting set, so ``STATUS[6]`` stays high, but ``SOLVES``
+  counts it and the bit is set again.
+- ``EVENT[1]`` (set taken) is set one core cycle after ``STATUS`` shows that a
+  completed set has become the set in use. Either ``STATUS[5]`` (set of the
+  current frame) changed, at the first beat of a frame that takes the waiting
+  set, or ``STATUS[7]`` (no valid set) fell because the first set became valid
+  and was taken at once. For the first set both bits are set at the same edge.
+
+A solve that completes in the cycle of a frame's first beat is taken by the
+next frame, since the solver is still busy in that cycle. An aborted solve sets
+no event, and a set that was already waiting is still taken and reported.
+``CTRL.clear`` and ``CTRL.run`` neither set nor clear events. A clear forgets
+the accumulated triples but not the weight sets. While ``CTRL.run`` is 0 no new
+frame starts, so a waiting set is not taken until frames resume, but the first
+set after a reset is taken at once whatever ``CTRL.run`` holds, and sets
+``EVENT[1]``.
+
+Events are recorded whether or not they are masked. ``irq`` is the OR of the
+``ERROR`` bits not masked by ``IRQ_MASK`` and the ``EVENT`` bits not masked by
+``EVENT_MASK``, and it follows them one core cycle later, as in release 1.1.
+Because ``EVENT_MASK`` resets to 0x3, ``irq`` and every register of release 1.1
+behave exactly as in 1.1 until firmware unmasks an event. Unmasking an event
+that was recorded while masked raises ``irq`` one cycle after the write to
+``EVENT_MASK`` takes effect.
+
+A core reset (``rst_n``) clears ``EVENT`` and sets ``EVENT_MASK`` to 0x3. A ring
+reset alone (``ring_rst_n``) keeps both.
 
 Where requests meet
 -------------------
@@ -346,9 +400,13 @@ Where requests meet
    * - case
      - outcome
    * - ring write to ``ERROR`` in the cycle in which the core sets a bit
-     - the bit is set; other bits written with 1 clear
+     - the bit is set, and other bits written with 1 clear
+   * - ring write to ``EVENT`` in the cycle in which the core sets a bit
+     - the bit is set, and other bits written with 1 clear
    * - ring read of a counter in the cycle in which it counts
      - the value before the count
+   * - ring read of ``EVENT`` in the cycle in which the core sets a bit
+     - the value before the bit is set
    * - ``CTRL.clear`` in the cycle in which a triple starts
      - that triple starts fresh
    * - ``TIKHONOV`` or ``PIVOT_FLOOR`` written in the cycle in which a solve starts
@@ -367,3 +425,14 @@ Where requests meet
      - the lanes stop; the order and content of the output are unchanged
    * - two completed solves before the next frame starts
      - the second overwrites the first in the waiting set
+   * - an event while the core is in reset
+     - not recorded, and ``EVENT`` reads 0x0 after the reset
+   * - core reset alone, in mid-traffic
+     - ``EVENT`` cleared and ``EVENT_MASK`` 0x3. An access that reaches the
+       node before the core signals ready again (32 core cycles after the reset
+       ends, and the request low) answers status 0x01 with no effect, and later
+       accesses are done as usual
+   * - ring reset alone, in mid-traffic
+     - ``EVENT`` and ``EVENT_MASK`` keep their values and events are still
+       recorded. A write to either whose handshake had already reached the core
+       completes and takes effect, though its answer is lost

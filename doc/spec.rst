@@ -12,8 +12,9 @@ streams in.
 The block is one flat level, top module ``kse``, built for IHP SG13G2 at
 112 MHz with ten single-port SRAMs. The same RTL is synthesized for sky130 as a
 reference netlist. Ports, registers and the control ring are specified in the
-interface document (doc/interface.rst); this document covers the function,
-the schedules, the arithmetic and the physical plan.
+KSE interface document, including the event registers and interrupt that
+release 1.2 (ECO 1) adds. This document covers the function, the schedules,
+the arithmetic and the physical plan.
 
 Parameters and sizes
 --------------------
@@ -370,13 +371,18 @@ a completed solve becomes active at once and the current frame takes it. With
 integrated ACS lines, a frame is therefore synthesized with the set of the
 frame before it, and the first frame after reset yields the first set.
 
+From release 1.2 (ECO 1), a completed solve and the taking of its set are
+also recorded as events, which can raise ``irq`` when firmware unmasks them
+(KSE interface document, Events and the interrupt).
+
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 two flip-flops in their own clock domain.
 
-A core reset alone returns every core register, the job queue, the slots, the
+A core reset alone returns every core register (from release 1.2 also
+``EVENT`` and ``EVENT_MASK``), the job queue, the slots, the
 weight-set state and the store's fresh flag to their reset values. The SRAM
 contents are kept but never read before being written again.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset and the ring
@@ -432,14 +438,41 @@ about 0.2 ns of that. A lane's complex 16 x 16 product takes one stage and its
 accumulate another, an FP32 multiply two stages, an FP32 add three (four in
 ``kse_cal``, whose operands are registered first).
 
-Every SRAM output is captured in a register within 50 um of the macro's pins
-with no logic before it. The 1024 x 64 macros read in up to 7.41 ns at the slow
-corner, so that path needs 7.41 x 1.05 + 0.27 + 0.3 = 8.35 ns before the early
-SRAM clock is counted. The SRAM clock pins hang on their own branch of the
+Every SRAM output goes straight into a capture register with no logic before
+it, and only the buffers that the flow inserts may lie between the pin and the
+register. These registers are placed freely. Fences that would hold the
+store's registers beside its pins broke global routing (layout-10, R2 and R3),
+and since soft blockages keep logic out of the column's channels they sit
+outside the column. Probe capture-1 measured on layout-16 how far the
+first register behind each output lies from its pin, pin centre to register
+centre through buffers. Release 1.2 keeps this placement, because ECO 1 moves
+no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - first registers over 50 um
+     - farthest
+   * - line window (4 x 1024 x 64)
+     - all 239 that the probe reached
+     - 1,266 um
+   * - normal-equation store (4 x 512 x 64)
+     - 256 of 256
+     - 1,041 um
+   * - weights (2 x 512 x 32)
+     - 40 of 64
+     - 296 um
+
+The 1024 x 64 macros read in up to 7.41 ns at the slow corner, so their read
+path needs 7.41 x 1.05 + 0.27 + 0.3 = 8.35 ns before the early SRAM clock is
+counted. The SRAM clock pins hang on their own branch of the
 tree, 1.0 to 1.3 ns ahead of the mean register arrival at the slow corner and
 at least 0.5 ns at the fast one: that covers the macros' data and address hold
-(1.05 and 0.97 ns) and adds read margin. A path that ends at an SRAM pin loses
-the offset and gets 6.0 ns of logic and wire. The weight broadcast and the
+(1.05 and 0.97 ns) and adds read margin. Sign-off times every SRAM read path
+at both corners with this offset, and on layout-16 they all meet timing. A
+path that ends at an SRAM pin loses the offset and gets 6.0 ns of logic and
+wire. The weight broadcast and the
 cross-lane reduction carry a register at least every 1 mm of wire.
 
 Floorplan
@@ -463,7 +496,7 @@ opens west toward the broadcast pipeline, and the normal-equation store four dee
 whose pins face a shared channel. The store column stands 20 um west of the core's east edge.
 Soft blockages keep logic out of its three gaps, the strip east of it and a 40 um halo south and
 west of its lowest macro, so that the store's nets can leave the column round both ends; with
-solver logic in the channels, global routing overflowed at their mouths (runs/layout_8.rst). The aligner and the input sit west of centre
+solver logic in the channels, global routing overflowed at their mouths (layout-7). The aligner and the input sit west of centre
 between the window rows, the lanes fill the centre with ``kse_cal`` among
 them, the solver west of the store column, and ``kse_out`` with the weight
 broadcast root in the south east. The first layouts kept each lane in a region
@@ -488,7 +521,7 @@ tried first: joining them to the rails of their own net made a via stack the
 width of the core at every strap, which closed Metal2 to Metal4 to vertical
 wires. Static IR drop is at most 3% on each
 rail at the workload's power, fed only where the chip's TopMetal2 straps cross
-the block's pins (pitch in doc/integration.rst).
+the block's pins (pitch in the KSE integration notes, Power).
 
 Clocks and test
 ---------------
