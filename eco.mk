@@ -90,6 +90,7 @@ $(ECO1_FINAL)/$(DESIGN_NAME).odb: $(BUILD)/keys/eco1 $(IHP)/eco/$(DESIGN_NAME).o
 	mkdir -p $(ECO1_BUILD)/ihp/route
 	cp $(ECO1_LAYOUT)/overflow.txt $(ECO1_BUILD)/ihp/route/overflow.txt
 	cp -r $(ECO1_LAYOUT)/final $(ECO1_FINAL)/final
+	cp $(ECO1_LAYOUT)/drc.rpt $(ECO1_LAYOUT)/antenna.rpt $(ECO1_FINAL)/
 	for file in def v sdc odb; do cp $(ECO1_LAYOUT)/$(DESIGN_NAME).$$file $(ECO1_FINAL)/$(DESIGN_NAME).$$file.part; done
 	for file in def v sdc odb; do mv $(ECO1_FINAL)/$(DESIGN_NAME).$$file.part $(ECO1_FINAL)/$(DESIGN_NAME).$$file; done
 
@@ -107,7 +108,7 @@ $(ECO1_GDS): $(ECO1_FINAL)/$(DESIGN_NAME).odb flow/gds.py
 ECO1_CHECKS ?= route check-layout check-clocks equiv scan-flush reset-xcheck trace-compare
 
 eco1-checks: $(ECO1_GDS)
-	$(ECO1_MAKE) $(ECO1_CHECKS) SCAN_STAGE=eco
+	$(ECO1_MAKE) -k $(ECO1_CHECKS) SCAN_STAGE=eco
 
 eco1-%: $(ECO1)/design.json
 	$(ECO1_MAKE) $*

@@ -95,7 +95,8 @@ proc map_net {name} {
     dict set ::net_map $name $best
     return $best
   }
-  set net [odb::dbNet_create $::block "eco1_net_$name"]
+  # Brackets are escaped as in the names that synthesis gave, or the netlist writer takes them for a bus.
+  set net [odb::dbNet_create $::block [string map {[ \\[ ] \\]} "eco1_net_$name"]]
   if {$net eq "NULL"} {
     error "eco1: cannot create net eco1_net_$name"
   }
@@ -124,7 +125,7 @@ foreach register [dict get $patch registers] {
   if {[dict get $register cell] ni {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}} {
     error "eco1: register [dict get $register name] is a [dict get $register cell], which has no scan twin here"
   }
-  set inst [odb::dbInst_create $block $scan_master [dict get $register name]]
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} [dict get $register name]]]
   lappend added $inst
   lappend registers $inst
   dict for {pin name} [dict get $register pins] {
