@@ -14,6 +14,13 @@ if [[ ! " ${failed_steps[*]-} " =~ " function " ]]; then
     run_step mutants signoff run signoff/kse.toml --only mutants --out build/signoff/ci-mutants -j "${NUM_CORES:-8}"
 fi
 
+# the same for ECO 1, on the patched copy of the checkout
+run_step eco1-source make eco1-source
+run_step eco1-function signoff run signoff/kse_eco1.toml --only lock,design,bench,coverage --out build/signoff/ci-eco1-function -j "${NUM_CORES:-8}"
+if [[ ! " ${failed_steps[*]-} " =~ " eco1-function " ]]; then
+    run_step eco1-mutants signoff run signoff/kse_eco1.toml --only mutants --out build/signoff/ci-eco1-mutants -j "${NUM_CORES:-8}"
+fi
+
 # own tests of the model and the arithmetic units
 run_step model python3 -m pytest -q tests/model
 run_step rsqrt make rsqrt-check

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: the sign-off command on the final layout, then the project's own checks of it.
-# Every step runs, and the run passes only when each one exits 0; logs are kept in build/signoff-own/.
+# make signoff: the sign-off command on each final layout, then the project's own checks of it, for
+# ECO 1 (release 1.2) and for release 1.1, whose layout the ECO starts from. Every step runs, and
+# the run passes only when each one exits 0; logs are kept in build/signoff-own/.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,11 +11,19 @@ jobs=${NUM_CORES:-8}
 show_passed_tail=1
 source scripts/steps.sh
 
-# sign-off command, with the IR feed points of this layout
-# --record renews runs/signoff.csv with this run's figures, to be committed with the run
-run_step signoff signoff run signoff/kse.toml --out build/signoff/full -j "$jobs" ${SIGNOFF_ARGS---record}
+# ECO 1 first, so that its record is renewed before the release run that compares with it.
+# --record renews runs/signoff.csv with this run's figures, to be committed with the run.
+run_step eco1-signoff signoff run signoff/kse_eco1.toml --out build/signoff/eco1 -j "$jobs" ${SIGNOFF_ARGS---record}
+run_step eco1-route make eco1-route
+run_step eco1-layout make eco1-check-layout
+run_step eco1-clocks make eco1-check-clocks
+run_step eco1-equivalence make eco1-equiv NUM_CORES="$jobs"
+run_step eco1-scan-flush make eco1-scan-flush SCAN_STAGE=eco
+run_step eco1-reset-xcheck make eco1-reset-xcheck
+run_step eco1-trace-compare make eco1-trace-compare
 
-# own checks of the final layout
+# Release 1.1, rebuilt from the same checkout
+run_step signoff signoff run signoff/kse.toml --out build/signoff/full -j "$jobs" ${SIGNOFF_ARGS---record}
 run_step route make route
 run_step layout make check-layout
 run_step clocks make check-clocks
