@@ -86,7 +86,11 @@ proc map_net {name} {
       if {$net eq "NULL"} {
         error "eco1: reused net $candidate is not in the start database"
       }
+      # A net with room for more loads goes first.
       set length [distance [driver_place $net] $::anchor]
+      if {[load_count $net] >= $::clock_fanout} {
+        incr length 1000000000
+      }
       if {$best eq "" || $length < $best_distance} {
         set best $net
         set best_distance $length
@@ -392,6 +396,42 @@ while {[llength $queue] > 0} {
   }
   lappend queue {*}$inputs
 }
+# Nets that now drive more loads than the cells' fanout limit hand the new cells' loads to a
+# buffer of their own.
+set buffer_master [$db findMaster sg13g2_buf_1]
+set buffers 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [load_count $net] <= $clock_fanout} continue
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend moved $iterm
+    }
+  }
+  if {[load_count $net] - [llength $moved] + 1 > $clock_fanout || [llength $moved] == 0} {
+    error "eco1: $name drives [load_count $net] loads, and moving the patch's [llength $moved] leaves it over $clock_fanout"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco1_fanout_$buffers]
+  set output [odb::dbNet_create $block eco1_fanout_net_$buffers]
+  incr buffers
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [dict get $place [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set place $buffer [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  lappend added $buffer
+  touch $output
+  puts "eco1: [$buffer getName] takes [llength $moved] of the patch's loads off $name, which keeps [load_count $net]"
+}
+
 puts "eco1: [llength $added] cells added, [llength $removed] removed"
 foreach line $removed {
   puts "eco1: removed $line"
