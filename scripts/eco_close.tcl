@@ -16,7 +16,13 @@ read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Fill where the patch left gaps
+# Fill where the patch left gaps. A DEF carries no global connections, so the supply pins' rules of
+# the power grid are given again for the new fill.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 filler_placement $fill_cells
 global_connect
 check_placement
