@@ -42,7 +42,7 @@ run_step layout make check-layout
 run_step clocks make check-clocks
 run_step equivalence make equiv
 # CI times no sign-off, so the standalone SDCs are compared with sign-off's slacks only in make handoff.
-run_step handoff make handoff-files
+run_step handoff make handoff-files HANDOFF_RELEASE=1.1
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
