@@ -127,3 +127,72 @@ tb/kse_tb.sv), the model test or the flow run that covers the finding.
      - medium
      - Line 255 is acquired exactly when line 254 has cal = 1; otherwise it is made once line 254 has loaded.
      - ``edges``, ``frames``
+
+ECO 1 (release 1.2)
+-------------------
+
+The event interrupt of ECO 1 was reviewed before the patch by a reviewer who had only the
+specification, the interface document and the change, working concrete cases cycle by cycle in
+simulation of ``kse_seq`` with the patched ``kse_regs``. No RTL defect was found. The findings
+below changed the wording of the interface document (Events and the interrupt, Where requests
+meet); the last column names the patched bench's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A ring write of 1 to ``EVENT`` lands in the cycle in which the core sets that bit.
+     - medium
+     - None needed: the bit stays set and the other bits written with 1 clear, as for ``ERROR``. A read in that cycle returns the value before, now a row of its own.
+     - ``cal_twice`` (writes that land in the edges of the first and second sets, the core clock stopped to aim them)
+   * - E2
+     - ``EVENT[0]`` was described by ``STATUS[6]`` rising, which does not happen for a second solve that overwrites the waiting set, and ``STATUS`` changes one cycle before ``SOLVES`` counts.
+     - medium
+     - ``EVENT[0]`` is defined by the count of ``SOLVES[15:0]``, and ``STATUS`` is said to show the set one cycle earlier.
+     - ``cal_twice`` (a third solve replaces the waiting set and sets ``EVENT[0]`` again)
+   * - E3
+     - A solve completes in the cycle of a frame's first beat.
+     - low
+     - The solver is still busy in that cycle, so the frame keeps its set and the next frame takes it; stated. The RTL sets both bits correctly even if the shortcut in ``kse_seq`` ever fired.
+     - ``swap`` (the take waits for the next frame's first beat)
+   * - E4
+     - Core reset alone in mid-traffic, with an access in the first cycle after it ends: the row said "answered normally (status 0x01)".
+     - medium
+     - An access before the core signals ready again answers 0x01 with no effect, and later ones are done; ``EVENT`` is 0x0 and ``EVENT_MASK`` 0x3.
+     - ``reset_core``, ``cal_twice``
+   * - E5
+     - Ring reset alone in mid-traffic: a write to ``EVENT_MASK`` whose handshake had reached the core still took effect in 9 of 24 tries.
+     - low
+     - Stated: both registers keep their values, events are still recorded, and such a write completes though its answer is lost.
+     - ``swap`` (a write to ``EVENT`` cut at byte 5, then the first access after the reset)
+   * - E6
+     - The first set after a reset is taken at once even while ``CTRL.run`` is 0.
+     - low
+     - Stated; ``EVENT[1]`` can then be set with ``CTRL.run`` at 0.
+     - ``cal_twice``
+   * - E7
+     - An event recorded while masked, then unmasked.
+     - low
+     - Stated: ``irq`` rises one cycle after the write to ``EVENT_MASK`` takes effect.
+     - ``ring``, ``cal_twice``
+   * - E8
+     - Events masked at reset: is ``irq`` exactly as in 1.1?
+     - none
+     - Holds: compared with the 1.1 expression in every cycle of the reviewer's run; the bench's ``irq`` model covers both masks.
+     - ``workload``, ``edges``, ``extremes`` (every case's ``irq`` check)
+   * - E9
+     - Unmapped range from 0x0E, unused bits, an aborted solve.
+     - none
+     - Holds as specified. The unmapped sweep of 1.1's bench and the ring unit bench (tests/unit/ctl/ring_tb.sv) started at 0x0C; the patched full bench starts at 0x0E. The unit bench is not patched and is not run on the ECO.
+     - ``ring``, ``errors``
+   * - E10
+     - ``EVENT[1]`` watches ``STATUS[5]`` and ``STATUS[7]``, so any later change of ``frame_set`` for another reason would set it by mistake.
+     - low
+     - No change: ``frame_set`` changes only at a take in the frozen ``kse_seq``. An assertion there was suggested, but ``kse_seq`` is frozen for the ECO.
+     - listed, not covered

@@ -344,3 +344,61 @@ flop left off every chain. The reset check must fail when ``m_axis_tvalid``
 comes from a flop without reset, and the trace comparison must fail on a
 changed beat, a shorter trace, an empty trace, ``BENCH FAIL`` and a log
 without a verdict.
+
+ECO 1 (release 1.2)
+-------------------
+
+The bench of release 1.1 stays as it is, since the lock holds it. ECO 1's bench is the patch
+eco/eco1/tb.patch, which make applies with the RTL patch to the copy in build/eco1/src; sign-off
+runs it through signoff/kse_eco1.toml. It keeps the twelve runs, which is the most that sign-off
+allows, and adds the events to the runs that already bring the situations about:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what ECO 1 adds
+   * - ``ring``
+     - Reset values of ``EVENT`` (0x0) and ``EVENT_MASK`` (0x3); ``EVENT_MASK`` read back with
+       only bits 1:0 kept; writes of 1 to an empty ``EVENT`` set nothing, nor does ``CTRL.clear``;
+       ``irq`` over both masks with bits set in ``ERROR`` and ``EVENT``; every address from 0x0E to
+       0x7F written with all ones in back-to-back frames and read, answering status 0x02 and 0,
+       with no register changed, ``EVENT`` and ``EVENT_MASK`` included.
+   * - ``errors`` and every case run
+     - The ``irq`` model is the OR of unmasked ``ERROR`` and unmasked ``EVENT`` bits, so with the
+       events masked from reset every check of 1.1 holds as before. A completed solve from reset
+       is the first set and sets both bits, an aborted one sets none.
+   * - ``reset_core``
+     - A core reset in mid-traffic with ``EVENT[1]`` set and unmasked: ``irq`` high before it, a
+       write of ``EVENT_MASK`` during the reset answers status 0x01, and after it ``EVENT`` is 0x0
+       and ``EVENT_MASK`` 0x3.
+   * - ``swap``
+     - A second pass checks the case's events at the edges where they must come. The second
+       solve ends while the frame still uses the other set, which keeps it (``EVENT[0]`` alone);
+       ``CTRL.clear`` and ``CTRL.run`` at 0 as the frame's last line loads hold the next frame's
+       first beat, which takes nothing and sets no event, and once ``CTRL.run`` is 1 the beat
+       takes the set (``EVENT[1]``). A ring reset alone comes in mid-traffic: a write to
+       ``EVENT`` cut at byte 5 does nothing, and the first access after the reset finds both
+       registers kept and ``irq`` unchanged.
+   * - ``cal_twice``
+     - The first pass notes the edges of the case's two solves. A third solve replaces the
+       waiting set before the next frame and sets ``EVENT[0]`` again, and a core reset comes as
+       that frame's first beat is offered, before it can take the set. The second pass repeats the
+       events at the same edges and meets each with a write to ``EVENT`` that lands in that very
+       edge: the core clock is stopped, the write's request raised, and the clock started again,
+       so the write lands a fixed number of edges after the restart whatever the ring clock's
+       phase; the bench measures that number first from ``irq``. The bit set in that edge stays
+       set and the other clears.
+
+The bench does not reach inside the design, so the cycle of each event is taken from ``irq``,
+which follows the unmasked bits one cycle later. On the patched design all twelve runs pass in
+sign-off's bench check (run eco1-func), coverage is 99.4% of lines and 97.9% of branches (99.4 and
+97.8 in 1.1), and the mutants
+check (run eco1-mutants) finds 26 of 30 caught and 19 of 20 in control logic, with the survivors
+of 1.1 (runs/mutants.rst). One mutant fell in ``kse_regs`` and was caught by ``ring``. Each new check
+was seen to fail on a faulty copy of the RTL: ``EVENT_MASK`` reset to 0x0 failed ``workload``,
+``stalls``, ``reset_core``, ``ring``, ``edges``, ``cal_twice`` and ``extremes``.
+
+The unit bench of the ring (tests/unit/ctl/ring_tb.sv) still expects 0x0C to be unmapped. It is not
+patched and is not run on the ECO, so it fails on the patched RTL; it runs in CI on 1.1's RTL only.
