@@ -351,7 +351,9 @@ ECO 1 (release 1.2)
 The bench of release 1.1 stays as it is, since the lock holds it. ECO 1's bench is the patch
 eco/eco1/tb.patch, which make applies with the RTL patch to the copy in build/eco1/src; sign-off
 runs it through signoff/kse_eco1.toml. It keeps the twelve runs, which is the most that sign-off
-allows, and adds the events to the runs that already bring the situations about:
+allows, and adds the events to the runs that already bring the situations about. The ``irq``
+model of every run is the OR of unmasked ``ERROR`` and unmasked ``EVENT`` bits, so with the events
+masked from reset every check of 1.1 holds as before.
 
 .. list-table::
    :header-rows: 1
@@ -360,45 +362,65 @@ allows, and adds the events to the runs that already bring the situations about:
    * - run
      - what ECO 1 adds
    * - ``ring``
-     - Reset values of ``EVENT`` (0x0) and ``EVENT_MASK`` (0x3); ``EVENT_MASK`` read back with
-       only bits 1:0 kept; writes of 1 to an empty ``EVENT`` set nothing, nor does ``CTRL.clear``;
-       ``irq`` over both masks with bits set in ``ERROR`` and ``EVENT``; every address from 0x0E to
-       0x7F written with all ones in back-to-back frames and read, answering status 0x02 and 0,
-       with no register changed, ``EVENT`` and ``EVENT_MASK`` included.
-   * - ``errors`` and every case run
-     - The ``irq`` model is the OR of unmasked ``ERROR`` and unmasked ``EVENT`` bits, so with the
-       events masked from reset every check of 1.1 holds as before. A completed solve from reset
-       is the first set and sets both bits, an aborted one sets none.
+     - Reset values of ``EVENT`` (0x0) and ``EVENT_MASK`` (0x3), ``EVENT_MASK`` read back through
+       four patterns, writes of all ones to an empty ``EVENT`` and ``CTRL.clear`` setting nothing,
+       and the unmapped sweep from 0x0E to 0x7F, after which ``EVENT`` and ``EVENT_MASK`` are
+       unchanged.
+   * - ``reset_ring``
+     - ``EVENT`` and ``EVENT_MASK`` are kept across each ring reset.
    * - ``reset_core``
-     - A core reset in mid-traffic with ``EVENT[1]`` set and unmasked: ``irq`` high before it, a
-       write of ``EVENT_MASK`` during the reset answers status 0x01, and after it ``EVENT`` is 0x0
+     - Before the core reset in mid-traffic ``irq`` must be high from ``EVENT[1]`` of the first set;
+       a write of ``EVENT_MASK`` during the reset answers status 0x01; after it ``EVENT`` reads 0x0
        and ``EVENT_MASK`` 0x3.
+   * - ``errors``
+     - Cases with a completed solve end with ``EVENT`` at 0x3, and aborted or absent solves leave it
+       at 0 (pivot, no triple, the ``CTRL.clear`` abort, a NaN floor, a zero pivot); ``irq`` over six
+       combinations of ``IRQ_MASK`` and ``EVENT_MASK``; 114 back-to-back writes of all ones to
+       0x0E to 0x7F answer status 0x02 and change nothing.
    * - ``swap``
-     - A second pass checks the case's events at the edges where they must come. The second
-       solve ends while the frame still uses the other set, which keeps it (``EVENT[0]`` alone);
-       ``CTRL.clear`` and ``CTRL.run`` at 0 as the frame's last line loads hold the next frame's
-       first beat, which takes nothing and sets no event, and once ``CTRL.run`` is 1 the beat
-       takes the set (``EVENT[1]``). A ring reset alone comes in mid-traffic: a write to
-       ``EVENT`` cut at byte 5 does nothing, and the first access after the reset finds both
-       registers kept and ``irq`` unchanged.
+     - A second pass checks the case's events: the first set sets both bits with ``EVENT[1]``
+       masked; a ring reset alone in mid-traffic cuts a write to ``EVENT`` at byte 5, which does
+       nothing, and the first access after it finds both registers kept with ``irq`` steady; the
+       second solve ends while the frame still uses the other set (``EVENT`` 0x1, ``STATUS[6]``
+       high); ``CTRL.clear`` with ``CTRL.run`` at 0 as the frame's last line loads holds the next
+       frame's first beat for 2,000 cycles with no take and no event; once ``CTRL.run`` is 1 the
+       beat takes the set and ``EVENT[1]`` is set no later than the beat is accepted.
    * - ``cal_twice``
-     - The first pass notes the edges of the case's two solves. A third solve replaces the
-       waiting set before the next frame and sets ``EVENT[0]`` again, and a core reset comes as
-       that frame's first beat is offered, before it can take the set. The second pass repeats the
-       events at the same edges and meets each with a write to ``EVENT`` that lands in that very
-       edge: the core clock is stopped, the write's request raised, and the clock started again,
-       so the write lands a fixed number of edges after the restart whatever the ring clock's
-       phase; the bench measures that number first from ``irq``. The bit set in that edge stays
-       set and the other clears.
+     - The first pass checks both bits on the first set, write-one-to-clear by bit, and the second
+       solve leaving a set waiting. ACS lines 7 to 9 closed by line 10 then give a third solve
+       before the next frame, which sets ``EVENT[0]`` again; ``CTRL.clear`` changes neither
+       ``EVENT`` nor ``STATUS``; the core is reset in the edge after a new frame's first beat is
+       offered, before the beat can take the set, and afterwards ``EVENT`` is 0, ``EVENT_MASK``
+       0x3 and ``STATUS`` 0x80. The second pass meets the first and second sets with a write of 1
+       to ``EVENT`` that lands in the very edge of the set.
 
-The bench does not reach inside the design, so the cycle of each event is taken from ``irq``,
-which follows the unmasked bits one cycle later. On the patched design all twelve runs pass in
-sign-off's bench check (run eco1-func), coverage is 99.4% of lines and 97.9% of branches (99.4 and
-97.8 in 1.1), and the mutants
-check (run eco1-mutants) finds 26 of 30 caught and 19 of 20 in control logic, with the survivors
-of 1.1 (runs/mutants.rst). One mutant fell in ``kse_regs`` and was caught by ``ring``. Each new check
-was seen to fail on a faulty copy of the RTL: ``EVENT_MASK`` reset to 0x0 failed ``workload``,
-``stalls``, ``reset_core``, ``ring``, ``edges``, ``cal_twice`` and ``extremes``.
+The bench does not reach inside the design, so the edge of each event is taken from ``irq``, which
+follows the unmasked bits one cycle later. To land a write in a chosen edge the bench stops the
+core clock after the edge before it, sends the ring write, waits until its request has risen and
+starts the clock again; the write then lands a fixed number of edges after the restart (3,
+measured three times in the run from ``irq``), whatever the ring clock's phase. At the second set
+``EVENT[1]`` is held set and both bits unmasked, so ``irq`` stays high and ``EVENT`` reads 0x1
+afterwards only if the write landed in the edge of the set: one edge early leaves a cycle with no
+bit set, one edge late clears both. Benches aimed one edge early and one edge late both failed.
 
-The unit bench of the ring (tests/unit/ctl/ring_tb.sv) still expects 0x0C to be unmapped. It is not
-patched and is not run on the ECO, so it fails on the patched RTL; it runs in CI on 1.1's RTL only.
+Thirteen faults were put into a scratch copy of the patched ``kse_regs``, and each failed at least
+one run: ``EVENT_MASK`` reset to 0 (7 runs), a clearing write beating a set in the same cycle
+(``cal_twice``), no ``EVENT[1]`` on the first set or on a take, the unmapped range still from 0x0C
+(11 runs), an aborted solve setting ``EVENT[0]`` (``errors``), ``irq`` blind to events or to
+``EVENT_MASK``, a spurious ``EVENT[1]`` after reset, ``CTRL.clear`` clearing events, aliases of
+the two registers at 0x1C and 0x1D, and ``EVENT[1]`` one edge late (``cal_twice``). These
+demonstrations ran on the bench's last draft, which differs from the committed patch only in
+where the edges of ``irq`` changes and line offers are noted (64 lines); the committed patch is the
+one that sign-off ran.
+
+On the patched design all twelve runs pass in sign-off's bench check (run eco1-func), coverage is
+99.4% of lines and 97.9% of branches (99.4 and 97.8 in 1.1), and the mutants check (run
+eco1-mutants) finds 26 of 30 caught and 19 of 20 in control logic, with the survivors of 1.1
+(runs/mutants.rst). One mutant fell in ``kse_regs`` and ``ring`` caught it; none fell in the new
+event logic. The twelve runs take 7% more core cycles than 1.1's (3,507,182), nearly all in
+``cal_twice``.
+
+Two benches outside the lock are not patched and are not run on the ECO, and both fail on the
+patched RTL: the unit bench of the ring (tests/unit/ctl/ring_tb.sv), which expects 0x0C unmapped,
+and the bench's own stand-in (tests/unit/bench/kse.sv, ``make bench-unit``), which has no
+``EVENT`` or ``EVENT_MASK``. CI runs both on 1.1's RTL only.
