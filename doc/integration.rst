@@ -6,8 +6,12 @@ chip as a macro, fed from the chip's TopMetal2 power straps, and clocked by
 the core clock ``clk`` and the ring clock ``ring_clk``. This note tells the
 chip's team what the block needs from the top and what it delivers.
 
-Figures below come from layout-16 of release 1.1 (RTL b310369, 8 lanes,
-runs full-6 and handoff-4) unless the text names another run. The outline, pins, straps and timing figures are read
+Release 1.2 is release 1.1 with ECO 1, which adds the event registers behind
+``irq`` and moves no cell, pin or strap of 1.1 (runs/eco1.rst). Figures below
+come from layout-16 of release 1.1 (RTL b310369, 8 lanes, runs full-6 and
+handoff-4) unless the text names another run; outline, pins and straps are the
+same in 1.2, and its timing figures are those of the ECO's layout eco1-4
+(handoff-5). The outline, pins, straps and timing figures are read
 from that layout's hand-off views (``make handoff``).
 
 Outline and layers
@@ -272,8 +276,10 @@ was written from, and the repository and RTL commits.
        TopMetal1
      -
    * - ``kse.v``
-     - netlist without supply pins, without fill cells and antenna diodes;
-       the netlist that the equivalence check proves equal to the RTL
+     - netlist without supply pins and fill cells; the netlist that the
+       equivalence check proves equal to the RTL. From release 1.2 it keeps
+       the antenna diodes (3,159 on eco1-4), so that it loads every net as the
+       layout does
      -
    * - ``kse_pg.v``
      - netlist with ``VDD`` and ``VSS``, antenna diodes kept, fill cells left
@@ -315,9 +321,12 @@ Notes on using them:
   the files are one extraction whose capacitance unit is scaled, by 1.12 for
   max RC and 0.88 for min RC (``*C_UNIT 1.12 PF``), as sign-off does.
   Resistance is nominal in both.
-- The SPEF files hold the antenna diodes' pins. Read with ``kse.v``, which
-  has no diodes, the static timer warns of each of them and still annotates
-  every driver. ``kse_pg.v`` has the diodes. On layout-7, read with
+- The SPEF files hold the antenna diodes' pins. In release 1.1 ``kse.v`` had
+  no diodes, so the static timer warned of each of them and still annotated
+  every driver; from release 1.2 ``kse.v`` has them, and make handoff checks
+  their count against the DEF. On eco1-4 every one of the 700 SRAM input
+  endpoints then times as at sign-off, where the netlist without diodes was up
+  to 48 ps off at the slow corner (handoff-5). ``kse_pg.v`` has the diodes. On layout-7, read with
   ``kse_pg.v`` in OpenSTA, the slow SPEF and the functional constraints gave
   +0.084 ns of setup and +0.276 ns of hold at the slow corner (run
   handoff-2), the same setup as sign-off's (full-5). Without the diodes' pin capacitance, paths at the
@@ -368,8 +377,9 @@ corner's SPEF and the kit's Liberty files, with on-chip variation and the
 recovery, removal and clock-gating checks on, as at sign-off. It fails when
 a file refers to the sign-off command's helper, when sign-off's report is
 of another DEF or other constraints, or when a worst slack is more than
-1 ps away from sign-off's. The report is ``build/signoff/full/report.json``
-unless ``SIGNOFF_REPORT`` names another. CI runs no sign-off timing, so it
+1 ps away from sign-off's. The report is ``build/signoff/eco1/report.json``
+(``build/signoff/full/report.json`` with ``HANDOFF_RELEASE=1.1``) unless
+``SIGNOFF_REPORT`` names another. CI runs no sign-off timing, so it
 builds the files (``make handoff-files``) without this comparison.
 
 Open points

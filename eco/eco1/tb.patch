@@ -1,3 +1,44 @@
+diff --git a/tb/kse_stream_sink.sv b/tb/kse_stream_sink.sv
+index 893298f..67624f9 100644
+--- a/tb/kse_stream_sink.sv
++++ b/tb/kse_stream_sink.sv
+@@ -33,6 +33,9 @@ module kse_stream_sink (
+   logic random_ready;
+   logic [31:0] random_state;
+   logic [31:0] draw;
++  // Outputs count only once the reset has acted: a bench that starts from random or all-ones
++  // state can see a falling clock edge at time 0 with the registers' start values on the port.
++  logic reset_seen = 1'b0;
+ 
+   initial begin
+     m_axis_tready = 1'b1;
+@@ -82,6 +85,8 @@ module kse_stream_sink (
+   // registers, so what is seen now is what that edge takes.
+   always @(negedge clk) begin
+     cycle++;
++    if (!rst_n)
++      reset_seen = 1'b1;
+     if (blocked_left > 0) begin
+       blocked_left--;
+       m_axis_tready = 1'b0;
+@@ -91,7 +96,7 @@ module kse_stream_sink (
+       m_axis_tready = 1'b1;
+     end
+ 
+-    if (rst_n && m_axis_tvalid && !m_axis_tready) begin
++    if (reset_seen && rst_n && m_axis_tvalid && !m_axis_tready) begin
+       stalls++;
+       stall_run++;
+       if (stall_run == 100)
+@@ -101,7 +106,7 @@ module kse_stream_sink (
+     end else begin
+       stall_run = 0;
+     end
+-    if (rst_n && m_axis_tvalid && m_axis_tready) begin
++    if (reset_seen && rst_n && m_axis_tvalid && m_axis_tready) begin
+       if (received >= count) begin
+         errors++;
+         $display("[%0t] output mismatch: beat %0d beyond the %0d expected: tdata 0x%016h tuser 0x%05h tlast %b",
 diff --git a/tb/kse_tb.sv b/tb/kse_tb.sv
 index 13846ac..56c6b80 100644
 --- a/tb/kse_tb.sv
