@@ -9,6 +9,9 @@ The repository as handed over carries no tags, so each release is named by its c
    * - release
      - commit
      - layout
+   * - 1.2
+     - the commit that records eco1-signoff-3 in runs/signoff.csv (release-3 not yet run)
+     - eco1-4, ECO 1 on layout-16 (full-7, eco1-signoff-3, release-3)
    * - 1.1
      - 9550f67
      - layout-16 (full-6, release-2)
@@ -20,6 +23,62 @@ The repository as handed over carries no tags, so each release is named by its c
      - layout-7 (full-5, release-1)
 
 Each commit builds its own release with ``make signoff`` from a clean checkout.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, the event interrupt, done as a functional ECO on 1.1's
+routed layout (runs/eco1.rst). ``EVENT`` (0x0C) records a completed solve and the taking of a set,
+``EVENT_MASK`` (0x0D, reset 0x3) masks them, and ``irq`` is the OR of the unmasked errors and
+events, so with the events masked the block behaves as 1.1 (KSE interface document, Events and the
+interrupt). The frozen files, rtl/, tb/, model/, tests/, constraints/ and flow/, are byte for byte
+those of 1.1, and make still rebuilds 1.1's layout-16 with its DEF unchanged:
+
+- eco/eco1/ holds the RTL and bench patches, which make applies to a copy of the checkout in
+  build/eco1/src; the ECO's bench, sky130 reference, equivalence and own checks run on that copy.
+- ``make eco1`` synthesizes the patched RTL with 1.1's script, finds the functional patch by
+  simulating both netlists, copies 53 gates and 6 registers into 1.1's final database, sweeps the
+  20 gates that they replace, adds a leaf buffer of the core clock and a fanout buffer, places
+  only the new cells and routes only the 207 nets that the patch touched or crossed, with every
+  other net held. No cell of 1.1 moved, and no clock net but the new leaf's parent was routed
+  again.
+- signoff/kse_eco1.toml signs the ECO off with the locked limits, the goals of ECO 1 and a
+  ``[frozen]`` table against 1.1's final layout.
+- The hand-off netlist ``kse.v`` keeps the antenna diodes, so timing with it gives sign-off's slacks
+  at the SRAM pins too; the manifest names the commit and the patches.
+- The specification no longer holds the unchecked rule that every SRAM output is captured within
+  50 um of its pins; it states where the capture registers lie (probe capture-1), and sign-off
+  times those paths at both corners.
+
+Verdict
+~~~~~~~
+
+In a clean checkout, full-7 (``make signoff``, 12 threads, beb6e69) rebuilt 1.1 and ECO 1 with their
+DEFs unchanged and signed off kse (``SIGNOFF PASS kse: 29 passed``, record figures unchanged), but
+the ECO's sign-off run beside it was killed for memory and two of its gate-level traces timed out
+(runs/signoff_full.rst). Run again one by one in that checkout, the traces passed (trace-2, and
+trace-3 on the bench of 283c8b9), and eco1-signoff-3 at 283c8b9 ended ``SIGNOFF PASS kse_eco1: 30
+passed; not applicable: rebuilt, levels, faults, record``, with +0.755 ns setup (func, slow),
++6.315 ns (shift), +0.092 ns hold at the fast corner in both modes, 93.9 mW, 61 cells added, 20
+removed, 0 moved and 0 resized, and 216 nets rerouted. Its record is in runs/signoff.csv.
+
+Open at 1.2:
+
+- The ``--release`` run on kse_eco1 against that record was not run before the session ended, so
+  1.2 is signed off by eco1-signoff-3 but not released with the release bars.
+- ``make signoff`` was not run again as one call after the script went back to one sign-off at a
+  time.
+- The kit's extra DRC rules on the ECO's GDS (drc-extra-3, same geometry as the signed-off GDS):
+  every table finished with no marker but offgrid's 9,216 inside the SRAM cells, as on 1.0; the
+  maximal rule set was still running when this was written.
+- The unit benches tests/unit/ctl/ring_tb.sv and tests/unit/bench/kse.sv are not patched and fail
+  on the patched RTL; the assertion on ``frame_set`` suggested by review row E10 is not added,
+  since kse_seq is frozen.
+- The SRAM clock offset keeps 2 ps from its fast bound (0.502 ns). 
+- Still open from 1.1 and 1.0.1: the reset trees' 25 buffers in series, the 669 compare points of
+  the rtl check on random cycles, the assumptions behind the proofs of mutants 14 and 29, and the
+  input-timing table measured on the RTL.
+- The locked ``cells = 220000`` misstates the planned 110,000 cells, in both limits files.
 
 Release 1.1
 -----------

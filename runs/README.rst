@@ -442,3 +442,93 @@ started.
      - 0
      - 5.982 mm2
      - layout_8.rst
+   * - eco1-1
+     - b310369 + eco1
+     - make eco1 (8 threads) on layout-16: 59 cells added, 20 removed, 204 nets routed again with every other net held; the new registers on their own leaf buffer
+     - +0.754 (flow)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - eco1.rst
+   * - eco1-frozen
+     - b310369 + eco1
+     - signoff run --only frozen on eco1-1: placement failed on the 20 replaced gates, which the configuration now excepts
+     -
+     -
+     -
+     -
+     -
+     - 5.982 mm2
+     - eco1.rst
+   * - eco1-2
+     - b310369 + eco1
+     - make eco1 with escaped names; eco1-early (--only logic,timing,layout,decks) failed electrical: u_ring_node.cmd[1] 9 loads, rebuffer11077/X 11 (at most 8)
+     - +0.754
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - eco1.rst
+   * - eco1-3
+     - b310369 + eco1
+     - make eco1 with the fanout buffer: a second early run failed grid, 1,372 supply pins of the new fill open
+     - +0.754
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - eco1.rst
+   * - eco1-4
+     - b310369 + eco1
+     - make eco1 with the fill connected (86e8bc3): 61 cells added, 20 removed, 0 moved, 207 nets routed again; eco1-func (lock, design, bench, coverage, grid) and eco1-mutants (26/30, 19/20) passed, eco1-decks passed frozen
+     - +0.754 (flow)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - eco1.rst
+   * - handoff-5
+     - b310369 + eco1
+     - make handoff (4 threads) on eco1-4 against a slack-only sign-off run: 3,159 diodes in kse.v as in the DEF, standalone SDCs within 1 ps (8 of 8), all 700 SRAM inputs as at sign-off
+     - +0.755
+     -
+     - +0.092
+     -
+     -
+     - 5.982 mm2
+     - eco1.rst
+   * - full-7
+     - b310369 + eco1
+     - make signoff (12 threads) from a clean checkout of beb6e69, both sign-offs side by side: kse SIGNOFF PASS 29, 1.1's DEF and record unchanged; the ECO's sign-off killed for memory and two of its gate-level traces timed out; 15 passed, 3 failed
+     - +0.753
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
+   * - trace-2
+     - b310369 + eco1
+     - make eco1-trace-compare again in full-7's checkout: all 12 runs identical in the ECO netlist, the sky130 reference and the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_full.rst
+   * - eco1-signoff-2
+     - b310369 + eco1
+     - signoff run kse_eco1 --record (8 threads) in full-7's checkout: gatesim failed 24 of 24 from the all-ones start on the patched bench's sink at time 0; stopped
+     - +0.755
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst

@@ -243,3 +243,46 @@ static IR drop 0.078% on VDD (0.94 mV) and 0.069% on VSS, clock skew 0.173 ns, i
 mutants 26 of 30 and 19 of 20 in control logic with the survivors of full-5, 12,288 line
 cycles, 0 DRC markers without the kit's extra rules, LVS clean. The kit's extra DRC rules were
 not run on 1.1's GDS.
+
+full-7 and release-3: release 1.2
+---------------------------------
+
+full-7 is ``make signoff`` at 12 threads from a clean checkout of beb6e69, in a fresh build folder.
+It rebuilt 1.1's layout-16 with the same final DEF (sha256 4c845126...), and ECO 1's layout eco1-4
+with the same DEF as the working checkout's (041fa83f...). In that commit the script ran the two
+sign-off runs side by side at 6 threads each while the own checks ran. It took 122 minutes and
+ended ``signoff: 15 passed, 3 failed``:
+
+::
+
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   == eco1-signoff: FAIL (3307 s)     the kernel's out-of-memory killer stopped it after grid
+   == eco1-trace-compare: FAIL (2068 s) edges, swap: the simulation stopped badly in ihp (status 124)
+   == record-rows: FAIL                 no kse_eco1 rows, since that run was killed
+
+- kse passed every check with the figures of full-6 (+0.753 ns setup, +0.092 ns hold, 93.9 mW,
+  61.5%), and its ``--record`` left runs/signoff.csv unchanged: the 17 figures of kse are the ones
+  that 9550f67 committed. All nine own checks of 1.1 passed.
+- The ECO's sign-off was killed by the kernel at 48 GB, with the other sign-off, the kit's extra
+  DRC rules (run by hand beside it) and the own checks in memory. The ECO's gate-level traces of
+  edges, swap, errors and frames, which ran beside both sign-offs' gate-level and mutant runs,
+  took 1,565 to over 1,800 s against about 100 s alone, and two passed the 30-minute time-out. The
+  other six own checks of ECO 1 passed: route, floorplan and scan rules (16 chains of 640 to 646),
+  clocks at both corners, equivalence (EQUIVALENT, exit 0) and the reset check.
+- The script now runs one sign-off at a time (0183a17). full-7 was not run again as a whole.
+
+In the same checkout the failed steps were then run again one by one, with the same commands:
+
+- trace-2, ``make eco1-trace-compare``: ``PASS trace-compare``, all 12 runs identical in the IHP
+  netlist, the sky130 reference and the RTL, in 5 minutes.
+- eco1-signoff-2, ``signoff run signoff/kse_eco1.toml --out build/signoff/eco1 -j 8 --record``,
+  alone but for kse's last checks: every check it reached passed but gatesim, which failed all 24
+  runs from the all-ones start: ``[0.000 ns] output mismatch: beat 0 beyond the 0 expected``. The
+  patched bench let the stream sink judge the falling clock edge at time 0, with the output
+  registers' start values on the port; 1.1's bench, in the same form, did not meet that edge. The
+  sink now counts beats only once the reset has acted (283c8b9). No earlier run of the ECO's
+  bench had included gatesim. The run was stopped.
+- trace-3, ``make eco1-trace-compare`` on the bench of 283c8b9: all 12 runs identical.
+- eco1-signoff-3, the same sign-off command at 283c8b9 and 12 threads, alone: ``SIGNOFF PASS
+  kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``. It renewed runs/signoff.csv
+  with the 17 figures of kse_eco1.
