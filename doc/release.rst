@@ -62,15 +62,15 @@ passed; not applicable: rebuilt, levels, faults, record``, with +0.755 ns setup 
 +6.315 ns (shift), +0.092 ns hold at the fast corner in both modes, 93.9 mW, 61 cells added, 20
 removed, 0 moved and 0 resized, and 216 nets rerouted. Its record is in runs/signoff.csv.
 
+The kit's extra DRC rules ran on the ECO's GDS (drc-extra-3, runs/decks_extra.rst): no marker
+outside the kit's SRAM cells, and 0 in the maximal rule set.
+
 Open at 1.2:
 
 - The ``--release`` run on kse_eco1 against that record was not run before the session ended, so
   1.2 is signed off by eco1-signoff-3 but not released with the release bars.
 - ``make signoff`` was not run again as one call after the script went back to one sign-off at a
   time.
-- The kit's extra DRC rules on the ECO's GDS (drc-extra-3, same geometry as the signed-off GDS):
-  every table finished with no marker but offgrid's 9,216 inside the SRAM cells, as on 1.0; the
-  maximal rule set was still running when this was written.
 - The unit benches tests/unit/ctl/ring_tb.sv and tests/unit/bench/kse.sv are not patched and fail
   on the patched RTL; the assertion on ``frame_set`` suggested by review row E10 is not added,
   since kse_seq is frozen.

@@ -78,3 +78,13 @@ no marker in any of its 272 rule categories::
 With drc-extra-1, every part of the kit's full deck with the extra rules has now finished: the
 33 front-end and back-end tables, the four above and the maximal set, with no marker outside the
 kit's SRAM cells. Density was left out, since fill is the chip's.
+
+Release 1.2 (drc-extra-3)
+-------------------------
+
+The kit's run_drc.py ran on the GDS of ECO 1's layout eco1-4 with the extra rules on and density
+off (``--mp=4 --no_density``), from 19:26 to 01:04, beside the sign-off runs. KLayout's layout
+comparison found that GDS the same in geometry as the one that eco1-signoff-3 signed off (the files
+differ in their date stamps). Every table finished: 0 markers in each, but offgrid, with 9,216
+``metal1_pin_Offgrid`` markers inside the ten SRAM instances as on 1.0. The maximal rule set ended
+``Number of DRC errors for maximum rule set: 0`` after 20,275 s.
