@@ -532,3 +532,23 @@ started.
      - 0
      - 5.982 mm2
      - signoff_full.rst
+   * - eco1-signoff-3
+     - b310369 + eco1
+     - signoff run kse_eco1 --record (12 threads) in full-7's checkout at 283c8b9: SIGNOFF PASS, 30 passed; 61 cells added, 20 removed, 0 moved, 216 nets rerouted
+     - +0.755
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
+   * - release-3
+     - b310369 + eco1
+     - signoff run kse_eco1 --release (12 threads) in the same checkout at cab94d5: SIGNOFF PASS, 31 passed with the release bars (record included)
+     - +0.755
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst

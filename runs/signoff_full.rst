@@ -286,3 +286,7 @@ In the same checkout the failed steps were then run again one by one, with the s
 - eco1-signoff-3, the same sign-off command at 283c8b9 and 12 threads, alone: ``SIGNOFF PASS
   kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``. It renewed runs/signoff.csv
   with the 17 figures of kse_eco1.
+- release-3, ``signoff run signoff/kse_eco1.toml --release --out build/signoff/eco1-release -j 12``
+  in the same checkout at cab94d5: ``SIGNOFF PASS kse_eco1: 31 passed; not applicable: rebuilt,
+  levels, faults``, with ``PASS record 19 of 19 items passed`` against the record of
+  eco1-signoff-3.
