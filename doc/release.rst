@@ -10,7 +10,7 @@ The repository as handed over carries no tags, so each release is named by its c
      - commit
      - layout
    * - 1.2
-     - the commit that records eco1-signoff-3 in runs/signoff.csv (release-3 not yet run)
+     - cab94d5
      - eco1-4, ECO 1 on layout-16 (full-7, eco1-signoff-3, release-3)
    * - 1.1
      - 9550f67
@@ -60,17 +60,18 @@ the ECO's sign-off run beside it was killed for memory and two of its gate-level
 trace-3 on the bench of 283c8b9), and eco1-signoff-3 at 283c8b9 ended ``SIGNOFF PASS kse_eco1: 30
 passed; not applicable: rebuilt, levels, faults, record``, with +0.755 ns setup (func, slow),
 +6.315 ns (shift), +0.092 ns hold at the fast corner in both modes, 93.9 mW, 61 cells added, 20
-removed, 0 moved and 0 resized, and 216 nets rerouted. Its record is in runs/signoff.csv.
+removed, 0 moved and 0 resized, and 216 nets rerouted. Its record is in runs/signoff.csv,
+committed as cab94d5. release-3, ``signoff run signoff/kse_eco1.toml --release`` in the same
+checkout at cab94d5 (60 minutes), ended ``SIGNOFF PASS kse_eco1: 31 passed; not applicable:
+rebuilt, levels, faults``, the record check passing.
 
 The kit's extra DRC rules ran on the ECO's GDS (drc-extra-3, runs/decks_extra.rst): no marker
 outside the kit's SRAM cells, and 0 in the maximal rule set.
 
 Open at 1.2:
 
-- The ``--release`` run on kse_eco1 against that record was not run before the session ended, so
-  1.2 is signed off by eco1-signoff-3 but not released with the release bars.
 - ``make signoff`` was not run again as one call after the script went back to one sign-off at a
-  time.
+  time, so no single call has yet passed for both configurations.
 - The unit benches tests/unit/ctl/ring_tb.sv and tests/unit/bench/kse.sv are not patched and fail
   on the patched RTL; the assertion on ``frame_set`` suggested by review row E10 is not added,
   since kse_seq is frozen.
