@@ -4,6 +4,7 @@
 #   make eco1-source    the checkout, with eco/eco1/*.patch applied, in build/eco1/src
 #   make eco1-synth     the patched RTL synthesized for IHP and sky130 as in 1.1
 #   make eco1           the ECO on 1.1's routed database, to GDS
+#   make eco1-units     the unit benches of the control blocks and the bench, on the patched copy
 #   make eco1-checks    the project's own checks of the ECO's layout and netlist
 #
 # The patched copy is a whole checkout with its own build folder (build/eco1/build), so that every
@@ -26,7 +27,7 @@ ECO1_SCRIPTS := scripts/eco_patch.py scripts/eco_apply.tcl scripts/eco_route.tcl
 	scripts/eco_close.tcl flow/eco_report.tcl flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl \
 	flow/signoff_rc.tcl flow/extract.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-checks eco1-gds
+.PHONY: eco1-source eco1-synth eco1 eco1-units eco1-checks eco1-gds
 
 # Patched copy
 eco1-source: $(ECO1)/design.json
@@ -106,6 +107,12 @@ $(ECO1_GDS): $(ECO1_FINAL)/$(DESIGN_NAME).odb flow/gds.py
 
 # The project's own checks, run in the patched copy on the ECO's layout
 ECO1_CHECKS ?= route check-layout check-clocks equiv scan-flush reset-xcheck trace-compare
+
+# Unit benches of the patched copy, with the stand-in's two event faults
+ECO1_BENCH_UNIT_FAULTS := 1 2 3 4 5 6 7 8
+
+eco1-units: $(ECO1)/design.json
+	$(ECO1_MAKE) ctl-check bench-unit BENCH_UNIT_FAULTS="$(ECO1_BENCH_UNIT_FAULTS)"
 
 eco1-checks: $(ECO1_GDS)
 	$(ECO1_MAKE) -k $(ECO1_CHECKS) SCAN_STAGE=eco

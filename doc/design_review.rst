@@ -189,7 +189,7 @@ meet); the last column names the patched bench's run.
    * - E9
      - Unmapped range from 0x0E, unused bits, an aborted solve.
      - none
-     - Holds as specified. The unmapped sweep of 1.1's bench and the ring unit bench (tests/unit/ctl/ring_tb.sv) started at 0x0C; the patched full bench starts at 0x0E. The unit bench is not patched and is not run on the ECO.
+     - Holds as specified. The unmapped sweep of 1.1's bench and the ring unit bench (tests/unit/ctl/ring_tb.sv) started at 0x0C; the patched full bench starts at 0x0E. The patch moves the unit bench's sweep to 0x0E and 0x7F as well, and ``make eco1-units`` runs it on the patched copy.
      - ``ring``, ``errors``
    * - E10
      - ``EVENT[1]`` watches ``STATUS[5]`` and ``STATUS[7]``, so any later change of ``frame_set`` for another reason would set it by mistake.

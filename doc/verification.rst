@@ -420,7 +420,15 @@ eco1-mutants) finds 26 of 30 caught and 19 of 20 in control logic, with the surv
 event logic. The twelve runs take 7% more core cycles than 1.1's (3,507,182), nearly all in
 ``cal_twice``.
 
-Two benches outside the lock are not patched and are not run on the ECO, and both fail on the
-patched RTL: the unit bench of the ring (tests/unit/ctl/ring_tb.sv), which expects 0x0C unmapped,
-and the bench's own stand-in (tests/unit/bench/kse.sv, ``make bench-unit``), which has no
-``EVENT`` or ``EVENT_MASK``. CI runs both on 1.1's RTL only.
+The patch also covers the two benches outside the lock, and ``make eco1-units`` runs them on the
+patched copy in CI. The unit bench of the ring (tests/unit/ctl/ring_tb.sv) now drives ``STATUS``
+and the solve pulse of ``kse_regs`` and checks the reset values, write-one-to-clear, the mask,
+``irq`` from events and from errors, a write and a read in the edge of a set, a ring reset alone
+(both registers kept, ``irq`` held) and a core reset (``EVENT`` cleared, a solve during it not
+recorded, ``EVENT_MASK`` back to 0x3), and the unmapped range at 0x0E and 0x7F. Against 1.1's
+``kse_regs`` it fails with 51 errors, and each of ten faults put into a scratch copy of the patched
+``kse_regs`` failed it. The bench's own stand-in (tests/unit/bench/kse.sv) gains both registers, and
+two more seeded faults: 7 sets an ``EVENT`` bit on a write of 1 (caught by ``ring``) and 8 lets a
+ring reset restore ``EVENT_MASK`` (caught by ``reset_ring``). The stand-in completes no solve, so
+nothing sets its events, and a non-sticky bit or an ignored mask can't be seeded there; the ring's
+unit bench covers both.

@@ -17,6 +17,7 @@ fi
 # the same for ECO 1, on the patched copy of the checkout
 run_step eco1-source make eco1-source
 run_step eco1-function signoff run signoff/kse_eco1.toml --only lock,design,bench,coverage --out build/signoff/ci-eco1-function -j "${NUM_CORES:-8}"
+run_step eco1-units make eco1-units
 if [[ ! " ${failed_steps[*]-} " =~ " eco1-function " ]]; then
     run_step eco1-mutants signoff run signoff/kse_eco1.toml --only mutants --out build/signoff/ci-eco1-mutants -j "${NUM_CORES:-8}"
 fi

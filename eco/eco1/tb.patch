@@ -846,3 +846,258 @@ index 13846ac..56c6b80 100644
        "short_reset": test_short_reset();
        "extremes":    test_extremes();
        default:       fail($sformatf("no run named %s", test));
+diff --git a/tests/unit/bench/kse.sv b/tests/unit/bench/kse.sv
+index 4bf8907..4a9257a 100644
+--- a/tests/unit/bench/kse.sv
++++ b/tests/unit/bench/kse.sv
+@@ -60,6 +60,9 @@ module kse #(
+   logic [31:0] pivot_floor;
+   logic [4:0]  error_bits;
+   logic [4:0]  irq_mask;
++  // nothing sets EVENT, since the stand-in completes no solve
++  logic [1:0]  event_bits;
++  logic [1:0]  event_mask;
+   logic [31:0] in_stalls;
+   logic [31:0] out_stalls;
+   logic [4:0]  error_set;
+@@ -148,12 +151,14 @@ module kse #(
+       pivot_floor <= 32'h3F800000;
+       error_bits <= '0;
+       irq_mask <= '0;
++      event_bits <= '0;
++      event_mask <= 2'b11;
+       irq <= 1'b0;
+       held_rdata <= '0;
+       held_status <= '0;
+     end else begin
+       error_bits <= error_bits | error_set;
+-      irq <= |(error_bits & ~irq_mask);
++      irq <= |(error_bits & ~irq_mask) || |(event_bits & ~event_mask);
+       if (ready_count < 32)
+         ready_count <= ready_count + 1;
+       else if (!req_sync[1] || fault == 4)
+@@ -170,6 +175,8 @@ module kse #(
+             7'h03: pivot_floor <= node_wdata;
+             7'h05: error_bits <= (error_bits & ~node_wdata[4:0]) | error_set;
+             7'h06: irq_mask <= node_wdata[4:0];
++            7'h0C: event_bits <= (fault == 7) ? event_bits | node_wdata[1:0] : event_bits & ~node_wdata[1:0];
++            7'h0D: event_mask <= node_wdata[1:0];
+             default: held_status <= 8'd2;
+           endcase
+         end else begin
+@@ -184,12 +191,16 @@ module kse #(
+             7'h08: held_rdata <= lines_skipped;
+             7'h07, 7'h09, 7'h0B: held_rdata <= 32'd0;
+             7'h0A: held_rdata <= in_stalls;
++            7'h0C: held_rdata <= {30'd0, event_bits};
++            7'h0D: held_rdata <= {30'd0, event_mask};
+             default: held_status <= 8'd2;
+           endcase
+         end
+       end else if (!req_sync[1]) begin
+         ack <= 1'b0;
+       end
++      if (fault == 8 && !node_rst_n)
++        event_mask <= 2'b11;
+     end
+   end
+ 
+diff --git a/tests/unit/ctl/ring_tb.sv b/tests/unit/ctl/ring_tb.sv
+index 9605a42..0cad837 100644
+--- a/tests/unit/ctl/ring_tb.sv
++++ b/tests/unit/ctl/ring_tb.sv
+@@ -37,6 +37,8 @@ module ring_tb;
+ 
+   logic [4:0]  err_set = '0;
+   logic        lines_done_inc = 1'b0;
++  logic [7:0]  core_status = 8'h80;
++  logic        solves_done_inc = 1'b0;
+   logic        run;
+   logic        clear;
+   logic [31:0] tikhonov;
+@@ -120,13 +122,13 @@ module ring_tb;
+     .acc_wdata         (acc_wdata),
+     .acc_rdata         (acc_rdata),
+     .acc_status        (acc_status),
+-    .status            (8'h80),
++    .status            (core_status),
+     .err_set           (err_set),
+     .lines_done_inc    (lines_done_inc),
+     .lines_skipped_add (8'd0),
+     .out_stall         (1'b0),
+     .in_stall          (1'b0),
+-    .solves_done_inc   (1'b0),
++    .solves_done_inc   (solves_done_inc),
+     .solves_abort_inc  (1'b0),
+     .run               (run),
+     .clear             (clear),
+@@ -256,11 +258,27 @@ module ring_tb;
+     expect_read(7'h04, 32'h80);
+     expect_read(7'h05, 32'h0);
+     expect_read(7'h07, 32'h0);
+-    access(1'b0, 7'h0C, 32'h0, data, status);
++    expect_read(7'h0C, 32'h0);
++    expect_read(7'h0D, 32'h3);
++    access(1'b0, 7'h0E, 32'h0, data, status);
+     check("unmapped read status", 32'(status), 32'h2);
+     check("unmapped read data", data, 32'h0);
++    access(1'b0, 7'h7F, 32'h0, data, status);
++    check("unmapped read status at 7f", 32'(status), 32'h2);
++    check("unmapped read data at 7f", data, 32'h0);
+     access(1'b1, 7'h7F, 32'h1234, data, status);
+     check("unmapped write status", 32'(status), 32'h2);
++
++    // EVENT_MASK holds two bits, and no unmapped write reaches it
++    expect_write(7'h0D, 32'hFFFFFFFC);
++    expect_read(7'h0D, 32'h0);
++    access(1'b1, 7'h0E, 32'hFFFFFFFF, data, status);
++    check("unmapped write status at 0e", 32'(status), 32'h2);
++    expect_read(7'h0D, 32'h0);
++    expect_read(7'h0C, 32'h0);
++    expect_write(7'h0D, 32'hFFFFFFFE);
++    expect_read(7'h0D, 32'h2);
++    expect_write(7'h0D, 32'h3);
+     expect_write(7'h00, 32'hFFFFFFFF);
+     expect_read(7'h00, 32'h4B534508);
+     expect_write(7'h02, 32'h12345678);
+@@ -323,6 +341,132 @@ module ring_tb;
+     expect_read(7'h07, 32'd1);
+   endtask
+ 
++  task automatic pulse_solve();
++    @(posedge clk);
++    solves_done_inc <= 1'b1;
++    @(posedge clk);
++    solves_done_inc <= 1'b0;
++  endtask
++
++  task automatic change_status(input logic [7:0] value);
++    @(posedge clk);
++    core_status <= value;
++  endtask
++
++  task automatic expect_irq(input logic expected, input string what);
++    repeat (3) @(posedge clk);
++    if (irq !== expected) begin
++      $display("FAIL irq %s: got %b expected %b", what, irq, expected);
++      errors++;
++    end
++  endtask
++
++  // EVENT from the solve count and STATUS, its mask, and the interrupt
++  task automatic test_events();
++    logic [31:0] data;
++    logic [7:0] status;
++    expect_write(7'h06, 32'h0);
++
++    // The first set raises both bits in one edge, and both are masked
++    fork
++      pulse_solve();
++      change_status(8'h08);
++    join
++    expect_read(7'h0C, 32'h3);
++    expect_irq(1'b0, "with both events masked");
++    expect_write(7'h0C, 32'h0);
++    expect_write(7'h0C, 32'hFFFFFFFC);
++    expect_read(7'h0C, 32'h3);
++    expect_write(7'h0C, 32'h2);
++    expect_read(7'h0C, 32'h1);
++    expect_write(7'h0D, 32'h2);
++    expect_irq(1'b1, "with EVENT[0] unmasked");
++    expect_write(7'h0D, 32'h1);
++    expect_irq(1'b0, "with EVENT[0] masked and EVENT[1] clear");
++    expect_write(7'h0C, 32'h1);
++    expect_read(7'h0C, 32'h0);
++
++    // Second solve waits for the next frame, which takes it
++    change_status(8'h58);
++    pulse_solve();
++    expect_read(7'h0C, 32'h1);
++    change_status(8'h38);
++    expect_read(7'h0C, 32'h3);
++    expect_irq(1'b1, "with EVENT[1] unmasked");
++    expect_write(7'h0C, 32'h2);
++    expect_irq(1'b0, "after EVENT[1] cleared");
++
++    // Errors raise irq whatever EVENT_MASK holds
++    expect_write(7'h0D, 32'h3);
++    @(posedge clk);
++    err_set <= 5'b00100;
++    @(posedge clk);
++    err_set <= 5'b00000;
++    expect_irq(1'b1, "with an error and both events masked");
++    expect_write(7'h05, 32'h4);
++    expect_irq(1'b0, "with EVENT[0] masked and no error");
++
++    // A bit set in the cycle of a clearing write stays set, and other bits written with 1 clear
++    change_status(8'h18);
++    expect_read(7'h0C, 32'h3);
++    fork
++      expect_write(7'h0C, 32'h3);
++      begin
++        wait (acc_valid && acc_write);
++        solves_done_inc <= 1'b1;
++        @(posedge clk);
++        solves_done_inc <= 1'b0;
++      end
++    join
++    expect_read(7'h0C, 32'h1);
++
++    // A read in the cycle a bit is set gives the value before
++    fork
++      begin
++        access(1'b0, 7'h0C, 32'h0, data, status);
++        check("EVENT read as a bit is set", data, 32'h1);
++      end
++      begin
++        wait (acc_valid);
++        core_status <= 8'h38;
++      end
++    join
++    expect_read(7'h0C, 32'h3);
++
++    // Ring reset alone keeps EVENT and EVENT_MASK, and irq stays up
++    expect_write(7'h0D, 32'h2);
++    expect_irq(1'b1, "before a ring reset");
++    ring_rst_pin_n = 1'b0;
++    repeat (2) @(negedge ring_clk);
++    ring_rst_pin_n = 1'b1;
++    wait (ring_rst_n);
++    if (irq !== 1'b1) begin
++      $display("FAIL irq fell across a ring reset");
++      errors++;
++    end
++    @(negedge ring_clk);
++    expect_read(7'h0C, 32'h3);
++    expect_read(7'h0D, 32'h2);
++
++    // Core reset clears EVENT and restores EVENT_MASK, and a solve during it is lost
++    expect_write(7'h0D, 32'h0);
++    rst_pin_n = 1'b0;
++    core_status <= 8'h80;
++    repeat (2) @(negedge ring_clk);
++    solves_done_inc <= 1'b1;
++    @(negedge ring_clk);
++    solves_done_inc <= 1'b0;
++    rst_pin_n = 1'b1;
++    wait (core_ready === 1'b1);
++    if (irq !== 1'b0) begin
++      $display("FAIL irq after a core reset");
++      errors++;
++    end
++    repeat (4) @(negedge ring_clk);
++    expect_read(7'h0C, 32'h0);
++    expect_read(7'h0D, 32'h3);
++  endtask
++
+   // Back-to-back frames: a read straight after a write, and hop counts other than zero
+   task automatic test_back_to_back(input int pairs);
+     int starts [$];
+@@ -477,6 +621,7 @@ module ring_tb;
+     repeat (4) @(negedge ring_clk);
+     test_registers();
+     test_errors();
++    test_events();
+     test_back_to_back(10);
+     test_cut_frame();
+     test_core_reset();
