@@ -4,6 +4,7 @@
 #   make eco1-source    the checkout, with eco/eco1/*.patch applied, in build/eco1/src
 #   make eco1-synth     the patched RTL synthesized for IHP and sky130 as in 1.1
 #   make eco1           the ECO on 1.1's routed database, to GDS
+#   make eco1-picture   doc/layout_eco1.png, the ECO's layout with its new cells marked
 #   make eco1-units     the unit benches of the control blocks and the bench, on the patched copy
 #   make eco1-checks    the project's own checks of the ECO's layout and netlist
 #
@@ -27,7 +28,7 @@ ECO1_SCRIPTS := scripts/eco_patch.py scripts/eco_apply.tcl scripts/eco_route.tcl
 	scripts/eco_close.tcl flow/eco_report.tcl flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl \
 	flow/signoff_rc.tcl flow/extract.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-units eco1-checks eco1-gds
+.PHONY: eco1-source eco1-synth eco1 eco1-units eco1-picture eco1-checks eco1-gds
 
 # Patched copy
 eco1-source: $(ECO1)/design.json
@@ -107,6 +108,11 @@ $(ECO1_GDS): $(ECO1_FINAL)/$(DESIGN_NAME).odb flow/gds.py
 
 # The project's own checks, run in the patched copy on the ECO's layout
 ECO1_CHECKS ?= route check-layout check-clocks equiv scan-flush reset-xcheck trace-compare
+
+# Picture of the ECO's layout for the README, its new cells marked
+eco1-picture: $(ECO1_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def=$(ECO1_FINAL)/$(DESIGN_NAME).def -rd 'lefs=$(IHP_LEFS)' \
+	  -rd marked=$(ECO1_LAYOUT)/cells.txt -rd 'marked_label=ECO 1' -rd image=doc/layout_eco1.png -r scripts/layout_image.py
 
 # Unit benches of the patched copy, with the stand-in's two event faults
 ECO1_BENCH_UNIT_FAULTS := 1 2 3 4 5 6 7 8

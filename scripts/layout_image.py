@@ -1,6 +1,6 @@
 # Floorplan picture of a kse layout, drawn in KLayout from the DEF and the LEF sizes
 # usage: QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def=KSE.def -rd lefs="TECH.lef CELLS.lef ..."
-#          -rd image=OUT.png [-rd width=1200] -r scripts/layout_image.py
+#          -rd image=OUT.png [-rd width=1200] [-rd marked=CELLS.txt -rd marked_label=TEXT] -r scripts/layout_image.py
 
 import re
 import sys
@@ -25,6 +25,19 @@ def_file = setting("def")
 lef_files = setting("lefs").split()
 image_file = setting("image")
 image_width = int(setting("width", "1200"))
+
+# Cells to mark, from the "added NAME MASTER" lines of an ECO's cell list
+marked_file = globals().get("marked")
+marked = set()
+marked_label = setting("marked_label", "marked")
+if marked_file:
+    try:
+        with open(marked_file) as source:
+            marked = {line.split()[1].replace("\\", "") for line in source if line.startswith("added ")}
+    except (OSError, IndexError) as error:
+        fail(f"can't read the cells to mark from {marked_file}: {error}")
+    if not marked:
+        fail(f"no added cell in {marked_file}")
 
 # Sink pins that carry no logic of the unit: clock, reset and scan
 SKIPPED_PINS = {"CLK", "RESET_B", "SET_B", "SCD", "SCE"}
@@ -246,6 +259,7 @@ for box in soft_boxes:
     top.shapes(layer_soft).insert(box)
 
 macros = []
+marked_boxes = []
 cells = Counter()
 lanes = {}
 regions = {colour: pya.Region() for colour in colours}
@@ -260,6 +274,8 @@ for name, master, x, y, orient in components:
         top.shapes(layer_macro).insert(box)
         macros.append((name, master, box))
         continue
+    if name in marked:
+        marked_boxes.append(box)
     unit = unit_of.get(name, "")
     regions[colour_of(unit)].insert(box)
     if unit.startswith("g_lane["):
@@ -281,6 +297,9 @@ for x1, y1, x2, y2, width in straps:
     box = pya.Box(min(nm(x1), nm(x2)) - half, min(nm(y1), nm(y2)) - half,
                   max(nm(x1), nm(x2)) + half, max(nm(y1), nm(y2)) + half)
     top.shapes(layer_strap).insert(box & die_box)
+
+if len(marked_boxes) != len(marked):
+    fail(f"{len(marked) - len(marked_boxes)} of the {len(marked)} cells to mark are not in the DEF")
 
 if len(macros) != 10:
     fail(f"{len(macros)} SRAM macros in the DEF, not 10")
@@ -377,6 +396,24 @@ for unit, centres in lanes.items():
     middle = pya.Point(sum(point.x for point in centres) // len(centres), sum(point.y for point in centres) // len(centres))
     label([(unit, 13, True)], pixel(middle), halo="#ffffff")
 
+# Marked cells, a dot each with a ring round them all, since a cell is smaller than a pixel here
+MARK_COLOUR = "#d01010"
+if marked_boxes:
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor(MARK_COLOUR)), 1))
+    painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
+    for box in marked_boxes:
+        painter.drawEllipse(pixel(box.center()), 1.5, 1.5)
+    bounds = pya.Box()
+    for box in marked_boxes:
+        bounds += box
+    centre = pixel(bounds.center())
+    radius = max(14.0, 0.5 * bounds.width() * image_width / frame.width() + 8)
+    painter.setBrush(pya.QBrush())
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor(MARK_COLOUR)), 2))
+    painter.drawEllipse(centre, radius, radius)
+    label([(f"{marked_label}, {len(marked_boxes)} cells", 13, True)],
+          pya.QPointF(centre.x, centre.y - radius - 10), ink=MARK_COLOUR, halo="#ffffff")
+
 # Legend below the die
 painter.setPen(pya.QColor("#202020"))
 painter.setFont(font(13))
@@ -385,6 +422,8 @@ legend = [(LANE_SHADES, f"g_lane[0..{len(lanes) - 1}]")] + [([colour], unit) for
 legend += [([OTHER_COLOUR], "other logic"), (["#f1f1ec"], "SRAM"), (["#b04040"], "keep-out"),
            (["#7070c0"], "soft blockage"),
            (["#d0d0d0"], "TopMetal1 supply")]
+if marked_boxes:
+    legend.append(([MARK_COLOUR], marked_label))
 x = pixel(die_box.p1).x
 y = plan_height + legend_height / 2 - 4
 for shades, text in legend:
@@ -403,5 +442,6 @@ painter.end()
 if not image.save(image_file, "PNG"):
     fail(f"can't write {image_file}")
 print(f"layout image: {image_file}, {image.width()} x {image.height()} px, {len(macros)} SRAMs, "
-      f"{sum(cells.values())} cells, {named} named after their unit, {len(unit_of) - named} by connection")
+      f"{sum(cells.values())} cells, {named} named after their unit, {len(unit_of) - named} by connection"
+      + (f", {len(marked_boxes)} marked" if marked_boxes else ""))
 print("layout image: " + ", ".join(f"{unit} {count}" for unit, count in sorted(cells.items())))
