@@ -10,8 +10,8 @@ The repository as handed over carries no tags, so each release is named by its c
      - commit
      - layout
    * - 1.2
-     - cab94d5
-     - eco1-4, ECO 1 on layout-16 (full-7, eco1-signoff-3, release-3)
+     - 2a58123
+     - eco1-4, ECO 1 on layout-16 (full-8, release-4)
    * - 1.1
      - 9550f67
      - layout-16 (full-6, release-2)
@@ -53,29 +53,34 @@ those of 1.1, and make still rebuilds 1.1's layout-16 with its DEF unchanged:
 Verdict
 ~~~~~~~
 
-In a clean checkout, full-7 (``make signoff``, 12 threads, beb6e69) rebuilt 1.1 and ECO 1 with their
-DEFs unchanged and signed off kse (``SIGNOFF PASS kse: 29 passed``, record figures unchanged), but
-the ECO's sign-off run beside it was killed for memory and two of its gate-level traces timed out
-(runs/signoff_full.rst). Run again one by one in that checkout, the traces passed (trace-2, and
-trace-3 on the bench of 283c8b9), and eco1-signoff-3 at 283c8b9 ended ``SIGNOFF PASS kse_eco1: 30
-passed; not applicable: rebuilt, levels, faults, record``, with +0.755 ns setup (func, slow),
-+6.315 ns (shift), +0.092 ns hold at the fast corner in both modes, 93.9 mW, 61 cells added, 20
-removed, 0 moved and 0 resized, and 216 nets rerouted. Its record is in runs/signoff.csv,
-committed as cab94d5. release-3, ``signoff run signoff/kse_eco1.toml --release`` in the same
-checkout at cab94d5 (60 minutes), ended ``SIGNOFF PASS kse_eco1: 31 passed; not applicable:
-rebuilt, levels, faults``, the record check passing.
+full-8 is ``make signoff`` at 12 threads from a clean checkout of 2a58123, in a fresh build folder,
+in 150 minutes. It rebuilt 1.1's layout-16 and ECO 1's eco1-4 with their DEFs unchanged (sha256
+4c845126... and 041fa83f...), ran the two sign-offs one after the other, each with ``--record``,
+and ran the project's own checks of each layout::
 
-The kit's extra DRC rules ran on the ECO's GDS (drc-extra-3, runs/decks_extra.rst): no marker
-outside the kit's SRAM cells, and 0 in the maximal rule set.
+   SIGNOFF PASS kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 18 passed, 0 failed
+
+Both records left runs/signoff.csv unchanged, so the figures committed at cab94d5 stand. The ECO
+gives +0.755 ns setup (func, slow), +6.315 ns (shift), +0.092 ns hold at the fast corner in both
+modes, 93.9 mW, 61 cells added, 20 removed, 0 moved and 0 resized, and 216 nets rerouted.
+release-4, ``signoff run signoff/kse_eco1.toml --release`` in the same checkout, is recorded in
+runs/signoff_full.rst. Commit 2a58123 differs from the first cut of 1.2 (cab94d5, eco1-signoff-3
+and release-3, whose full-7 did not pass as one call) only in the patch's hunks for the two unit
+benches, the CI step that runs them and the documents.
+
+The kit's extra DRC rules (drc-extra-3) and its strict antenna deck (antenna-2) ran on the ECO's
+GDS (runs/decks_extra.rst): no marker outside the kit's SRAM cells, 0 in the maximal rule set and
+0 in every antenna category.
 
 Open at 1.2:
 
-- ``make signoff`` was not run again as one call after the script went back to one sign-off at a
-  time, so no single call has yet passed for both configurations.
-- The unit benches tests/unit/ctl/ring_tb.sv and tests/unit/bench/kse.sv are not patched and fail
-  on the patched RTL; the assertion on ``frame_set`` suggested by review row E10 is not added,
-  since kse_seq is frozen.
-- The SRAM clock offset keeps 2 ps from its fast bound (0.502 ns). 
+- The control mutant 111 of the ECO's run (``u_sched.stage_pair_check`` without reset) counts as
+  a survivor, where 1.1's run of the same draw set it aside: the command's analysis of it ended
+  without an answer in the ECO's run. The control bar holds (18 of 20 against 14).
+- The assertion on ``frame_set`` suggested by review row E10 is not added, since kse_seq is frozen.
+- The SRAM clock offset keeps 3 ps from its fast bound (0.503 ns), as in 1.1.
 - Still open from 1.1 and 1.0.1: the reset trees' 25 buffers in series, the 669 compare points of
   the rtl check on random cycles, the assumptions behind the proofs of mutants 14 and 29, and the
   input-timing table measured on the RTL.

@@ -420,6 +420,14 @@ eco1-mutants) finds 26 of 30 caught and 19 of 20 in control logic, with the surv
 event logic. The twelve runs take 7% more core cycles than 1.1's (3,507,182), nearly all in
 ``cal_twice``.
 
+In full-8 the ECO's sign-off counted 18 of 20 in control logic. Its draw is 1.1's, one mutant of
+``kse_regs`` moved down by the patch's lines aside. 1.1's run in the same call set mutant 111
+(``u_sched.stage_pair_check`` without reset) aside as one that changes only what no output uses,
+and drew 112 in its place, which ``ring`` caught. In the ECO's run the command's analysis of that mutant ended
+without an answer (its log is empty), so it counts as a survivor beside ``last_planned`` (104).
+No bench run caught it from the all-ones start either. We have no test that can reach it at the
+ports, and it stays listed; the bar of 14 holds.
+
 The patch also covers the two benches outside the lock, and ``make eco1-units`` runs them on the
 patched copy in CI. The unit bench of the ring (tests/unit/ctl/ring_tb.sv) now drives ``STATUS``
 and the solve pulse of ``kse_regs`` and checks the reset values, write-one-to-clear, the mask,

@@ -552,3 +552,23 @@ started.
      - 0
      - 5.982 mm2
      - signoff_full.rst
+   * - full-8
+     - b310369 + eco1
+     - make signoff (12 threads) from a clean checkout of 2a58123, one sign-off at a time: kse_eco1 SIGNOFF PASS 30, kse SIGNOFF PASS 29, both DEFs and the record unchanged; 18 passed, 0 failed
+     - +0.755
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
+   * - antenna-2
+     - b310369 + eco1
+     - the kit's strict antenna deck on full-8's ECO GDS (one core, 1 h 20 min): no marker in 31 categories
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - decks_extra.rst

@@ -88,3 +88,12 @@ comparison found that GDS the same in geometry as the one that eco1-signoff-3 si
 differ in their date stamps). Every table finished: 0 markers in each, but offgrid, with 9,216
 ``metal1_pin_Offgrid`` markers inside the ten SRAM instances as on 1.0. The maximal rule set ended
 ``Number of DRC errors for maximum rule set: 0`` after 20,275 s.
+
+Strict antenna deck on release 1.2 (antenna-2)
+----------------------------------------------
+
+The ECO rerouted 216 nets and repaired antennas on them, and the strict deck had run on 1.0's GDS
+only. It ran again as in antenna-1, on the ECO's GDS as full-8 wrote it (sha256 of the file
+recorded beside the run), in KLayout in batch mode on one core, from 05:23 to 06:43 beside full-8
+(1 h 20 min, 6.3 GB). The report holds the 31 categories of the deck (Ant.a to Ant.i on every
+metal and via) and no marker in any of them.

@@ -8,8 +8,8 @@ applies to a copy of the checkout in build/eco1/src, and the layout change is th
 ``make eco1`` on the database that make rebuilds for 1.1 (build/ihp/eco/kse.odb, layout-16). The
 layout described here is eco1-4, the stage's fourth whole run, with the scripts of 86e8bc3. full-7
 rebuilt it from a clean checkout of beb6e69 with the same DEF (sha256 041fa83f...), and rebuilt
-1.1's layout-16 with its DEF unchanged (4c845126...). The stage takes about 6 minutes at 8
-threads.
+1.1's layout-16 with its DEF unchanged (4c845126...), and full-8 did both again from a clean
+checkout of 2a58123, the release commit of 1.2. The stage takes about 6 minutes at 8 threads.
 
 The patch
 ---------

@@ -290,3 +290,67 @@ In the same checkout the failed steps were then run again one by one, with the s
   in the same checkout at cab94d5: ``SIGNOFF PASS kse_eco1: 31 passed; not applicable: rebuilt,
   levels, faults``, with ``PASS record 19 of 19 items passed`` against the record of
   eco1-signoff-3.
+
+full-8 and release-4: release 1.2 in one call
+---------------------------------------------
+
+full-8 is ``make signoff`` at 12 threads from a clean checkout of 2a58123, in a fresh build folder,
+with the script that runs one sign-off at a time. A first start at e050d96 was stopped after
+40 minutes, in the ECO's sign-off, to take the unit-bench hunks of the patch; its synthesis and
+layout had already given both DEFs unchanged. full-8 ran from 04:59 to 07:29 (150 minutes).
+Synthesis to GDS took 20 minutes and rebuilt 1.1's layout-16 and ECO 1's eco1-4 with the same DEFs
+as full-7 (sha256 4c845126... and 041fa83f...). The ECO's sign-off took 59 minutes and 1.1's 52,
+with memory in use up to 30 GB of 48, the strict antenna deck beside it included::
+
+   SIGNOFF PASS kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 18 passed, 0 failed
+
+Every own check passed for both layouts: route (0 overflow, 0 router violations), floorplan and
+scan rules, clocks at both corners, equivalence (``EQUIVALENT (exit 0)`` for each netlist against
+its RTL), scan flush, the reset check and the trace comparison of all 12 bench runs, and for 1.1
+the rsqrt check. Both ``--record`` runs left runs/signoff.csv unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kse_eco1
+     - kse
+   * - setup slack, slow, func and shift (ns)
+     - +0.755, +6.315
+     - +0.753, +6.319
+   * - hold slack, fast, func and shift (ns)
+     - +0.092, +0.092
+     - +0.092, +0.092
+   * - power (mW, workload)
+     - 93.93
+     - 93.92
+   * - static IR drop, VDD and VSS (%)
+     - 0.078, 0.069
+     - 0.078, 0.069
+   * - clock skew, slow (ns)
+     - 0.173
+     - 0.173
+   * - SRAM clock offset, slow and fast (ns)
+     - 1.226 to 1.291, 0.503 to 0.534
+     - 1.226 to 1.292, 0.503 to 0.534
+   * - utilization of the core (%)
+     - 61.54
+     - 61.53
+   * - scan chains (flops)
+     - 640 to 646
+     - 640 to 641
+   * - coverage, lines and branches (%)
+     - 99.4, 97.9
+     - 99.4, 97.8
+   * - mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+   * - cells added, removed, moved, resized; nets rerouted
+     - 61, 20, 0, 0; 216
+     -
+
+The one figure that moved is the ECO's control mutants: 111 (``u_sched.stage_pair_check`` without
+reset), which 1.1's run set aside, counts as a survivor in the ECO's run because the command's
+analysis of it gave no answer there (doc/verification.rst).
