@@ -65,8 +65,9 @@ and ran the project's own checks of each layout::
 Both records left runs/signoff.csv unchanged, so the figures committed at cab94d5 stand. The ECO
 gives +0.755 ns setup (func, slow), +6.315 ns (shift), +0.092 ns hold at the fast corner in both
 modes, 93.9 mW, 61 cells added, 20 removed, 0 moved and 0 resized, and 216 nets rerouted.
-release-4, ``signoff run signoff/kse_eco1.toml --release`` in the same checkout, is recorded in
-runs/signoff_full.rst. Commit 2a58123 differs from the first cut of 1.2 (cab94d5, eco1-signoff-3
+release-4, ``signoff run signoff/kse_eco1.toml --release`` in the same checkout (52 minutes),
+ended ``SIGNOFF PASS kse_eco1: 31 passed; not applicable: rebuilt, levels, faults``, the record
+check passing (runs/signoff_full.rst). Commit 2a58123 differs from the first cut of 1.2 (cab94d5, eco1-signoff-3
 and release-3, whose full-7 did not pass as one call) only in the patch's hunks for the two unit
 benches, the CI step that runs them and the documents.
 

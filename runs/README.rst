@@ -572,3 +572,13 @@ started.
      - 0
      -
      - decks_extra.rst
+   * - release-4
+     - b310369 + eco1
+     - signoff run kse_eco1 --release (12 threads) in full-8's checkout at 2a58123: SIGNOFF PASS, 31 passed with the release bars (record included)
+     - +0.755
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst

@@ -354,3 +354,12 @@ the rsqrt check. Both ``--record`` runs left runs/signoff.csv unchanged.
 The one figure that moved is the ECO's control mutants: 111 (``u_sched.stage_pair_check`` without
 reset), which 1.1's run set aside, counts as a survivor in the ECO's run because the command's
 analysis of it gave no answer there (doc/verification.rst).
+
+release-4 is ``signoff run signoff/kse_eco1.toml --release --out build/signoff/eco1-release -j 12``
+in full-8's checkout at 2a58123, right after full-8, in 52 minutes::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kse_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal full-8's. Afterwards, at d0fda70 in the same checkout, ``make eco1-picture`` redid
+no stage and drew doc/layout_eco1.png byte for byte as committed.
