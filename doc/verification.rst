@@ -425,8 +425,10 @@ In full-8 the ECO's sign-off counted 18 of 20 in control logic. Its draw is 1.1'
 (``u_sched.stage_pair_check`` without reset) aside as one that changes only what no output uses,
 and drew 112 in its place, which ``ring`` caught. In the ECO's run the command's analysis of that mutant ended
 without an answer (its log is empty), so it counts as a survivor beside ``last_planned`` (104).
-No bench run caught it from the all-ones start either. We have no test that can reach it at the
-ports, and it stays listed; the bar of 14 holds.
+No bench run caught it from the all-ones start either. It now has a proof of equivalence at the
+scheduler's ports, for resets of four clock edges or more, with a control that fails
+(runs/mutant_proofs.rst, ``make mutant-proofs``). The command's count is unchanged: it stays a
+survivor there, and the bar of 14 holds.
 
 The patch also covers the two benches outside the lock, and ``make eco1-units`` runs them on the
 patched copy in CI. The unit bench of the ring (tests/unit/ctl/ring_tb.sv) now drives ``STATUS``

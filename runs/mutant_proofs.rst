@@ -3,8 +3,11 @@ Mutant proofs
 
 The mutant check of the release runs left five survivors: 9, 13, 14 and 29 in the draw over
 all modules, and ``last_planned`` without reset in control logic (104 in full-5's table, 105 in
-release-1's). Each now has a proof that can be rerun with ``make mutant-proofs`` (formal.mk),
-though that of 14 rests on an input bound that nothing checks. The mutant is never committed. ``tests/formal/mutate.py``
+release-1's). Release 1.2's run left one more in its control draw, 111, ``stage_pair_check``
+without reset in ``kse_sched``, which ECO 1's patches do not touch; in 1.1's run the command's
+own analysis had set the same mutant aside. Each now has a proof that can be rerun with
+``make mutant-proofs`` (formal.mk), though that of 14 rests on an input bound and that of 111 on
+a least length of the reset, which nothing checks. The mutant is never committed. ``tests/formal/mutate.py``
 applies the change of the survivor's row to a copy of the RTL file under
 ``build/formal/mutants``, with the module renamed, and stops if the line it edits is not found
 exactly once. A miter places that copy beside the module from ``rtl/``, drives both
@@ -28,6 +31,16 @@ with the mutant of 13 replaced by its control:
 
    FAIL proof 13, kse_axis_in equals its mutant (axis_in.sby proof: FAIL, 1.8 s)
    14 passed, 1 failed
+
+and once more, with 17 jobs, with the mutant of 111 replaced by its control:
+
+::
+
+   FAIL proof 111, kse_sched equals its mutant (sched.sby proof: FAIL, 2.4 s)
+   16 passed, 1 failed
+
+The runner hands sby a copy of each .sby file that names the mutants of its own build folder, so
+``make mutant-proofs BUILD=...`` proves the mutants it has just written.
 
 Results
 -------
@@ -71,6 +84,21 @@ Results
      - ``line_end`` only while ``loading``. Proved in the top (``line_rules.sby``), and the
        sequencer's RTL asserts it too.
      - ``loading`` without reset: ``status[0]`` differs in step 1.
+   * - 111 (control draw, release 1.2), ``kse_sched``, ``stage_pair_check`` without reset
+     - Outputs equal from any start value of ``stage_pair_check`` (``sched.sby``), with the two
+       copies' other registers equal, no stall right after a reset, the first n stages equal
+       after n edges of a reset, and every stage equal from the second cycle after it. The bits
+       are read with no valid bit beside them, in the stall of the next cycle (stage 4's, or
+       stage 5's during a stall). While the reset is asserted, ``stall`` reads 0 and nothing
+       issues, so each edge shifts a zero into stage 1; after four edges stages 1 to 4 hold
+       zeros, and stage 5 takes stage 4's zero in the first cycle after the reset, which does
+       not stall.
+     - Every reset, the first one too, lasts four clock edges at the least. Nothing checks it.
+       The top's synchronizer adds two edges to those at which ``rst_n`` is low (in functional
+       mode), so the pin must be low at two rising edges of ``clk``; the interface allows any
+       reset, and the benches hold the pin low for three edges or more.
+     - The same register held through the reset, as if its line were only taken out of the
+       reset branch: ``stall`` differs in step 5.
 
 The two rules of the line hand-over are proved in ``kse`` itself, with every block other than
 the input port, the sequencer and the reset synchronizer cut out and its outputs left free. Their
@@ -79,9 +107,12 @@ every beat but 511 breaks the line-end rule in step 8. Because the port and the 
 the mutant behave as the originals for as long as the rule holds, a rule proved on the original
 top also holds with the mutant in place.
 
-Without their lemmas, the inductions of 13 and 29 are undecided. Without its assumption, 104
-fails in step 1, and 14 fails without the bound. So the assumptions are needed, and the lemmas
-carry the proofs.
+Without their lemmas, the inductions of 13, 29 and 111 are undecided. Without its assumption, 104
+fails in step 1, and 14 fails without the bound. 111 fails after a reset of one, two or three
+edges, in steps 2, 3 and 4: the mutant stalls one cycle after the reset, on a start value that
+has reached stage 4, when ``next_ready_next`` is low, as the aligner's is after a reset. The
+task ``short_reset`` of ``sched.sby``, run by hand, shows it for two edges, the least that the
+synchronizer gives. So the assumptions are needed, and the lemmas carry the proofs.
 
 Modelling
 ---------
@@ -89,7 +120,11 @@ Modelling
 ``kse_out`` runs on a clock gate, which the proof holds open. A lemma on the previous cycle
 shows that a cycle in which the real gate would stop changes no register, so the open gate gives
 the same trace. We take the lost reset of 104 to leave a plain flip-flop on the clock, so the
-copy moves ``last_planned`` to a block without reset, and its start value is left free. The
+copy moves ``last_planned`` to a block without reset, and its start value is left free. 111 is
+modelled the same way, which is also what the sign-off command's mutant does: it ties the
+flip-flop's reset pin to its inactive level, so ``stage_pair_check`` keeps shifting while the
+reset is asserted. Its control, which holds the register through the reset instead, shows that
+the proof depends on that. The
 schedulers in the proof of 29 take their other inputs free, and so do the port and the sequencer
 from the cut blocks in the rule proofs, which covers every behaviour of the real blocks.
 
@@ -98,7 +133,9 @@ Times
 
 The whole target took 32 s at four threads (two sby jobs at a time). The longest jobs were
 the control of 29 (18 s), which needs 105 cycles for the first rounding item to reach stage 8
-and the stall, and the proof of 13 (11 s). Every other job took between 1 and 7 s.
+and the stall, and the proof of 13 (11 s). Every other job took between 1 and 7 s. With 111's
+proof (2.7 s) and control (2.2 s) added, the target took 33 s, again two jobs at a time, with
+the control of 29 at 16 s and the proof of 13 at 12 s.
 
 Open points
 -----------
@@ -107,3 +144,6 @@ Open points
   items together with the lane's accumulator, and was not tried.
 - For 29, that ``chain_empty_next`` runs only from ``kse_out`` to ``kse_sched`` rests on reading
   the top.
+- The reset length behind 111 is not checked. A pulse on ``rst_n`` that spans no rising edge of
+  ``clk`` gives the scheduler two edges of reset, after which the mutant's scheduler can stall
+  where the original does not. Whether that shows at the ports of ``kse`` was not tried.

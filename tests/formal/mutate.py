@@ -109,6 +109,48 @@ MUTANTS = {
              "  // Newest lines\n"),
         ],
     },
+    # As for 104, the lost reset leaves a plain flip-flop on the clock, which shifts
+    # while the reset is asserted, since stall then reads 0
+    "111": {
+        "file": "rtl/kse_sched.sv",
+        "module": "kse_sched",
+        "edits": [
+            ("        stage_pair_check[stage] <= 1'b0;\n", ""),
+            ("      stage_pair_check[0] <= issue_go && next_pair_check;\n", ""),
+            ("        stage_pair_check[stage] <= stage_pair_check[stage - 1];\n", ""),
+            ("  always_ff @(posedge clk) begin\n    if (!stall) begin\n      stage_half[0] <= issue_half;\n",
+             "  always_ff @(posedge clk) begin\n"
+             "    if (!stall) begin\n"
+             "      stage_pair_check[0] <= issue_go && next_pair_check;\n"
+             "      for (int stage = 1; stage < 5; stage++) begin\n"
+             "        stage_pair_check[stage] <= stage_pair_check[stage - 1];\n"
+             "      end\n"
+             "    end\n"
+             "  end\n\n"
+             "  always_ff @(posedge clk) begin\n    if (!stall) begin\n      stage_half[0] <= issue_half;\n"),
+        ],
+    },
+    # The same register without reset, but holding its value while the reset is
+    # asserted, as if its line were only taken out of the reset branch
+    "111-control": {
+        "file": "rtl/kse_sched.sv",
+        "module": "kse_sched",
+        "edits": [
+            ("        stage_pair_check[stage] <= 1'b0;\n", ""),
+            ("      stage_pair_check[0] <= issue_go && next_pair_check;\n", ""),
+            ("        stage_pair_check[stage] <= stage_pair_check[stage - 1];\n", ""),
+            ("  always_ff @(posedge clk) begin\n    if (!stall) begin\n      stage_half[0] <= issue_half;\n",
+             "  always_ff @(posedge clk) begin\n"
+             "    if (rst_n && !stall) begin\n"
+             "      stage_pair_check[0] <= issue_go && next_pair_check;\n"
+             "      for (int stage = 1; stage < 5; stage++) begin\n"
+             "        stage_pair_check[stage] <= stage_pair_check[stage - 1];\n"
+             "      end\n"
+             "    end\n"
+             "  end\n\n"
+             "  always_ff @(posedge clk) begin\n    if (!stall) begin\n      stage_half[0] <= issue_half;\n"),
+        ],
+    },
     # Controls of the line rules replace the port inside the top, so they keep its name
     "rules-grant": {
         "file": "rtl/kse_axis_in.sv",

@@ -20,6 +20,8 @@ JOBS = [
     ("out", "proof", "proof 29, kse_sched with kse_out equals them with its mutant"),
     ("seq", "proof", "proof 104, kse_seq equals its mutant"),
     ("seq", "control", "control 104, loading without reset"),
+    ("sched", "proof", "proof 111, kse_sched equals its mutant"),
+    ("sched", "control", "control 111, stage_pair_check held through the reset"),
     ("lane_round", "proof", "proof 14, kse_lane_round equals its mutant within the bound"),
     ("lane_round", "control", "control 14, bit 36 stuck at 1 instead of bit 37"),
     ("line_rules", "proof", "proof of the line rules in the top"),
@@ -31,6 +33,17 @@ JOBS = [
 PARALLEL = 2
 WALL_LIMIT = 600
 
+# The .sby files name the mutants where the default build writes them. The runner
+# gives sby a copy that names the mutants of its own build folder instead.
+MUTANTS_IN_SBY = "build/formal/mutants/"
+
+
+def copy_sby(script, build):
+    text = pathlib.Path(f"tests/formal/{script}.sby").read_text()
+    copy = build / f"{script}.sby"
+    copy.write_text(text.replace(MUTANTS_IN_SBY, f"{(build / 'mutants').resolve()}/"))
+    return copy
+
 
 def run(job, build):
     script, task, title = job
@@ -38,7 +51,7 @@ def run(job, build):
     workdir = pathlib.Path(f"{prefix}_{task}")
     start = time.monotonic()
     try:
-        subprocess.run(["sby", "-f", "--prefix", str(prefix), f"tests/formal/{script}.sby", task],
+        subprocess.run(["sby", "-f", "--prefix", str(prefix), str(build / f"{script}.sby"), task],
                        stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=WALL_LIMIT)
     except subprocess.TimeoutExpired:
         return job, False, f"no answer after {WALL_LIMIT} s", time.monotonic() - start
@@ -66,6 +79,8 @@ def main():
     parser.add_argument("--build", required=True, type=pathlib.Path)
     args = parser.parse_args()
     args.build.mkdir(parents=True, exist_ok=True)
+    for script in sorted({job[0] for job in JOBS}):
+        copy_sby(script, args.build)
 
     start = time.monotonic()
     failed = 0
