@@ -45,7 +45,12 @@ set_tie_cells -high $env(TIE_HIGH) -low $env(TIE_LOW)
 # Clock gates stay, even one that its enable holds open.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -stages $out/stages
+# A grade may ask for more than the default effort (SYNTH_EFFORT).
+set options {}
+if {[info exists env(SYNTH_EFFORT)]} {
+  lappend options -effort $env(SYNTH_EFFORT)
+}
+synthesize {*}$options -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 
 report_cell_usage -flat
