@@ -12,6 +12,18 @@ IHP := $(BUILD)/ihp
 SKY130 := $(BUILD)/sky130
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 
+# A grade of the block (make GRADE=125, in the patched copy that kse125.mk drives) takes its own
+# constraints, the layout settings that differ from the block's, and the outline and pins of the
+# slot that it fills. Without GRADE the block is built as released.
+GRADE ?=
+SDC_PREFIX := constraints/kse$(GRADE)
+FUNC_SDC := $(SDC_PREFIX)_func.sdc
+SHIFT_SDC := $(SDC_PREFIX)_shift.sdc
+ifneq ($(GRADE),)
+export GRADE_SETTINGS := flow/kse$(GRADE)_settings.tcl
+export SLOT_OUTLINE := flow/slot_outline.txt
+endif
+
 include tools/tools.mk
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
@@ -51,13 +63,13 @@ $(PLATFORM_DIR)/cells.tcl: $(BUILD)/keys/platform
 synth: $(IHP)/synth/$(DESIGN_NAME).v
 
 $(BUILD)/keys/synth: FORCE $(BUILD)/keys/platform
-	$(call key,$@,$(RTL_LIST) rtl/kit/ihp.f $(RTL_FILES) $(IHP_KIT_FILES) tools/synth.tcl constraints/kse_func.sdc $(BUILD)/keys/platform,$(SYNTHESIS_VERSION))
+	$(call key,$@,$(RTL_LIST) rtl/kit/ihp.f $(RTL_FILES) $(IHP_KIT_FILES) tools/synth.tcl $(FUNC_SDC) $(BUILD)/keys/platform,$(SYNTHESIS_VERSION)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT)))
 
 $(IHP)/synth/$(DESIGN_NAME).v: export SYNTH_DIR = $(IHP)/synth
 $(IHP)/synth/$(DESIGN_NAME).v: export FILE_LISTS = $(RTL_LIST) rtl/kit/ihp.f
 $(IHP)/synth/$(DESIGN_NAME).v: export LIB_FILES = $(IHP_SLOW_LIBS)
 $(IHP)/synth/$(DESIGN_NAME).v: export LEF_FILES = $(IHP_LEFS)
-$(IHP)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/synth/$(DESIGN_NAME).v: export SDC_FILE = $(FUNC_SDC)
 $(IHP)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd* sg13g2_antennanp
 $(IHP)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sg13g2_slgcp_1
 $(IHP)/synth/$(DESIGN_NAME).v: export KEEP_MODULES = kse_lane
@@ -73,13 +85,13 @@ $(IHP)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth $(PLATFORM_DIR)/cells.tcl
 synth-sky130: $(SKY130)/synth/$(DESIGN_NAME).v
 
 $(BUILD)/keys/synth-sky130: FORCE
-	$(call key,$@,$(RTL_LIST) rtl/kit/sky130.f $(RTL_FILES) $(SKY130_KIT_FILES) tools/synth.tcl constraints/kse_func.sdc,$(SYNTHESIS_VERSION) $(PDK_ROOT))
+	$(call key,$@,$(RTL_LIST) rtl/kit/sky130.f $(RTL_FILES) $(SKY130_KIT_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTHESIS_VERSION) $(PDK_ROOT)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT)))
 
 $(SKY130)/synth/$(DESIGN_NAME).v: export SYNTH_DIR = $(SKY130)/synth
 $(SKY130)/synth/$(DESIGN_NAME).v: export FILE_LISTS = $(RTL_LIST) rtl/kit/sky130.f
 $(SKY130)/synth/$(DESIGN_NAME).v: export LIB_FILES = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SKY130_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 $(SKY130)/synth/$(DESIGN_NAME).v: export LEF_FILES = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SKY130_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-$(SKY130)/synth/$(DESIGN_NAME).v: export SDC_FILE = constraints/kse_func.sdc
+$(SKY130)/synth/$(DESIGN_NAME).v: export SDC_FILE = $(FUNC_SDC)
 $(SKY130)/synth/$(DESIGN_NAME).v: export PORT_DRIVER = sky130_fd_sc_hd__buf_2
 $(SKY130)/synth/$(DESIGN_NAME).v: export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 $(SKY130)/synth/$(DESIGN_NAME).v: export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_1
@@ -96,17 +108,19 @@ $(SKY130)/synth/$(DESIGN_NAME).v: $(BUILD)/keys/synth-sky130
 floorplan: $(IHP)/floorplan/$(DESIGN_NAME).odb
 place: $(IHP)/place/$(DESIGN_NAME).odb
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK)
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/place.tcl flow/reset_tree.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
+FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_HOOK) \
+	$(GRADE_SETTINGS) $(SLOT_OUTLINE)
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/scan.tcl flow/place.tcl flow/reset_tree.tcl flow/report_paths.tcl $(LAYOUT_HOOK) \
+	$(GRADE_SETTINGS)
 
 $(BUILD)/keys/floorplan: FORCE $(BUILD)/keys/synth
-	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
+	$(call key,$@,$(BUILD)/keys/synth $(FLOOR_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/keys/place: FORCE $(BUILD)/keys/floorplan
-	$(call key,$@,$(BUILD)/keys/floorplan $(PLACE_SCRIPTS) constraints/kse_func.sdc,$(LAYOUT_VERSION))
+	$(call key,$@,$(BUILD)/keys/floorplan $(PLACE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION))
 
 $(IHP)/floorplan/$(DESIGN_NAME).odb: export NETLIST = $(IHP)/synth/$(DESIGN_NAME).v
-$(IHP)/floorplan/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/floorplan/$(DESIGN_NAME).odb: export SDC_FILE = $(FUNC_SDC)
 $(IHP)/floorplan/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/floorplan
 $(IHP)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/keys/floorplan $(IHP)/synth/$(DESIGN_NAME).v
 	rm -rf $(IHP)/floorplan
@@ -115,7 +129,7 @@ $(IHP)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/keys/floorplan $(IHP)/synth/$(DESI
 	grep "^floorplan:\\|^scan:" $(IHP)/floorplan/floorplan.log
 
 $(IHP)/place/$(DESIGN_NAME).odb: export FLOORPLAN = $(IHP)/floorplan/$(DESIGN_NAME).odb
-$(IHP)/place/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/place/$(DESIGN_NAME).odb: export SDC_FILE = $(FUNC_SDC)
 $(IHP)/place/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/place
 $(IHP)/place/$(DESIGN_NAME).odb: $(BUILD)/keys/place $(IHP)/floorplan/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/place
@@ -132,11 +146,12 @@ cts: $(IHP)/cts/$(DESIGN_NAME).odb
 routed: $(IHP)/route/$(DESIGN_NAME).odb
 eco: $(IHP)/eco/$(DESIGN_NAME).odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
-ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/route.tcl $(LAYOUT_HOOK)
+CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK) \
+	$(GRADE_SETTINGS)
+ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/route.tcl $(LAYOUT_HOOK) $(GRADE_SETTINGS)
 ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/signoff_rc.tcl flow/extract.tcl flow/eco_clock.tcl \
-	flow/eco.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK)
-LAYOUT_CONSTRAINTS := constraints/kse_func.sdc constraints/kse_shift.sdc
+	flow/eco.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK) $(GRADE_SETTINGS)
+LAYOUT_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/keys/cts: FORCE $(BUILD)/keys/place
 	$(call key,$@,$(BUILD)/keys/place $(CTS_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS))
@@ -148,8 +163,8 @@ $(BUILD)/keys/eco: FORCE $(BUILD)/keys/route
 	$(call key,$@,$(BUILD)/keys/route $(ECO_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(LAYOUT_VERSION) $(EXTRACTOR))
 
 $(IHP)/cts/$(DESIGN_NAME).odb: export PLACEMENT = $(IHP)/place/$(DESIGN_NAME).odb
-$(IHP)/cts/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
-$(IHP)/cts/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = constraints/kse_shift.sdc
+$(IHP)/cts/$(DESIGN_NAME).odb: export SDC_FILE = $(FUNC_SDC)
+$(IHP)/cts/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = $(SHIFT_SDC)
 $(IHP)/cts/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/cts
 $(IHP)/cts/$(DESIGN_NAME).odb: $(BUILD)/keys/cts $(IHP)/place/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/cts
@@ -160,7 +175,7 @@ $(IHP)/cts/$(DESIGN_NAME).odb: $(BUILD)/keys/cts $(IHP)/place/$(DESIGN_NAME).odb
 	grep "^scan hold:" $(IHP)/cts/scan_hold.log
 
 $(IHP)/route/$(DESIGN_NAME).odb: export CLOCK_TREE = $(IHP)/cts/$(DESIGN_NAME).odb
-$(IHP)/route/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
+$(IHP)/route/$(DESIGN_NAME).odb: export SDC_FILE = $(FUNC_SDC)
 $(IHP)/route/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/route
 $(IHP)/route/$(DESIGN_NAME).odb: $(BUILD)/keys/route $(IHP)/cts/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/route
@@ -169,19 +184,19 @@ $(IHP)/route/$(DESIGN_NAME).odb: $(BUILD)/keys/route $(IHP)/cts/$(DESIGN_NAME).o
 	grep "^route:" $(IHP)/route/route.log
 
 $(IHP)/eco/$(DESIGN_NAME).odb: export ROUTED = $(IHP)/route/$(DESIGN_NAME).odb
-$(IHP)/eco/$(DESIGN_NAME).odb: export SDC_FILE = constraints/kse_func.sdc
-$(IHP)/eco/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = constraints/kse_shift.sdc
+$(IHP)/eco/$(DESIGN_NAME).odb: export SDC_FILE = $(FUNC_SDC)
+$(IHP)/eco/$(DESIGN_NAME).odb: export SHIFT_SDC_FILE = $(SHIFT_SDC)
 $(IHP)/eco/$(DESIGN_NAME).odb: export RESULTS = $(IHP)/eco
 $(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
 	rm -rf $(IHP)/eco
 	mkdir -p $(IHP)/eco
 	$(LAYOUT) flow/eco_clock.tcl > $(IHP)/eco/eco_clock.log 2>&1 || { tail -30 $(IHP)/eco/eco_clock.log; exit 1; }
-	ECO_MODE=shift SDC_FILE=constraints/kse_shift.sdc ECO_INPUT=$(IHP)/eco/$(DESIGN_NAME)_clock.odb ECO_OUTPUT=$(IHP)/eco/$(DESIGN_NAME)_shift.odb \
+	ECO_MODE=shift SDC_FILE=$(SHIFT_SDC) ECO_INPUT=$(IHP)/eco/$(DESIGN_NAME)_clock.odb ECO_OUTPUT=$(IHP)/eco/$(DESIGN_NAME)_shift.odb \
 	  $(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco_shift.log 2>&1 || { tail -30 $(IHP)/eco/eco_shift.log; exit 1; }
 	ECO_MODE=func ECO_INPUT=$(IHP)/eco/$(DESIGN_NAME)_shift.odb ECO_OUTPUT=$(IHP)/eco/$(DESIGN_NAME).odb.part ECO_FINAL=1 \
 	  $(LAYOUT) flow/eco.tcl > $(IHP)/eco/eco_func.log 2>&1 || { tail -30 $(IHP)/eco/eco_func.log; exit 1; }
 	for mode in func shift; do \
-	  ECO_MODE=$$mode SDC_FILE=constraints/kse_$$mode.sdc ECO_DB=$(IHP)/eco/$(DESIGN_NAME).odb.part \
+	  ECO_MODE=$$mode SDC_FILE=$(SDC_PREFIX)_$$mode.sdc ECO_DB=$(IHP)/eco/$(DESIGN_NAME).odb.part \
 	    $(LAYOUT) flow/eco_report.tcl > $(IHP)/eco/report_$$mode.log 2>&1 || { tail -30 $(IHP)/eco/report_$$mode.log; exit 1; }; \
 	done
 	mv $(IHP)/eco/$(DESIGN_NAME).odb.part $@
@@ -191,7 +206,7 @@ $(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
 # overflow left to it by global routing, and no negative slack at either corner unless
 # signoff/pending lists it
 route: $(IHP)/eco/$(DESIGN_NAME).odb
-	SDC_FILE=constraints/kse_func.sdc DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt \
+	SDC_FILE=$(FUNC_SDC) DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt \
 	  OVERFLOW=$(IHP)/route/overflow.txt $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route.log; exit 1; }
 	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/eco/check_route.log
 
@@ -203,7 +218,7 @@ check-layout: $(IHP)/eco/$(DESIGN_NAME).odb
 # SRAM clock offset, skew and insertion delay of the final layout, one corner per session
 check-clocks: $(IHP)/eco/$(DESIGN_NAME).odb
 	for corner in slow fast; do \
-	  CORNER=$$corner DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final SDC_FILE=constraints/kse_func.sdc $(LAYOUT) scripts/check_clocks.tcl > $(IHP)/eco/check_clocks_$$corner.log 2>&1; \
+	  CORNER=$$corner DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final SDC_FILE=$(FUNC_SDC) $(LAYOUT) scripts/check_clocks.tcl > $(IHP)/eco/check_clocks_$$corner.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_clocks_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
@@ -239,4 +254,5 @@ include $(wildcard tools/sim_*.mk)
 include checks.mk
 include handoff.mk
 include eco.mk
+include kse125.mk
 include formal.mk

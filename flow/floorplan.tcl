@@ -53,6 +53,37 @@ set core_width [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+# A grade of the block fills the slot of the release that it replaces, so it takes that release's
+# die and signal pins from a table of its final layout, and the core keeps the same margins.
+set slot_pins {}
+if {[info exists env(SLOT_OUTLINE)]} {
+  set channel [open $env(SLOT_OUTLINE)]
+  foreach line [split [read $channel] \n] {
+    switch -- [lindex $line 0] {
+      units {
+        if {[lindex $line 1] != $dbu} {
+          error "floorplan: the slot's table counts [lindex $line 1] units a micron, the design $dbu"
+        }
+      }
+      die {
+        lassign [lrange $line 1 end] x1 y1 x2 y2
+        set die_width [microns [expr {$x2 - $x1}]]
+        set die_height [microns [expr {$y2 - $y1}]]
+      }
+      pin {
+        lappend slot_pins [lrange $line 1 end]
+      }
+    }
+  }
+  close $channel
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+  if {abs([snap $core_width $site_width] - $core_width) > 1e-6 || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+    error "floorplan: the slot's core $core_width x $core_height um is off the site and row grid"
+  }
+  puts [format "floorplan: the slot's die and %d signal pins from %s" [llength $slot_pins] $env(SLOT_OUTLINE)]
+}
 puts [format "floorplan: cells %.0f um2 (scan flops, before growth), macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
@@ -199,10 +230,28 @@ set east_low [expr {$core_margin_y + $weight_top + $pin_clearance}]
 set east_high [expr {$core_margin_y + $store_bottom - $pin_clearance}]
 set north_low [expr {$core_margin_x + $north_window_end + $pin_clearance}]
 set north_high [expr {$core_margin_x + $store_x - $pin_clearance}]
-set_io_pin_constraint -region left:$west_low-$west_high -pin_names [ports_like {s_axis_*}]
-set_io_pin_constraint -region right:$east_low-$east_high -pin_names [ports_like {m_axis_* irq}]
-set_io_pin_constraint -region top:$north_low-$north_high -pin_names [ports_like {clk rst_n ring_* scan_* test_mode}]
-place_pins -hor_layers Metal3 -ver_layers Metal2
+if {[llength $slot_pins]} {
+  foreach pin $slot_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the slot's pin $name is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] has no pin in the slot"
+    }
+  }
+} else {
+  set_io_pin_constraint -region left:$west_low-$west_high -pin_names [ports_like {s_axis_*}]
+  set_io_pin_constraint -region right:$east_low-$east_high -pin_names [ports_like {m_axis_* irq}]
+  set_io_pin_constraint -region top:$north_low-$north_high -pin_names [ports_like {clk rst_n ring_* scan_* test_mode}]
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+}
 
 # Scan flops
 swap_scan_flops

@@ -75,3 +75,8 @@ set antenna_margin 30
 set eco_setup_margin 0.3
 set eco_hold_margin 0.07
 set eco_hold_cell sg13g2_dlygate4sd1_1
+
+# A grade of the block overrides some of these in a file of its own.
+if {[info exists env(GRADE_SETTINGS)]} {
+  source $env(GRADE_SETTINGS)
+}
