@@ -1,8 +1,11 @@
-# Hand-off views of a final layout for chip integration (make handoff): release 1.2, the layout of
-# ECO 1, in build/handoff/, or release 1.1 in build/handoff-1.1/ with HANDOFF_RELEASE=1.1.
+# Hand-off views of a final layout for chip integration: make handoff writes those of release 1.2,
+# the layout of ECO 1, in build/handoff/, and those of release 1.3, the 125 MHz grade, in
+# build/handoff-1.3/. HANDOFF_RELEASE=1.1 (or 1.2, 1.3) with handoff-one writes one release's.
 # Included from the root Makefile after the layout stages.
 
 HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASES ?= 1.2 1.3
+HANDOFF_SDC_PREFIX := constraints/$(DESIGN_NAME)
 
 # Each release has its own folder, because a view that is newer than the other release's layout
 # would never be rewritten.
@@ -22,8 +25,18 @@ HANDOFF_GDS ?= $(IHP)/gds/$(DESIGN_NAME).gds
 HANDOFF_SYNTH ?= $(IHP)/synth
 HANDOFF_DIODES ?= removed
 SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF := $(BUILD)/handoff-1.3
+HANDOFF_STAGE ?= $(abspath $(BUILD))/kse125/build/ihp/eco
+HANDOFF_GDS ?= $(abspath $(BUILD))/kse125/build/ihp/gds/$(DESIGN_NAME).gds
+HANDOFF_SYNTH ?= $(abspath $(BUILD))/kse125/build/ihp/synth
+HANDOFF_SOURCE ?= $(abspath $(BUILD))/eco1/src
+HANDOFF_PATCHES ?= $(sort $(wildcard eco/eco1/*.patch))
+HANDOFF_DIODES ?= kept
+HANDOFF_SDC_PREFIX := constraints/kse125
+SIGNOFF_REPORT ?= $(BUILD)/signoff/kse125/report.json
 else
-$(error HANDOFF_RELEASE is 1.2 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_LOG := $(HANDOFF)/log
@@ -45,14 +58,17 @@ HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
 # The hand-off of ECO 1 reads its layout as make eco1 left it and sign-off read it, and never redoes
 # it: eco.mk copies the whole checkout again after any change to it, under a sign-off that may be
 # reading the copy. Its files are named by absolute paths, which no rule of eco.mk builds.
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
 $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SYNTH)/run.json:
-	@echo "FAIL handoff: no $@ (make eco1 builds release 1.2; HANDOFF_RELEASE=1.1 hands off release 1.1)"
+	@echo "FAIL handoff: no $@ (make eco1 builds release 1.2 and make kse125-gds release 1.3)"
 	@exit 1
 endif
 
-.PHONY: handoff handoff-files handoff-sdc-check
-handoff: handoff-files handoff-sdc-check
+.PHONY: handoff handoff-one handoff-files handoff-sdc-check
+handoff:
+	for release in $(HANDOFF_RELEASES); do $(MAKE) --no-print-directory handoff-one HANDOFF_RELEASE=$$release || exit 1; done
+
+handoff-one: handoff-files handoff-sdc-check
 handoff-files: $(HANDOFF)/MANIFEST.rst
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF_GDS)
@@ -81,7 +97,7 @@ $(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF_DB)
 # mean clock arrival at the registers become plain numbers of this layout, so a timer without
 # sign-off's helper reads them.
 define handoff_sdc
-$(HANDOFF)/$(DESIGN_NAME)_$(1)_$(2).sdc: constraints/$(DESIGN_NAME)_$(1).sdc $(HANDOFF)/$(DESIGN_NAME)_$(2).spef $(HANDOFF_DB) \
+$(HANDOFF)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(HANDOFF_SDC_PREFIX)_$(1).sdc $(HANDOFF)/$(DESIGN_NAME)_$(2).spef $(HANDOFF_DB) \
 	  flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
 	rm -f $$@
 	mkdir -p $(HANDOFF_LOG)

@@ -5,6 +5,7 @@
 
 set platform $env(PLATFORM_DIR)
 set corner $env(CORNER)
+source flow/settings.tcl
 
 # Bounds by corner. Each SRAM clock pin leads the mean register arrival of clk by the offset. Skew
 # is the spread of register arrivals of a clock, insertion the latest of them.
@@ -80,6 +81,67 @@ foreach clock {clk ring_clk} {
       [llength $arrivals] $earliest $latest [dict get $skew_limits $corner]]
   verdict ${clock}_insertion [expr {$latest <= [dict get $insertion_limits $corner]}] \
     [format "latest %.3f ns, mean %.3f ns (at most %.2f)" $latest $mean [dict get $insertion_limits $corner]]
+}
+
+# A grade with windows of its own: each group's offsets at least the margin inside the window that
+# the specification states, and its read paths and the paths into its pins each with that margin
+# of slack. Each path bounds the offset (the read setup and the input hold from below, the input
+# setup and the read hold from above), and the group's window is what all of its paths allow.
+if {[info exists sram_windows]} {
+  proc worst {kind args} {
+    set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+      return ""
+    }
+    get_property [lindex $paths 0] slack
+  }
+  set margin $sram_window_margin
+  dict for {group window} $sram_windows {
+    lassign [dict get $window $corner] lowest highest
+    set offsets {}
+    set lows {}
+    set highs {}
+    foreach pin [get_pins -hierarchical [dict get $window pins]] {
+      set offset [expr {[dict get $means clk] - [arrival $pin]}]
+      lappend offsets $offset
+      set macro [get_cells -of_objects $pin]
+      set inputs [get_pins -of_objects $macro -filter "direction == input && name != A_CLK"]
+      set slacks [dict create read_setup [worst max -from $pin] read_hold [worst min -from $pin] \
+        input_setup [worst max -to $inputs] input_hold [worst min -to $inputs]]
+      dict for {name slack} $slacks {
+        if {![string is double -strict $slack]} {
+          verdict sram_paths 0 "no $name path at [get_full_name $pin]"
+          set slack 0.0
+        }
+        dict set slacks $name $slack
+      }
+      lappend lows [expr {$offset - min([dict get $slacks read_setup], [dict get $slacks input_hold])}]
+      lappend highs [expr {$offset + min([dict get $slacks input_setup], [dict get $slacks read_hold])}]
+      puts [format "      %-14s %.3f ns %s, slack read %.3f setup %.3f hold, inputs %.3f setup %.3f hold" sram_offset \
+        $offset [get_full_name $pin] [dict get $slacks read_setup] [dict get $slacks read_hold] \
+        [dict get $slacks input_setup] [dict get $slacks input_hold]]
+    }
+    if {[llength $offsets] == 0} {
+      verdict sram_window 0 "no SRAM clock pin of the $group"
+      continue
+    }
+    set least [tcl::mathfunc::min {*}$offsets]
+    set most [tcl::mathfunc::max {*}$offsets]
+    set low [tcl::mathfunc::max {*}$lows]
+    set high [tcl::mathfunc::min {*}$highs]
+    set label [string map {" " _} $group]
+    verdict sram_$label [expr {$least >= $lowest + $margin && $most <= $highest - $margin}] \
+      [format "%.3f to %.3f ns, window %.2f to %.2f ns less %.3f ns each side" $least $most $lowest $highest $margin]
+    verdict paths_$label [expr {$least >= $low + $margin && $most <= $high - $margin}] \
+      [format "its paths allow %.3f to %.3f ns, %.3f ns wide for a spread of %.3f ns" $low $high \
+        [expr {$high - $low}] [expr {$most - $least}]]
+  }
+  if {$failures} {
+    puts "CLOCK CHECK FAIL at the $corner corner ($failures rules)"
+    exit 1
+  }
+  puts "CLOCK CHECK PASS at the $corner corner"
+  exit 0
 }
 
 # SRAM clock pins, each against the mean register arrival of clk

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: the sign-off command on each final layout, ECO 1 (release 1.2) and release 1.1 whose
-# layout the ECO starts from, each followed by the project's own checks of it. Every step runs, and
-# the run passes only when each one exits 0; logs are kept in build/signoff-own/.
+# make signoff: the sign-off command on each final layout, the 125 MHz grade (release 1.3), ECO 1
+# (release 1.2) and release 1.1 whose layout the ECO starts from, each followed by the project's own
+# checks of it. Every step runs, and the run passes only when each one exits 0; logs are kept in
+# build/signoff-own/.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -15,6 +16,18 @@ source scripts/steps.sh
 # gate-level simulations beside them ran past their time-out.
 # --record renews each configuration's rows of runs/signoff.csv with this run's figures, to be
 # committed with the run.
+run_step kse125-signoff signoff run signoff/kse125.toml --out build/signoff/kse125 -j "$jobs" ${SIGNOFF_ARGS---record}
+
+# Own checks of the 125 MHz grade, in the patched copy, and its slot against 1.2's hand-off LEF
+run_step kse125-route make kse125-route
+run_step kse125-layout make kse125-check-layout
+run_step kse125-clocks make kse125-check-clocks
+run_step kse125-slot make slot-check
+run_step kse125-equivalence make kse125-equiv NUM_CORES="$jobs"
+run_step kse125-scan-flush make kse125-scan-flush SCAN_STAGE=eco
+run_step kse125-reset-xcheck make kse125-reset-xcheck
+run_step kse125-trace-compare make kse125-trace-compare
+
 run_step eco1-signoff signoff run signoff/kse_eco1.toml --out build/signoff/eco1 -j "$jobs" ${SIGNOFF_ARGS---record}
 
 # Own checks of ECO 1, in its patched copy
@@ -39,7 +52,7 @@ run_step rsqrt make rsqrt-check
 
 # Both runs renew runs/signoff.csv; each must have left its rows there.
 if [[ -z "${SIGNOFF_ARGS+set}" ]]; then
-    run_step record-rows bash -c 'grep -q "^kse," runs/signoff.csv && grep -q "^kse_eco1," runs/signoff.csv'
+    run_step record-rows bash -c 'grep -q "^kse," runs/signoff.csv && grep -q "^kse_eco1," runs/signoff.csv && grep -q "^kse125," runs/signoff.csv'
 fi
 
 echo "signoff: $passed passed, $failed failed${failed_steps[*]:+ (${failed_steps[*]})}"
