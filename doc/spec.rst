@@ -537,3 +537,101 @@ registers head chain 15, followed by a lockup latch. ``test_mode`` bypasses
 both reset synchronizers and enables every clock gate. In shift mode both
 clocks run at 28 MHz. The SRAMs are not scanned; their BIST inputs are tied
 inactive and A_DLY is tied high.
+
+125 MHz grade
+-------------
+
+The 125 MHz grade is the same block for a chip whose frame memory runs at
+250 MHz: release 1.2's RTL and function, with ``clk`` at 8.0 ns, laid out anew
+in 1.2's slot. Everything above holds for it except the figures in this
+section. The ring clock, scan shift, port budgets in nanoseconds and the
+throughput of 12,288 cycles a line are 1.2's. The crossings and the reset
+release are bounded at one core period, 8.0 ns.
+
+Timing budget at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage has 8.0 ns less 0.27 ns of uncertainty, clock to output (about
+0.35 ns) and setup (about 0.1 ns), and the 5% derate of what is left, so
+about 6.9 ns of logic and wire, against 7.3 ns at 112 MHz. The stages are
+1.2's. The longest are the lanes' complex product and accumulate, the
+cross-lane sum into ``kse_cal`` and the FP32 adds of the solver, at 40 to 50
+levels each. Timed at 8.0 ns, 1.2's final layout misses on these by up to
+0.174 ns, and the report puts 7.0 ns of each path in cells and under 0.05 ns
+in wire, so they are bound by logic depth, not by distance. The grade closes
+them with synthesis and repair aimed at 8.0 ns (runs/kse125.rst), with no
+pipeline stage added.
+
+The core reset's recovery path keeps 1.2's reset trees. It had +3.82 ns at
+8.928 ns and is reported, not reworked, at 8.0 ns.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+The offset of an SRAM group is how far its clock pins lead the mean register
+arrival of ``clk``. Four kinds of path bound it, each by its slack at the
+present offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+   * - read path, SRAM clock to the capture register, setup
+     - lower, by its slack (a later SRAM clock shortens the read)
+   * - register to SRAM input, hold at the pin
+     - lower, by its slack
+   * - register to SRAM input, setup at the pin
+     - upper, by its slack
+   * - read path, hold at the capture register
+     - upper, by its slack
+
+At the slow corner the read setup sets the lower bound and the budget of
+paths into the pins sets the upper one. A path into a pin must arrive by
+8.0 ns less the offset, the uncertainty and the pin's setup (0.30 to 0.48 ns
+for ``A_MEN`` and ``A_WEN``, below zero for address and data), from the
+launching register's clock to output of about 0.35 ns. With the offset at
+1.6 ns that leaves about 5.0 ns of logic and wire after the derate, against
+6.0 ns at 112 MHz, so the grade caps the slow offset at 1.6 ns. At the fast
+corner the hold at the pins sets the lower bound and the read hold the upper
+one.
+
+The windows below are what the paths of the grade's final layout allow at
+sign-off's extraction (grade-4 in runs/kse125.rst), rounded inward to 10 ps,
+with the slow upper bound cut to the 1.6 ns budget. The flow aims inside them,
+at most 1.6 ns at the slow corner and at least 0.5 ns at the fast one, as 1.2
+does. The grade's clock check (``make kse125-check-clocks``) asks every
+group's offsets to lie at least 20 ps inside its window at both corners, and
+at least 20 ps inside what its paths allow on the layout at hand, which a
+rebuild or an ECO can move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow corner (ns)
+     - fast corner (ns)
+   * - line window (4 x 1024 x 64)
+     - 0.96 to 1.60
+     - 0.34 to 2.48
+   * - normal-equation store (4 x 512 x 64)
+     - 0.68 to 1.60
+     - 0.25 to 2.20
+   * - weights (2 x 512 x 32)
+     - 0.61 to 1.60
+     - 0.27 to 2.18
+
+Slot
+~~~~
+
+The grade drops into 1.2's slot. Its die (2,882.40 x 2,075.22 um), keep-out,
+every signal pin (name, layer and place) and its TopMetal1 supply pins equal
+1.2's hand-off LEF. 1.2's floorplan spread the pins over spans derived from
+the macro edges, so the grade does not derive them again: its floorplan
+places each pin where 1.2's final layout has it, from a table written from
+that layout (``make slot-outline``). The macros stand where 1.2's do, since the
+floorplan derives them from the same core edges; a macro may move only with a
+reason and where it keeps 1.2's clearance of 40 um to the pin spans. With the
+outline fixed, utilization must stay within 61 to 63%, so the repair buffers
+that 8.0 ns asks for come out of about 0.7 point of room. ``make slot-check``
+compares the two hand-off LEFs.

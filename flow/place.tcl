@@ -22,7 +22,7 @@ stitch_scan_chains $scan_chains
 source flow/reset_tree.tcl
 
 # Timing-driven placement from scratch, with the chains in place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 # Every port that switches gets a buffer of its own. buffer_ports leaves out scan_en and test_mode,
 # which case analysis holds here; repair gives them buffer trees for scan.
 buffer_ports

@@ -54,6 +54,9 @@ check_placement
 
 # Global route. The router writes its congestion report only where gcell edges overflow.
 source $platform/fastroute.tcl
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_report $env(RESULTS)/congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -congestion_iterations $route_iterations -verbose

@@ -41,6 +41,8 @@ set scan_chains 16
 # Placement
 # At 0.68 the lanes' multiplier arrays overflowed global routing by a track in eight gcells.
 set place_density 0.64
+# Options of the timing-driven global placement beyond the density
+set place_options {}
 # Setup margin of the repairs at placement and after the clock tree, on estimates at sign-off's
 # corners: the goal of +0.25 ns at sign-off and a little for what routing moves
 set setup_margin 0.3
@@ -63,6 +65,8 @@ set clock_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 set hold_margin 0.1
 
 # Routing
+# Global-routing adjustments by layer on top of the technology set-up's
+set route_adjustments {}
 # Rounds of global routing against overflow; given a count, the router runs every round rather than
 # end early.
 set route_iterations 100

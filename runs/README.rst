@@ -582,3 +582,53 @@ started.
      - 0
      - 5.982 mm2
      - signoff_full.rst
+   * - base-125
+     - b310369 + eco1
+     - release 1.2's final layout (full-8) timed at 8.0 ns on sign-off's extraction, no change
+     - -0.174
+     - -2.364
+     - +0.092
+     - 0
+     - 0
+     - 5.982 mm2
+     - kse125.rst
+   * - grade-1
+     - b310369 + eco1
+     - 125 MHz grade at 8.0 ns, high-effort synthesis (108,852 cells), 1.2's die and pins, to the closing repairs
+     - +0.438
+     - 0
+     - +0.117
+     - 11
+     - 0
+     - 5.982 mm2
+     - kse125.rst
+   * - grade-2
+     - b310369 + eco1
+     - grade-1 with placement density 0.58
+     - +0.415
+     - 0
+     - +0.109
+     - 8
+     - 0
+     - 5.982 mm2
+     - kse125.rst
+   * - grade-3
+     - b310369 + eco1
+     - grade-2 with routability-driven placement
+     - +0.456
+     - 0
+     - +0.112
+     - 8
+     - 0
+     - 5.982 mm2
+     - kse125.rst
+   * - grade-4
+     - b310369 + eco1
+     - grade-3 with 60% of Metal2 kept from global routing; flow reports only, no sign-off yet
+     - +0.473
+     - 0
+     - +0.108
+     - 1
+     - 0
+     - 5.982 mm2
+     - kse125.rst

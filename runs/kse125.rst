@@ -1,0 +1,147 @@
+125 MHz grade: first layouts
+============================
+
+The grade is release 1.2's RTL (the checkout with eco/eco1/ applied) laid out anew at 8.0 ns in
+1.2's slot, built by ``make kse125-eco`` in the patched copy with its own build folder. These runs
+were made at 8 threads on one machine, one after another, from the same synthesized netlist. None
+of them has yet run sign-off; the figures are the flow's own reports on sign-off's extraction.
+
+base-125: release 1.2 timed at 8.0 ns
+-------------------------------------
+
+We first timed 1.2's final database (full-8) with the grade's constraints, on sign-off's
+extraction, to see which classes of path fail and why (``flow/report_classes.tcl``). Setup
+misses by up to 0.174 ns on about 40 endpoints, all in the lanes, the cross-lane sum into
+``kse_cal`` and the solver's FP32 adds. Each is 40 to 50 levels deep with 7.0 ns in cells and
+under 0.05 ns in wire, so logic depth binds them, not distance::
+
+   base: cross-lane sum into cal    slow  setup  -0.174 ns, 40 levels, cells 7.022, wire 0.034, span   437 um
+   base: lanes                      slow  setup  -0.138 ns, 48 levels, cells 7.041, wire 0.040, span   321 um
+   base: solver add                 slow  setup  -0.078 ns, 46 levels, cells 6.863, wire 0.040, span   415 um
+   base: line window read           slow  setup   0.023 ns,  1 levels, cells 0.468, wire 0.056, span   920 um
+   base: line window inputs         slow  setup   0.721 ns, 18 levels, cells 4.488, wire 0.114, span  2109 um
+   base: line window inputs         fast  hold    0.230 ns,  1 levels, cells 0.064, wire 0.003, span   549 um
+
+The worst of them is a carry chain of 25 ``a21oi`` cells. Synthesis had built it for 8.928 ns,
+and its estimate already missed that clock by 0.90 ns. The SRAM paths keep slack at 8.0 ns,
+though the line window's read path is down to +0.023 ns at 1.2's offset of 1.25 to 1.29 ns. The
+reset's recovery path has +2.891 ns.
+
+The fix for the deep classes is synthesis aimed at 8.0 ns. At the default effort its estimate
+missed 8.0 ns by 1.33 ns with 113,195 cells, and at high effort by 1.01 ns with 108,852 cells
+and 1% less area (3.241 against 3.273 mm2), in 3 minutes. The grade takes high effort.
+
+grade-1 to grade-4
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placement WNS
+     - overflow (gcell edges)
+     - routed setup / hold
+     - final setup / hold
+   * - grade-1
+     - 8.0 ns constraints, high effort, 1.2's die and pins, SRAM window slow at most 1.6 ns
+     - +0.471
+     - 11
+     - +0.344 / +0.051
+     - +0.438 / +0.117
+   * - grade-2
+     - placement density 0.58 in place of 0.64
+     - +0.481
+     - 8
+     - +0.415 / +0.055
+     - +0.415 / +0.109
+   * - grade-3
+     - routability-driven placement, demand at most 0.9, density at most 0.7
+     - +0.492
+     - 8
+     - +0.456 / +0.063
+     - +0.456 / +0.112
+   * - grade-4
+     - global routing keeps 60% of Metal2 back in place of 65%
+     - +0.492
+     - 1
+     - +0.471 / +0.068
+     - +0.473 / +0.108
+
+Setup is at the slow corner in functional mode and hold at the fast corner, both on sign-off's
+extraction; "final" is after the closing repairs. Shift mode has +6.237 ns setup and the same
+hold in grade-4. Every run detailed-routed without a violation.
+
+grade-1 closed timing with +0.438 ns, but global routing left 11 gcell edges one track over,
+where 1.2 left none. Each was a vertical edge in a cluster of lane, solver or line-window capture
+logic: the high-effort netlist has fewer, larger cells and so more pins per unit of area. A
+lower placement density (grade-2) spread the clusters and left 8, seven of them in the solver west
+of the weight macros. Routability-driven placement (grade-3) took the placer's estimate of the
+worst 1% of routes from 1.19 to 1.05 of capacity but still left 8 edges, now scattered. Every edge
+left was vertical and one track over, and the detailed router finished each layout without a
+violation, so the 65% of Metal2 that the technology set-up keeps back from the global router is
+more than this block needs. grade-4 keeps 60% back and leaves 1 edge. That edge stays listed in
+signoff/pending.
+
+The same class report on grade-4's final layout shows the deep classes with slack, shorter by
+about 0.8 ns in cells at a few levels fewer, and the line window's read with +0.473 ns at the
+grade's larger offset::
+
+   base: cross-lane sum into cal    slow  setup   0.664 ns, 37 levels, cells 6.196, wire 0.032, span   613 um
+   base: lanes                      slow  setup   0.595 ns, 40 levels, cells 6.249, wire 0.029, span    77 um
+   base: solver add                 slow  setup   0.502 ns, 46 levels, cells 6.405, wire 0.040, span   449 um
+   base: line window read           slow  setup   0.473 ns,  4 levels, cells 0.342, wire 0.054, span  1168 um
+   base: line window inputs         slow  setup   1.463 ns, 19 levels, cells 3.722, wire 0.135, span  1578 um
+   base: line window inputs         slow  hold    0.632 ns,  1 levels, cells 0.152, wire 0.002, span   383 um
+
+The grade's netlist has 108,852 cells (10,257 registers). Utilization by the floorplan check is
+62.7% at placement and 62.2% at the final stage. The core reset's recovery path, kept with 1.2's
+reset trees, has +3.813 ns, inside 61 to 63% on 1.2's die. The scan chains
+hold 641 to 642 flops.
+
+SRAM clock window
+-----------------
+
+The flow's trim moved the SRAM clocks to 1.33 to 1.44 ns ahead of the registers at the slow
+corner and 0.54 to 0.58 ns at the fast one. The grade's clock check reads each group's paths on
+grade-4 (slack of the read path and of the paths into the pins, at each corner), and the windows
+of the specification are what they allow, rounded inward, with the slow bound cut to 1.6 ns::
+
+   PASS  sram_line_window 1.388 to 1.438 ns, window 0.96 to 1.60 ns less 0.020 ns each side
+   PASS  paths_line_window its paths allow 0.952 to 2.888 ns, 1.937 ns wide for a spread of 0.051 ns
+   PASS  sram_normal-equation_store 1.330 to 1.337 ns, window 0.68 to 1.60 ns less 0.020 ns each side
+   PASS  sram_weights   1.420 to 1.420 ns, window 0.61 to 1.60 ns less 0.020 ns each side
+   PASS  sram_line_window 0.541 to 0.580 ns, window 0.34 to 2.48 ns less 0.020 ns each side
+
+With the line window's upper slow bound at 2.48 ns replaced by 1.45 ns the check failed, as it
+should::
+
+   FAIL  sram_line_window 1.388 to 1.438 ns, window 0.96 to 1.45 ns less 0.020 ns each side
+   CLOCK CHECK FAIL at the slow corner (1 rules)
+
+Slot
+----
+
+``scripts/slot_check.py`` compares the grade's hand-off LEF with 1.2's. Run on 1.2's LEF against
+itself it passes, and with ``m_axis_tvalid`` moved by 0.48 um it fails::
+
+   FAIL  signal_pins    285 of 286 equal in direction, layer and shapes; differ: ['m_axis_tvalid']
+   SLOT CHECK FAIL (1 rules)
+
+The grade's own LEF has not yet been compared, since its hand-off views were not built here
+(``make slot-check``).
+
+Release 1.1 and ECO 1 from the same checkout
+--------------------------------------------
+
+With the flow's scripts taking the grade's settings as variables, a copy of the working tree
+rebuilt 1.1's layout and ECO 1 (``make eco1``, 4 threads, 22 minutes), and both DEFs came out
+unchanged: 4c845126... for 1.1 and 041fa83f... for ECO 1.
+
+Not run yet
+-----------
+
+Sign-off of the grade, its equivalence check, scan flush, four-state reset check and trace
+comparison on the final netlist, its hand-off views and the slot check of its LEF. The review of
+the grade's plan has not been held. grade-4 was built while a second make of the same targets ran
+beside it for a while; a clean rebuild is due before sign-off.
