@@ -258,7 +258,8 @@ hold ``scan_en`` and ``test_mode`` low.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a
+``make handoff`` writes the views below into ``build/handoff/`` for release 1.2 (and into
+``build/handoff-1.3/`` for the 125 MHz grade), with a
 manifest (``MANIFEST.rst``) that gives each file's sha256, the database it
 was written from, and the repository and RTL commits.
 
@@ -381,6 +382,17 @@ of another DEF or other constraints, or when a worst slack is more than
 (``build/signoff/full/report.json`` with ``HANDOFF_RELEASE=1.1``) unless
 ``SIGNOFF_REPORT`` names another. CI runs no sign-off timing, so it
 builds the files (``make handoff-files``) without this comparison.
+
+125 MHz grade
+-------------
+
+The 125 MHz grade (release 1.3, in progress) is meant to replace release 1.2 in the same slot
+with no change at the chip's level: the same die, keep-out, signal pins and TopMetal1 supply
+pins, which ``make slot-check`` compares between the two hand-off LEFs. What differs is the core
+clock, 8.0 ns, with the crossings and the reset release bounded at 8.0 ns; the port budgets keep
+their values in nanoseconds. Its hand-off views are written to build/handoff-1.3/ by
+``make handoff`` (``handoff-one HANDOFF_RELEASE=1.3`` for the grade alone), with a Liberty view
+timed at 8.0 ns. They have not been built or checked yet, and the grade is not signed off.
 
 Open points
 -----------

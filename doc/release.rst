@@ -24,6 +24,23 @@ The repository as handed over carries no tags, so each release is named by its c
 
 Each commit builds its own release with ``make signoff`` from a clean checkout.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is the 125 MHz grade: release 1.2's RTL and function with ``clk`` at 8.0 ns, laid out
+anew in 1.2's slot (specification, 125 MHz grade). It is not signed off and has no commit yet. Its
+flow (``make kse125-eco``) reached grade-4, which meets timing in the flow's own reports on
+sign-off's extraction with +0.473 ns of setup and +0.108 ns of hold, at 62.2% utilization on 1.2's
+die (runs/kse125.rst). Open:
+
+- sign-off of kse125, and ``make signoff`` for all three configurations with ``--record``, then
+  the ``--release`` run on kse125
+- the grade's equivalence check, scan flush, four-state reset check and trace comparison on its
+  final netlist, its hand-off views and the slot check of its LEF
+- one gcell edge that global routing leaves over capacity (signoff/pending)
+- the review of the grade's plan
+- CI routes 1.1's layout still; the grade runs there through placement and the early sign-off
+
 Release 1.2
 -----------
 
