@@ -5,7 +5,7 @@
 #
 #   make kse125-gds          synthesis, layout and closing repairs to GDS
 #   make kse125-route        the routed layout's own rules, as make route for the block
-#   make kse125-slot-check   the grade's hand-off LEF against 1.2's
+#   make slot-check          the grade's hand-off LEF against 1.2's
 #
 # flow/slot_outline.txt holds 1.2's die and signal pins; make slot-outline writes it anew from 1.2's
 # final layout.

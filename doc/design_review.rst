@@ -196,3 +196,76 @@ meet); the last column names the patched bench's run.
      - low
      - No change: ``frame_set`` changes only at a take in the frozen ``kse_seq``. An assertion there was suggested, but ``kse_seq`` is frozen for the ECO.
      - listed, not covered
+
+125 MHz grade (release 1.3)
+---------------------------
+
+The grade's plan was read once before the work began, and its five findings shaped the plan
+(G1 to G5). The plan as written in the specification (125 MHz grade) was then given, with the
+change, to one reviewer who had only those and worked concrete cases by hand; that review's rows
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - At 8.0 ns the SRAM window is empty with 1.2's 6.0 ns budget into the pins: 1.3 ns of offset and 6.0 ns of logic no longer fit the period.
+     - high
+     - The window is derived per group from measured paths, the slow offset capped at 1.6 ns, so paths into the pins get about 5.0 ns; the grade's clock check tests a 20 ps margin.
+     - grade-4, ``make kse125-check-clocks``
+   * - G2
+     - The fixed outline leaves about 0.7 point of utilization for repair buffers.
+     - medium
+     - A placement at 8.0 ns budgeted it: 62.7% at placement and 62.2% at the final stage.
+     - grade-1 to grade-4 (``check-floorplan``, ``check-layout``)
+   * - G3
+     - Pins spread over spans derived from macro edges move with the macros.
+     - high
+     - Each pin is placed at 1.2's place from a table of 1.2's final layout; macros stay at 1.2's places; the hand-off LEFs are compared.
+     - ``make slot-check`` (seen to fail on a moved pin); the grade's own LEF not yet compared
+   * - G4
+     - CI and release run time grow with a third layout.
+     - medium
+     - CI runs the grade through placement and the early sign-off beside 1.1's routed flow, for now; the release session is planned at about 4.5 hours.
+     - CI of this change; release not yet run
+   * - G5
+     - The core reset's recovery path at 8.0 ns.
+     - none
+     - Holds with about +2.9 ns; reported, not reworked, with 1.2's reset trees.
+     - base-125 (+2.891 ns), grade-4 (+3.813 ns)
+   * - G6
+     - The slow windows end at 1.60 ns and the check asks 20 ps inside, while the flow's cap is 1.6 ns: an offset of 1.59 ns passes the flow and fails the check.
+     - low
+     - The flow's cap moves to 1.58 ns with the next change of the grade's settings; grade-4's trim stopped at 1.44 ns.
+     - grade-4 (1.33 to 1.44 ns); fix not yet made
+   * - G7
+     - The settings say the line window's reads need about 1.3 ns of offset, the specification's window starts at 0.96 ns; at 1.0 ns one of them is wrong.
+     - low
+     - The 1.3 ns was the estimate on 1.2's layout before the grade's placement; grade-4's read paths allow 0.952 ns. The settings' comment is to be corrected with G6.
+     - grade-4 (``paths_line_window``); comment not yet corrected
+   * - G8
+     - "About 6.9 ns against 7.3 ns at 112 MHz" compares unlike counts: the same count gives 7.8 ns at 8.928 ns, so a stage loses 0.88 ns.
+     - low
+     - Corrected in the specification.
+     - base-125 (misses of up to 0.174 ns where 1.2 had +0.754 ns)
+   * - G9
+     - Port budgets kept in nanoseconds add to 8.1 ns, over the period, so a combinational path from a 3.6 ns input to a 4.5 ns output would miss by at least 0.37 ns.
+     - low
+     - Holds: no such path exists, since every constrained endpoint of grade-4 has at least +0.473 ns at the slow corner.
+     - grade-4
+   * - G10
+     - The sign-off configuration names ``make kse125-slot-check``, the specification ``make slot-check``; the settings cite the wrong section for the windows.
+     - low
+     - The configuration now names ``make slot-check``; the settings' reference is corrected with G6.
+     - none
+   * - G11
+     - IR drop on 1.2's grid at up to 110 mW is not shown by the plan.
+     - none
+     - Holds with margin: 1.2's worst rail read 0.078% at 93.9 mW against 3%.
+     - full-8; the grade's own figure comes with its sign-off

@@ -553,7 +553,8 @@ Timing budget at 8.0 ns
 
 A stage has 8.0 ns less 0.27 ns of uncertainty, clock to output (about
 0.35 ns) and setup (about 0.1 ns), and the 5% derate of what is left, so
-about 6.9 ns of logic and wire, against 7.3 ns at 112 MHz. The stages are
+about 6.9 ns of logic and wire, against 7.8 ns by the same count at 112 MHz,
+so each stage loses 0.88 ns. The stages are
 1.2's. The longest are the lanes' complex product and accumulate, the
 cross-lane sum into ``kse_cal`` and the FP32 adds of the solver, at 40 to 50
 levels each. Timed at 8.0 ns, 1.2's final layout misses on these by up to

@@ -1,5 +1,5 @@
 # The 125 MHz grade: release 1.2's function, laid out anew at 8.0 ns in 1.2's slot. Its supply pins
-# equal 1.2's (make kse125-slot-check), so the feed points of the IR-drop analysis are the block's.
+# equal 1.2's (make slot-check), so the feed points of the IR-drop analysis are the block's.
 include = ["signoff/kse125.limits.toml", "signoff/kse.power.toml"]
 # The patched copy's design description with the grade's clock and constraints (make kse125-design)
 design = "build/kse125/design.json"
