@@ -35,10 +35,11 @@ die (runs/kse125.rst). Open:
 
 - sign-off of kse125, and ``make signoff`` for all three configurations with ``--record``, then
   the ``--release`` run on kse125
-- the grade's equivalence check, scan flush, four-state reset check and trace comparison on its
-  final netlist, its hand-off views and the slot check of its LEF
+- the trace comparison on the grade's final netlist, its hand-off views and the slot check of its
+  LEF (its equivalence check, scan flush and four-state reset check pass on grade-4)
 - one gcell edge that global routing leaves over capacity (signoff/pending)
-- the review of the grade's plan
+- review rows G6, G7 and G10 (doc/design_review.rst), whose fixes wait for the next change of
+  the grade's settings
 - CI routes 1.1's layout still; the grade runs there through placement and the early sign-off
 
 Release 1.2

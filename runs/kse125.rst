@@ -131,17 +131,34 @@ itself it passes, and with ``m_axis_tvalid`` moved by 0.48 um it fails::
 The grade's own LEF has not yet been compared, since its hand-off views were not built here
 (``make slot-check``).
 
+Clean rebuild and own checks
+----------------------------
+
+grade-4 was first built while a second make of the same targets ran beside it for a while. It was
+then rebuilt alone from the floorplan on, with the windows above in the grade's settings
+(``make kse125-eco``, 8 threads, 12.5 minutes), and came out with the same figures: +0.473 ns
+setup, +0.108 ns hold, one gcell edge of overflow and the same SRAM offsets. On that layout the
+project's own checks passed::
+
+   ROUTE CHECK PASS           (overflow: 1 gcell edge, listed in signoff/pending)
+   FLOORPLAN CHECK PASS       (62.2% at the final stage)
+   CLOCK CHECK PASS at the slow corner, CLOCK CHECK PASS at the fast corner
+   PASS scan-flush: 16 chains of 641 to 642 flops (0.16% apart), all 10257 scan flops stitched
+   PASS reset-xcheck
+   Verdict: EQUIVALENT (exit 0)          (make kse125-equiv, 56 s)
+
 Release 1.1 and ECO 1 from the same checkout
 --------------------------------------------
 
 With the flow's scripts taking the grade's settings as variables, a copy of the working tree
-rebuilt 1.1's layout and ECO 1 (``make eco1``, 4 threads, 22 minutes), and both DEFs came out
-unchanged: 4c845126... for 1.1 and 041fa83f... for ECO 1.
+rebuilt 1.1's layout and ECO 1 (``make eco1``, 4 threads, 22 minutes) twice, the second time with
+the scripts as committed here, and both DEFs came out unchanged each time: 4c845126... for 1.1
+and 041fa83f... for ECO 1.
 
 Not run yet
 -----------
 
-Sign-off of the grade, its equivalence check, scan flush, four-state reset check and trace
-comparison on the final netlist, its hand-off views and the slot check of its LEF. The review of
-the grade's plan has not been held. grade-4 was built while a second make of the same targets ran
-beside it for a while; a clean rebuild is due before sign-off.
+Sign-off of the grade (a first partial run of its slack, electrical and clock checks was started
+at the end), the trace comparison on its final netlist, its hand-off views and the slot check of
+its LEF. The fixes of review rows G6, G7 and G10 (doc/design_review.rst) wait for the next change
+of the grade's settings.
