@@ -14,7 +14,15 @@ KSE125 := $(BUILD)/kse125
 KSE125_BUILD := $(KSE125)/build
 KSE125_MAKE = $(MAKE) --no-print-directory -C $(ECO1_SRC) BUILD=$(abspath $(KSE125_BUILD)) NUM_CORES=$(NUM_CORES) GRADE=125
 
-.PHONY: slot-outline kse125-design
+.PHONY: slot-outline kse125-design kse125-picture
+
+# Picture of the grade's final layout (doc/layout_kse125.png), from the layout that the grade's
+# build left; make kse125-eco builds it.
+kse125-picture:
+	@test -f $(KSE125_BUILD)/ihp/eco/$(DESIGN_NAME).def || { echo "FAIL kse125-picture: no final layout (make kse125-eco)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def=$(KSE125_BUILD)/ihp/eco/$(DESIGN_NAME).def \
+	  -rd 'lefs=$(subst $(PLATFORM_DIR),$(KSE125_BUILD)/platform/ihp-sg13g2,$(IHP_LEFS))' \
+	  -rd image=doc/layout_kse125.png -r scripts/layout_image.py
 
 # The grade's design description, for sign-off
 kse125-design: $(KSE125)/design.json

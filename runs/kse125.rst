@@ -134,6 +134,10 @@ The grade's own LEF has not yet been compared, since its hand-off views were not
 Clean rebuild and own checks
 ----------------------------
 
+doc/layout_kse125.png is this layout, drawn by ``make kse125-picture`` from its DEF. The placer
+keeps 1.2's arrangement: the lanes in the centre with ``kse_cal`` among them, the aligner west of
+centre, and the solver split between the store column and the weights.
+
 grade-4 was first built while a second make of the same targets ran beside it for a while. It was
 then rebuilt alone from the floorplan on, with the windows above in the grade's settings
 (``make kse125-eco``, 8 threads, 12.5 minutes), and came out with the same figures: +0.473 ns
