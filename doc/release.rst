@@ -35,8 +35,11 @@ die (runs/kse125.rst). Open:
 
 - sign-off of kse125, and ``make signoff`` for all three configurations with ``--record``, then
   the ``--release`` run on kse125
-- the trace comparison on the grade's final netlist, its hand-off views and the slot check of its
-  LEF (its equivalence check, scan flush and four-state reset check pass on grade-4)
+- the grade's hand-off views and the slot check of its LEF (its equivalence check, scan flush,
+  four-state reset check and trace comparison pass on grade-4)
+- ``ring_rst_n`` meets the reset synchronizer's first flop with no buffer between in grade-4, which
+  sign-off's electrical check fails (signoff/pending); its slack check passes with +0.486 ns setup
+  and +0.103 ns hold (sign-125a)
 - one gcell edge that global routing leaves over capacity (signoff/pending)
 - review rows G6, G7 and G10 (doc/design_review.rst), whose fixes wait for the next change of
   the grade's settings

@@ -632,3 +632,13 @@ started.
      - 0
      - 5.982 mm2
      - kse125.rst
+   * - sign-125a
+     - b310369 + eco1
+     - signoff run kse125 --only slack,electrical,clocks on grade-4: slack passes, electrical fails on ring_rst_n's port buffer
+     - +0.486
+     - 0
+     - +0.103
+     - 1
+     - 0
+     - 5.982 mm2
+     - kse125.rst

@@ -151,6 +151,40 @@ project's own checks passed::
    PASS reset-xcheck
    Verdict: EQUIVALENT (exit 0)          (make kse125-equiv, 56 s)
 
+The trace comparison (``make kse125-trace-compare``) ran all 12 bench runs on grade-4's final
+netlist, the sky130 reference of the patched RTL and the RTL, and every trace was identical::
+
+   PASS trace-compare extremes: 36032 events, 5120 output beats, 30620 ring byte changes, identical in ihp, sky130, rtl
+   PASS trace-compare
+
+First sign-off checks
+---------------------
+
+sign-125a is ``signoff run signoff/kse125.toml --only slack,electrical,clocks`` on grade-4 (4
+threads, 10 minutes). Its timing agrees with the flow's report within 13 ps::
+
+   PASS  slack        39 of 39 items passed, 599 s
+   FAIL  electrical   18 of 19 items passed, 598 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - func
+     - +0.486
+     - +0.103
+   * - shift
+     - +6.235
+     - +0.103
+
+The failing item is new to the grade: ``ring_rst_n`` drives the first flop of the ring's reset
+synchronizer (``u_ring_reset.first``) directly as well as a buffer, while at placement its only
+load was a buffer. One of the later repairs moved that flop onto the port's net. It is listed in
+signoff/pending and is the next thing to mend; the clocks check did not report in this run.
+
 Release 1.1 and ECO 1 from the same checkout
 --------------------------------------------
 
@@ -162,7 +196,5 @@ and 041fa83f... for ECO 1.
 Not run yet
 -----------
 
-Sign-off of the grade (a first partial run of its slack, electrical and clock checks was started
-at the end), the trace comparison on its final netlist, its hand-off views and the slot check of
-its LEF. The fixes of review rows G6, G7 and G10 (doc/design_review.rst) wait for the next change
+The whole sign-off of the grade, its hand-off views and the slot check of its LEF. The fixes of review rows G6, G7 and G10 (doc/design_review.rst) wait for the next change
 of the grade's settings.
