@@ -146,11 +146,11 @@ cts: $(IHP)/cts/$(DESIGN_NAME).odb
 routed: $(IHP)/route/$(DESIGN_NAME).odb
 eco: $(IHP)/eco/$(DESIGN_NAME).odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/cts.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK) \
+CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/cts.tcl flow/port_buffers.tcl flow/sram_clock.tcl flow/scan_hold.tcl flow/report_paths.tcl $(LAYOUT_HOOK) \
 	$(GRADE_SETTINGS)
 ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/route.tcl $(LAYOUT_HOOK) $(GRADE_SETTINGS)
 ECO_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl flow/signoff_rc.tcl flow/extract.tcl flow/eco_clock.tcl \
-	flow/eco.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK) $(GRADE_SETTINGS)
+	flow/eco.tcl flow/port_buffers.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/report_paths.tcl $(LAYOUT_HOOK) $(GRADE_SETTINGS)
 LAYOUT_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/keys/cts: FORCE $(BUILD)/keys/place

@@ -121,6 +121,8 @@ set_dont_touch [get_nets {sram_clock* register_clock* ring_clock*}]
 # Repair at both corners. The SRAMs' inputs need a hold margin.
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+source flow/port_buffers.tcl
+buffer_bare_inputs $port_buffer_cell $case_ports
 detailed_placement
 estimate_parasitics -placement
 

@@ -46,6 +46,8 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_mar
   puts "eco: $mode: [llength $late_ends] delay cells for hold"
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $eco_hold_margin
+  source flow/port_buffers.tcl
+  buffer_bare_inputs $port_buffer_cell $case_ports
   detailed_placement
   global_route -end_incremental
   report_stage repaired

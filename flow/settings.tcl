@@ -52,6 +52,12 @@ set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Until the tree exists the SRAM clock pins are timed this much ahead of the registers.
 set sram_clock_advance 1.15
 
+# Ports. Case analysis holds these in the functional mode, and repair gives them buffer trees for
+# scan. Every other switching input gets a buffer of this cell again where a repair took its own
+# away (flow/port_buffers.tcl).
+set case_ports {scan_en test_mode}
+set port_buffer_cell sg13g2_buf_2
+
 # Clock tree
 set clock_fanout 8
 # The SRAM branch must lead the mean register arrival by 1.0 to 1.3 ns at the slow corner and by
