@@ -9,15 +9,17 @@
 set place_density 0.58
 set place_options {-routability_driven -routability_target_rc_metric 0.9 -routability_max_density 0.7}
 
-# SRAM clock offset at 8.0 ns. The line window's read paths need the SRAM clock about 1.3 ns ahead
-# at the slow corner, and a path into an SRAM pin keeps about 5.0 ns of logic and wire only while
-# the offset stays under 1.6 ns. The placement times the SRAM clocks in the middle of that window.
+# SRAM clock offset at 8.0 ns. Before the grade's placement, an estimate on 1.2's layout put the
+# line window's reads at about 1.3 ns of offset at the slow corner; grade-4's read paths need 0.952
+# ns (specification, SRAM clock window). A path into an SRAM pin keeps about 5.0 ns of logic and
+# wire only while the offset stays under 1.6 ns, and the clock check asks 20 ps inside that, so the
+# trim stops at 1.58 ns. It aims at 1.45 ns, between the groups' lower bounds and that cap.
 set sram_clock_advance 1.45
-set sram_clock_slow_max 1.6
+set sram_clock_slow_max 1.58
 set sram_clock_fast_min 0.5
 
 # Window of each SRAM group's clock offset, ahead of the mean register arrival, at the slow and fast
-# corners (specification, Timing budget), and the margin that the clock check asks inside it
+# corners (specification, SRAM clock window), and the margin that the clock check asks inside it
 set sram_windows {
   "line window" {pins u_line_window.lw_mem*.u_macro/A_CLK slow {0.96 1.60} fast {0.34 2.48}}
   "normal-equation store" {pins u_ne_store.ne_mem*.u_macro/A_CLK slow {0.68 1.60} fast {0.25 2.20}}
