@@ -55,6 +55,9 @@ HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HAN
 	$(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_VIEWS_SDC)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl
 
+# The kit's views in the build folder, which the release's own layout may not have made here
+$(HANDOFF_FILES): | $(PLATFORM_DIR)/cells.tcl
+
 # The hand-off of ECO 1 reads its layout as make eco1 left it and sign-off read it, and never redoes
 # it: eco.mk copies the whole checkout again after any change to it, under a sign-off that may be
 # reading the copy. Its files are named by absolute paths, which no rule of eco.mk builds.
