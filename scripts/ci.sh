@@ -28,29 +28,30 @@ run_step rsqrt make rsqrt-check
 run_step units make unit-check
 run_step mutant-proofs make mutant-proofs
 
-# synthesis and the flow at full size, as far as it goes
+# synthesis of 1.1's RTL for both kits, its reset check and the SRAM latency; CI routes the
+# 125 MHz grade in place of 1.1, whose unchanged layout make signoff shows
 run_step synth make synth
 run_step reset-xcheck make reset-xcheck
 run_step synth-sky130 make synth-sky130
 run_step sram-latency make sram-latency
-run_step place make place
-run_step scan-flush make scan-flush SCAN_STAGE=place
-run_step early signoff run signoff/kse.toml --early build/ihp/place/kse.def --out build/signoff/ci-early -j "${NUM_CORES:-8}"
-run_step floorplan make check-floorplan
-run_step route make route
-run_step trace-compare make trace-compare TRACE_RUNS=workload
-run_step layout make check-layout
-run_step clocks make check-clocks
-run_step equivalence make equiv
-# CI times no sign-off, so the standalone SDCs are compared with sign-off's slacks only in make handoff.
-run_step handoff make handoff-files HANDOFF_RELEASE=1.1
 
-# the 125 MHz grade, in the patched copy, through placement and the early sign-off; its routed
-# checks run in make signoff until CI routes the grade in place of 1.1
+# the 125 MHz grade, in the patched copy, at full size through detailed routing and the closing
+# repairs, with the early sign-off on its placement and the project's own checks of its layout
 run_step kse125-synth make kse125-synth
+run_step kse125-reset-xcheck make kse125-reset-xcheck
 run_step kse125-place make kse125-place
+run_step kse125-scan-flush-place make kse125-scan-flush SCAN_STAGE=place
 run_step kse125-early signoff run signoff/kse125.toml --early build/kse125/build/ihp/place/kse.def --out build/signoff/ci-kse125-early -j "${NUM_CORES:-8}"
 run_step kse125-floorplan make kse125-check-floorplan
+run_step kse125-eco make kse125-eco
+run_step kse125-route make kse125-route
+run_step kse125-layout make kse125-check-layout
+run_step kse125-clocks make kse125-check-clocks
+run_step kse125-scan-flush make kse125-scan-flush SCAN_STAGE=eco
+run_step kse125-trace-compare make kse125-trace-compare TRACE_RUNS=workload
+run_step kse125-equivalence make kse125-equiv
+# CI times no sign-off, so the standalone SDCs are compared with sign-off's slacks only in make handoff.
+run_step kse125-handoff make handoff-files HANDOFF_RELEASE=1.3
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
