@@ -51,6 +51,7 @@ run_step kse125-scan-flush make kse125-scan-flush SCAN_STAGE=eco
 run_step kse125-trace-compare make kse125-trace-compare TRACE_RUNS=workload
 run_step kse125-equivalence make kse125-equiv
 # CI times no sign-off, so the standalone SDCs are compared with sign-off's slacks only in make handoff.
+run_step kse125-gds make kse125-gds
 run_step kse125-handoff make handoff-files HANDOFF_RELEASE=1.3
 
 echo "ci: $passed passed, $failed failed"
