@@ -600,8 +600,8 @@ one.
 The windows below are what the paths of the grade's final layout allow at
 sign-off's extraction (grade-4 in runs/kse125.rst), rounded inward to 10 ps,
 with the slow upper bound cut to the 1.6 ns budget. The flow aims inside them,
-at most 1.6 ns at the slow corner and at least 0.5 ns at the fast one, as 1.2
-does. The grade's clock check (``make kse125-check-clocks``) asks every
+at 1.45 ns and at most 1.58 ns at the slow corner and at least 0.5 ns at the
+fast one. The grade's clock check (``make kse125-check-clocks``) asks every
 group's offsets to lie at least 20 ps inside its window at both corners, and
 at least 20 ps inside what its paths allow on the layout at hand, which a
 rebuild or an ECO can move.

@@ -97,7 +97,11 @@ for {set round 1} {$round <= 2} {incr round} {
 write_db $env(ECO_OUTPUT)
 if {[info exists env(ECO_FINAL)]} {
   write_def $env(RESULTS)/$env(DESIGN_NAME).def
-  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $env(RESULTS)/$env(DESIGN_NAME).v
+  set netlist_leaves_out [concat $fill_cells $antenna_cell]
+  if {[info exists netlist_keeps_diodes] && $netlist_keeps_diodes} {
+    set netlist_leaves_out $fill_cells
+  }
+  write_verilog -remove_cells $netlist_leaves_out $env(RESULTS)/$env(DESIGN_NAME).v
   write_sdc $env(RESULTS)/$env(DESIGN_NAME).sdc
   read_extracted final $env(RESULTS)/$env(DESIGN_NAME).def
   report_stage final

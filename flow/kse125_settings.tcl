@@ -32,3 +32,8 @@ set sram_window_margin 0.02
 # technology set-up keeps 65% of Metal2 from the global router, and detailed routing finished each
 # of those layouts without a violation. Metal2 keeps 60% back for this grade.
 set route_adjustments {Metal2 0.6}
+
+# Closing repairs
+# The final netlist keeps the antenna diodes, as 1.2's does, so that timing with the hand-off
+# netlist sees their pin load at the SRAMs. Release 1.1's leaves them out.
+set netlist_keeps_diodes 1
