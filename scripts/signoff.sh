@@ -28,6 +28,12 @@ run_step kse125-scan-flush make kse125-scan-flush SCAN_STAGE=eco
 run_step kse125-reset-xcheck make kse125-reset-xcheck
 run_step kse125-trace-compare make kse125-trace-compare
 
+# With SIGNOFF_RELEASE=kse125 the grade's release run follows, against the rows just recorded, so
+# that it never runs beside another sign-off
+if [[ "${SIGNOFF_RELEASE:-}" == kse125 ]]; then
+    run_step kse125-release signoff run signoff/kse125.toml --release --out build/signoff/kse125-release -j "$jobs"
+fi
+
 run_step eco1-signoff signoff run signoff/kse_eco1.toml --out build/signoff/eco1 -j "$jobs" ${SIGNOFF_ARGS---record}
 
 # Own checks of ECO 1, in its patched copy
