@@ -642,3 +642,53 @@ started.
      - 0
      - 5.982 mm2
      - kse125.rst
+   * - ci-7
+     - b310369 + eco1
+     - CI after the landing of release 1.2 (ccca9ec): passed in 3635 s (61 minutes); 1.1 routed at full size
+     -
+     -
+     -
+     -
+     -
+     -
+     - CI's record
+   * - ci-8
+     - b310369 + eco1
+     - CI after the landing of 0ff02f1: passed in 4435 s (74 minutes); 1.1 routed, the grade through placement and its early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - CI's record
+   * - grade-5
+     - b310369 + eco1
+     - grade-4 with every switching input buffered again after the repairs, and the SRAM trim capped at 1.58 ns; flow reports
+     - +0.478
+     - 0
+     - +0.110
+     - 1
+     - 0
+     - 5.982 mm2
+     - kse125.rst
+   * - route-a
+     - b310369 + eco1
+     - global routing of grade-5's clock-tree database with 55% of Metal2 kept back
+     -
+     -
+     -
+     - 5
+     -
+     - 5.982 mm2
+     - kse125.rst
+   * - route-b
+     - b310369 + eco1
+     - the same with Metal2 at 60% and Metal3 at 45% kept back
+     -
+     -
+     -
+     - 4
+     -
+     - 5.982 mm2
+     - kse125.rst

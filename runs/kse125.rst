@@ -185,6 +185,86 @@ synchronizer (``u_ring_reset.first``) directly as well as a buffer, while at pla
 load was a buffer. One of the later repairs moved that flop onto the port's net. It is listed in
 signoff/pending and is the next thing to mend; the clocks check did not report in this run.
 
+grade-5: the port buffer and the settings of review G6
+------------------------------------------------------
+
+The port that sign-125a failed had lost its buffer in the clock-tree stage. At placement
+``ring_rst_n`` drove one buffer, which the placement's repair had renamed ``rebuffer5990``. The
+tree stage's ``repair_design`` and ``repair_timing`` took that buffer out and hung the
+synchronizer's first flop (``u_ring_reset.first``) back on the port's net, beside a new slew
+buffer (``load_slew29251``). The flow now checks every switching input after the tree's repairs
+and after the closing repairs (``flow/port_buffers.tcl``). Where a port's net reaches any cell but
+a buffer, an inverter or an antenna diode, it gets one buffer between the port and all of its
+loads again. Clocks and the two ports that case analysis holds are left alone. In grade-5 it
+buffered ``ring_rst_n`` after the tree and found nothing after the closing repairs of shift mode
+(functional mode needed no repair round)::
+
+   port buffers: 1 inputs buffered again: ring_rst_n
+   port buffers: 0 inputs buffered again:
+
+On 1.1's clock-tree and final databases and on ECO 1's final database it finds nothing, and the
+rebuild of both (below) gave their DEFs unchanged.
+
+The same run took the fixes of review rows G6, G7 and G10 into the grade's settings: the SRAM
+trim stops at 1.58 ns, 20 ps inside the clock check's slow bound, and the comments give grade-4's
+measured read bound (0.952 ns) and cite the specification's section. The trim did not reach the
+cap in either run. grade-5 is otherwise grade-4's flow, built with ``make kse125-eco`` at 8
+threads in 14 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade-4
+     - grade-5
+   * - setup, func, slow (ns)
+     - +0.473
+     - +0.478
+   * - setup, shift, slow (ns)
+     - +6.237
+     - +6.219
+   * - hold, fast (ns)
+     - +0.108
+     - +0.110
+   * - SRAM offset after the tree, slow / fast (ns)
+     - 1.33 to 1.44 / 0.54 to 0.58
+     - 1.368 / 0.561 (means)
+   * - overflow (gcell edges)
+     - 1
+     - 1
+
+Its route, floorplan and clock checks pass, and its hand-off LEF passes the slot check against
+1.2's (below).
+
+Global-routing trials on grade-5
+--------------------------------
+
+The edge that grade-5 leaves over is a horizontal one on Metal3 at (2203, 396) um, in solver
+logic about 240 um west of the weight macros, with 20 wires for 19 tracks. Two trials global-routed
+grade-5's clock-tree database again with other reserves (4 threads, global routing only, with the
+flow's diodes and antenna repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - reserve kept from global routing
+     - gcell edges over
+   * - grade-5
+     - Metal2 60%, Metal3 50% (the set-up's)
+     - 1
+   * - route-a
+     - Metal2 55%
+     - 5, all one track over, four of them on Metal3
+   * - route-b
+     - Metal2 60%, Metal3 45%
+     - 4, one track over, on Metal3 and Metal5
+
+In route-b the edge at (2203, 396) um still had 19 tracks, the same as under the set-up's 50%
+reserve, so its shortage does not come from the layer's reserve but from what blocks that gcell.
+Neither trial improves on grade-5, and the reserves stay as they are. The one edge stays listed in
+signoff/pending; detailed routing finishes every one of these layouts without a violation.
+
 Release 1.1 and ECO 1 from the same checkout
 --------------------------------------------
 
