@@ -228,12 +228,12 @@ follow.
      - Pins spread over spans derived from macro edges move with the macros.
      - high
      - Each pin is placed at 1.2's place from a table of 1.2's final layout; macros stay at 1.2's places; the hand-off LEFs are compared.
-     - ``make slot-check`` (seen to fail on a moved pin); the grade's own LEF not yet compared
+     - ``make slot-check`` (seen to fail on a moved pin); grade-5's LEF passes, 286 of 286 signal pins
    * - G4
      - CI and release run time grow with a third layout.
      - medium
-     - CI runs the grade through placement and the early sign-off beside 1.1's routed flow, for now; the release session is planned at about 4.5 hours.
-     - CI of this change; release not yet run
+     - CI routes the grade in place of 1.1's layout, which make signoff still rebuilds; the release run follows the grade's recorded sign-off inside make signoff (``SIGNOFF_RELEASE=kse125``), one sign-off at a time.
+     - ci-8 (74 minutes with 1.1 routed); full-9
    * - G5
      - The core reset's recovery path at 8.0 ns.
      - none
@@ -242,13 +242,13 @@ follow.
    * - G6
      - The slow windows end at 1.60 ns and the check asks 20 ps inside, while the flow's cap is 1.6 ns: an offset of 1.59 ns passes the flow and fails the check.
      - low
-     - The flow's cap moves to 1.58 ns with the next change of the grade's settings; grade-4's trim stopped at 1.44 ns.
-     - grade-4 (1.33 to 1.44 ns); fix not yet made
+     - The flow's cap is 1.58 ns since grade-5; grade-4's trim stopped at 1.44 ns and grade-5's at a mean of 1.368 ns.
+     - grade-4, grade-5
    * - G7
      - The settings say the line window's reads need about 1.3 ns of offset, the specification's window starts at 0.96 ns; at 1.0 ns one of them is wrong.
      - low
-     - The 1.3 ns was the estimate on 1.2's layout before the grade's placement; grade-4's read paths allow 0.952 ns. The settings' comment is to be corrected with G6.
-     - grade-4 (``paths_line_window``); comment not yet corrected
+     - The 1.3 ns was the estimate on 1.2's layout before the grade's placement; grade-4's read paths allow 0.952 ns. The settings' comment now says so.
+     - grade-4 (``paths_line_window``), grade-5
    * - G8
      - "About 6.9 ns against 7.3 ns at 112 MHz" compares unlike counts: the same count gives 7.8 ns at 8.928 ns, so a stage loses 0.88 ns.
      - low
@@ -262,10 +262,10 @@ follow.
    * - G10
      - The sign-off configuration names ``make kse125-slot-check``, the specification ``make slot-check``; the settings cite the wrong section for the windows.
      - low
-     - The configuration now names ``make slot-check``; the settings' reference is corrected with G6.
-     - none
+     - The configuration names ``make slot-check``, and the settings cite the specification's SRAM clock window.
+     - grade-5 (the settings); the grade's LEF passes ``make slot-check``
    * - G11
      - IR drop on 1.2's grid at up to 110 mW is not shown by the plan.
      - none
-     - Holds with margin: 1.2's worst rail read 0.078% at 93.9 mW against 3%.
-     - full-8; the grade's own figure comes with its sign-off
+     - Holds with margin: 1.2's worst rail read 0.078% at 93.9 mW against 3%, and the grade's 0.064% at 104.7 mW.
+     - full-8, sign-125b
