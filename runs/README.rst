@@ -672,6 +672,16 @@ started.
      - 0
      - 5.982 mm2
      - kse125.rst
+   * - sign-125b
+     - b310369 + eco1
+     - signoff run kse125 on grade-5 (8 threads, 62 minutes): 28 passed; electrical fails only on its stale pending row, record on the missing row
+     - +0.490
+     - 0
+     - +0.106
+     - 1
+     - 0
+     - 5.982 mm2
+     - kse125.rst
    * - route-a
      - b310369 + eco1
      - global routing of grade-5's clock-tree database with 55% of Metal2 kept back

@@ -265,16 +265,98 @@ reserve, so its shortage does not come from the layer's reserve but from what bl
 Neither trial improves on grade-5, and the reserves stay as they are. The one edge stays listed in
 signoff/pending; detailed routing finishes every one of these layouts without a violation.
 
+sign-125b: the whole sign-off on grade-5
+----------------------------------------
+
+sign-125b is ``signoff run signoff/kse125.toml`` on grade-5 (8 threads, 62 minutes, memory in use
+up to 21 GB of 48). It ended ``SIGNOFF FAIL kse125: 28 passed; failed: electrical, record``, and
+both failures were of the configuration's records, not of the layout::
+
+   FAIL  electrical   19 of 20 items passed, 702 s
+           fail pending/port_buffers: nothing fails under the pending row kse125:electrical:port_buffers: remove the row
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kse125: run once with --record, and commit it
+
+The port-buffer item itself passed, so its row left signoff/pending, and the record's row comes
+from the first run with ``--record`` (make signoff). Every other check passed, goals included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (kse_eco1, full-8)
+     - 125 MHz grade (sign-125b)
+   * - core clock
+     - 8.928 ns
+     - 8.0 ns
+   * - setup, func, slow (ns)
+     - +0.755
+     - +0.490
+   * - setup, shift, slow (ns)
+     - +6.315
+     - +6.217
+   * - hold, fast, both modes (ns)
+     - +0.092
+     - +0.106
+   * - recovery of the core reset, slow (ns)
+     - +3.82
+     - +3.817
+   * - clock skew, port skew (ns)
+     -
+     - 0.172, 0.079
+   * - power at the workload (mW)
+     - 93.9
+     - 104.7
+   * - static IR drop, worst rail
+     - 0.078%
+     - 0.064% (0.77 mV)
+   * - synthesized cells (registers)
+     - 111,661 (10,257)
+     - 108,842 (10,257)
+   * - cell area after layout (mm2)
+     - 1.735
+     - 1.730
+   * - utilization by sign-off
+     - 61.5%
+     - 61.5%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - coverage, lines and branches
+     - 99.4%, 97.9%
+     - 99.4%, 97.9%
+   * - mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+   * - line cycles
+     - 12,288
+     - 12,288
+
+The bench's line cycles are the same because the RTL is, and power rises with the clock. The
+core reset's recovery path keeps 1.2's reset trees and +3.817 ns; it was not reworked.
+
 Release 1.1 and ECO 1 from the same checkout
 --------------------------------------------
 
 With the flow's scripts taking the grade's settings as variables, a copy of the working tree
 rebuilt 1.1's layout and ECO 1 (``make eco1``, 4 threads, 22 minutes) twice, the second time with
 the scripts as committed here, and both DEFs came out unchanged each time: 4c845126... for 1.1
-and 041fa83f... for ECO 1.
+and 041fa83f... for ECO 1. A third rebuild with the port-buffer step of grade-5 (``make eco
+eco1-gds``, 4 threads, 22 minutes) gave the same two hashes.
 
-Not run yet
------------
+Slot check of grade-5
+---------------------
 
-The whole sign-off of the grade, its hand-off views and the slot check of its LEF. The fixes of review rows G6, G7 and G10 (doc/design_review.rst) wait for the next change
-of the grade's settings.
+``make slot-check`` compares the grade's hand-off LEF with 1.2's. On grade-5 against 1.2's LEF,
+rebuilt from the same checkout, it passed::
+
+   PASS  outline        (2882.4, 2075.22) at (0.0, 0.0) for (2882.4, 2075.22) at (0.0, 0.0)
+   PASS  pin_names      288 pins; missing [], extra []
+   PASS  signal_pins    286 of 286 equal in direction, layer and shapes; differ: []
+   PASS  supply_pins    2 of 2 equal, on ['TopMetal1']; differ: []
+   PASS  keepout        11 obstruction shapes at the keep-out, 11 in the released LEF, 0 inside it below TopMetal1
+   SLOT CHECK PASS
+
+The first attempt at the grade's hand-off netlist failed its diode check (0 antenna diodes in
+``kse.v`` against 3,161 in the DEF), because the grade's final netlist was written as 1.1's, with
+the diodes left out. From grade-6 on the grade keeps them, as 1.2 does.
