@@ -16,6 +16,23 @@ kse,setup_slack_ns,0.752535
 kse,synth_cells,111506
 kse,timed_endpoints,44650
 kse,wire_length_um,6.86281e+06
+kse125,bench_cycles,194596
+kse125,bench_line_cycles,12288
+kse125,bench_synthesis_from_ns,860984
+kse125,bench_synthesis_to_ns,1.54846e+06
+kse125,cell_area_um2,1.73005e+06
+kse125,core_area_um2,5.76902e+06
+kse125,die_area_um2,5.98161e+06
+kse125,excepted_endpoints,2580
+kse125,exceptions,12
+kse125,hold_slack_ns,0.106035
+kse125,max_delays_ns,8
+kse125,period_ns,8
+kse125,power_mw,104.661
+kse125,setup_slack_ns,0.489726
+kse125,synth_cells,108842
+kse125,timed_endpoints,44686
+kse125,wire_length_um,7.05826e+06
 kse_eco1,bench_cycles,194378
 kse_eco1,bench_line_cycles,12288
 kse_eco1,bench_synthesis_from_ns,960519
