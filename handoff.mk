@@ -150,6 +150,8 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF)/$(D
 	CORNER=$* LAYOUT_DB=$(HANDOFF_DB) SPEF_FILE=$< SDC_FILE=$(HANDOFF)/$(DESIGN_NAME)_func_views_$*.sdc OUTPUT=$@ $(LAYOUT) flow/handoff_timing.tcl \
 	  > $(HANDOFF_LOG)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_LOG)/timing_$*.log; rm -f $@; exit 1; }
 	grep "^handoff:" $(HANDOFF_LOG)/timing_$*.log
+	CORE_PERIOD=$$(awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" {print $$5}' \
+	  $(HANDOFF)/$(DESIGN_NAME)_func_views_$*.sdc) \
 	CORNER=$* LIBERTY=$@ PORTS=$(HANDOFF_LOG)/ports.txt WRAPPER=$(HANDOFF_LOG)/view_top_$*.v \
 	  FIGURES=$(HANDOFF_LOG)/liberty_$*.txt $(if $(filter fast,$*),REFERENCE=$(HANDOFF_LOG)/liberty_slow.txt) \
 	  sta -no_splash -exit flow/handoff_liberty.tcl > $(HANDOFF_LOG)/liberty_$*.log 2>&1 \

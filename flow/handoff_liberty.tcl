@@ -2,7 +2,11 @@
 
 set top $env(DESIGN_NAME)
 set corner $env(CORNER)
-set periods {clk 8.928 ring_clk 40.0}
+# The core clock's period comes from the release's constraints
+if {![info exists env(CORE_PERIOD)] || ![string is double -strict $env(CORE_PERIOD)]} {
+  error "handoff: no core clock period in CORE_PERIOD"
+}
+set periods [list clk $env(CORE_PERIOD) ring_clk 40.0]
 set load 0.025
 
 set failures 0
