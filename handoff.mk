@@ -181,5 +181,5 @@ endif
 handoff-sdc-check: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_SPEF) flow/handoff_sdc_check.py flow/handoff_sdc_check.tcl
 	mkdir -p $(HANDOFF_LOG)
 	cat $(HANDOFF_LOG)/diodes.txt
-	python3 flow/handoff_sdc_check.py $(SIGNOFF_REPORT) $(HANDOFF_DEF) $(HANDOFF) $(HANDOFF_LOG) \
+	python3 flow/handoff_sdc_check.py $(SIGNOFF_REPORT) $(HANDOFF_DEF) $(HANDOFF) $(HANDOFF_LOG) $(HANDOFF_SDC_PREFIX) \
 	  | tee $(HANDOFF_LOG)/sdc_check.txt

@@ -386,13 +386,47 @@ builds the files (``make handoff-files``) without this comparison.
 125 MHz grade
 -------------
 
-The 125 MHz grade (release 1.3, in progress) is meant to replace release 1.2 in the same slot
-with no change at the chip's level: the same die, keep-out, signal pins and TopMetal1 supply
-pins, which ``make slot-check`` compares between the two hand-off LEFs. What differs is the core
-clock, 8.0 ns, with the crossings and the reset release bounded at 8.0 ns; the port budgets keep
-their values in nanoseconds. Its hand-off views are written to build/handoff-1.3/ by
-``make handoff`` (``handoff-one HANDOFF_RELEASE=1.3`` for the grade alone), with a Liberty view
-timed at 8.0 ns. They have not been built or checked yet, and the grade is not signed off.
+The 125 MHz grade (release 1.3) replaces release 1.2 in the same slot with no change at the
+chip's level. Its die, keep-out, signal pins and TopMetal1 supply pins equal 1.2's, which
+``make slot-check`` compares between the two hand-off LEFs (286 of 286 signal pins equal on
+grade-5). The ports, their functions, the reset, scan and test ports and the ring's protocol are
+1.2's, and so are the bench's 12,288 cycles a line.
+
+What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - 125 MHz grade
+   * - ``clk`` period
+     - 8.928 ns
+     - 8.0 ns, half of a 250 MHz frame-memory clock
+   * - crossings and reset release
+     - bounded at 8.928 ns
+     - bounded at 8.0 ns
+   * - port budgets, ring clock, scan shift
+     - as above
+     - the same, in nanoseconds
+   * - minimum ``clk`` period of the Liberty view, slow / fast
+     - 8.176 ns / 3.483 ns on 1.1's layout (handoff-4); 1.2's own views were not read back for it
+     - 7.513 ns / 3.226 ns
+   * - power at the workload
+     - 93.9 mW
+     - 104.7 mW
+   * - static IR drop, worse rail
+     - 0.078%
+     - 0.064%
+
+The timing views are cell ``kse`` in libraries ``kse_slow`` and ``kse_fast``, as for 1.2, timed
+at 8.0 ns. A chip that reads the grade's Liberty therefore needs no change but the clock, and
+1.2's views stay valid for a chip at 112 MHz. The SRAM clock offsets are inside the block and
+are not seen at the pins. ``make handoff`` writes the grade's views into
+``build/handoff-1.3/`` (``handoff-one HANDOFF_RELEASE=1.3`` for the grade alone), with a manifest
+that names the commit, the layout's database and the patch set, and compares the standalone SDCs
+with the grade's sign-off report. The figures above come from sign-125b and full-9 on grade-5's
+layout and from the views that make handoff wrote from it (runs/kse125.rst).
 
 Open points
 -----------

@@ -28,22 +28,19 @@ Release 1.3 (in progress)
 -------------------------
 
 Release 1.3 is the 125 MHz grade: release 1.2's RTL and function with ``clk`` at 8.0 ns, laid out
-anew in 1.2's slot (specification, 125 MHz grade). It is not signed off and has no commit yet. Its
-flow (``make kse125-eco``) reached grade-4, which meets timing in the flow's own reports on
-sign-off's extraction with +0.473 ns of setup and +0.108 ns of hold, at 62.2% utilization on 1.2's
-die (runs/kse125.rst). Open:
+anew in 1.2's slot (specification, 125 MHz grade). It has no release commit yet. Its layout
+(grade-5, built again as grade-6 with the antenna diodes kept in its netlist, the DEF unchanged)
+meets every goal of signoff/kse125.toml in sign-125b, the whole sign-off run: +0.490 ns setup at
+the slow corner, +0.106 ns hold at the fast one, 104.7 mW, 0.064% IR drop, DRC, LVS and antennas
+clean, on 1.2's die at 61.5% utilization (runs/kse125.rst). Its hand-off LEF passes the slot check
+against 1.2's. Open:
 
-- sign-off of kse125, and ``make signoff`` for all three configurations with ``--record``, then
-  the ``--release`` run on kse125
-- the grade's hand-off views and the slot check of its LEF (its equivalence check, scan flush,
-  four-state reset check and trace comparison pass on grade-4)
-- ``ring_rst_n`` meets the reset synchronizer's first flop with no buffer between in grade-4, which
-  sign-off's electrical check fails (signoff/pending); its slack check passes with +0.486 ns setup
-  and +0.103 ns hold (sign-125a)
-- one gcell edge that global routing leaves over capacity (signoff/pending)
-- review rows G6, G7 and G10 (doc/design_review.rst), whose fixes wait for the next change of
-  the grade's settings
-- CI routes 1.1's layout still; the grade runs there through placement and the early sign-off
+- ``make signoff`` for all three configurations with ``--record``, followed by the grade's
+  ``--release`` run (full-9)
+- one gcell edge that global routing leaves over capacity (signoff/pending); two trials with other
+  layer reserves left more
+- the grade's hand-off views in full (``make handoff``), with the comparison of their standalone
+  SDCs against sign-off
 
 Release 1.2
 -----------

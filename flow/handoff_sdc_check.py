@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Times every standalone hand-off SDC in plain OpenSTA and compares its worst slacks with sign-off's.
 
-  handoff_sdc_check.py REPORT DEF HANDOFF_DIR LOG_DIR
+  handoff_sdc_check.py REPORT DEF HANDOFF_DIR LOG_DIR [SDC_PREFIX]
 
-REPORT is sign-off's report.json of the layout in DEF. Each SDC is read with the hand-off netlist,
+REPORT is sign-off's report.json of the layout in DEF, signed off with SDC_PREFIX_func.sdc and
+SDC_PREFIX_shift.sdc (constraints/kse by default). Each SDC is read with the hand-off netlist,
 the corner's SPEF and the kit's Liberty in a session that has no path to sign-off's helper. Fails on
 a file that refers to the helper, on a report of another layout or other constraints, on a figure
 missing from the report, on a session that does not finish, and on a slack more than TOLERANCE_NS
@@ -63,7 +64,7 @@ def session(folder, log_dir, mode, corner):
     return (named.group(1), float(figures.group(1)), float(figures.group(2))), None
 
 
-def main(report_path, def_path, folder, log_dir):
+def main(report_path, def_path, folder, log_dir, sdc_prefix):
     if not report_path.is_file():
         print(f"FAIL handoff sdc: no sign-off report {report_path} (SIGNOFF_REPORT)")
         return 1
@@ -73,7 +74,7 @@ def main(report_path, def_path, folder, log_dir):
     if sha256(def_path) not in inputs:
         problems.append(f"{report_path} is sign-off of another layout than {def_path}")
     for mode in MODES:
-        constraints = pathlib.Path("constraints") / f"{TOP}_{mode}.sdc"
+        constraints = pathlib.Path(f"{sdc_prefix}_{mode}.sdc")
         if sha256(constraints) not in inputs:
             problems.append(f"{report_path} was signed off with other {constraints} than the checkout's")
     for mode in MODES:
@@ -121,6 +122,8 @@ def main(report_path, def_path, folder, log_dir):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    sys.exit(main(*(pathlib.Path(argument) for argument in sys.argv[1:])))
+    arguments = sys.argv[1:5]
+    sys.exit(main(*(pathlib.Path(argument) for argument in arguments),
+                  sys.argv[5] if len(sys.argv) == 6 else "constraints/kse"))
