@@ -410,7 +410,7 @@ What the chip sees differently:
      - as above
      - the same, in nanoseconds
    * - minimum ``clk`` period of the Liberty view, slow / fast
-     - 8.176 ns / 3.483 ns on 1.1's layout (handoff-4); 1.2's own views were not read back for it
+     - 8.174 ns / 3.483 ns (handoff-6)
      - 7.513 ns / 3.226 ns
    * - power at the workload
      - 93.9 mW
@@ -426,7 +426,8 @@ are not seen at the pins. ``make handoff`` writes the grade's views into
 ``build/handoff-1.3/`` (``handoff-one HANDOFF_RELEASE=1.3`` for the grade alone), with a manifest
 that names the commit, the layout's database and the patch set, and compares the standalone SDCs
 with the grade's sign-off report. The figures above come from sign-125b and full-9 on grade-5's
-layout and from the views that make handoff wrote from it (runs/kse125.rst).
+layout and from the views that make handoff wrote from it (handoff-5, runs/kse125.rst). Its eight
+standalone SDCs give sign-off's worst slacks within 1 fs in plain OpenSTA.
 
 Open points
 -----------

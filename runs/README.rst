@@ -682,6 +682,26 @@ started.
      - 0
      - 5.982 mm2
      - kse125.rst
+   * - handoff-5
+     - b310369 + eco1
+     - make handoff-one HANDOFF_RELEASE=1.3 (2 threads) on grade-6 against full-9's kse125 report: manifest of b97b093, slow view clk minimum period 7.513 ns, fast 3.226 ns, standalone SDCs within 1 fs (8 of 8)
+     - +0.490
+     -
+     - +0.106
+     -
+     -
+     - 5.982 mm2
+     - kse125.rst
+   * - handoff-6
+     - b310369 + eco1
+     - make handoff-one HANDOFF_RELEASE=1.2 (2 threads) at 6408ae0 on ECO 1's DEF 041fa83f... against full-8's kse_eco1 report: slow view clk minimum period 8.174 ns, fast 3.483 ns, standalone SDCs within 1 fs (8 of 8)
+     - +0.755
+     -
+     - +0.092
+     -
+     -
+     - 5.982 mm2
+     - kse125.rst
    * - route-a
      - b310369 + eco1
      - global routing of grade-5's clock-tree database with 55% of Metal2 kept back

@@ -360,3 +360,27 @@ rebuilt from the same checkout, it passed::
 The first attempt at the grade's hand-off netlist failed its diode check (0 antenna diodes in
 ``kse.v`` against 3,161 in the DEF), because the grade's final netlist was written as 1.1's, with
 the diodes left out. From grade-6 on the grade keeps them, as 1.2 does.
+
+Hand-off views
+--------------
+
+handoff-5 is ``make handoff-one HANDOFF_RELEASE=1.3`` on grade-6, whose DEF equals grade-5's, with
+full-9's sign-off report of the grade. Two things failed on the way and were mended in the
+hand-off scripts, not in the layout: the netlist's diode check (above), and the standalone SDCs'
+check, which looked for 1.2's constraints among the grade's sign-off inputs::
+
+   FAIL handoff sdc: .../signoff/kse125/report.json was signed off with other constraints/kse_func.sdc than the checkout's
+
+With the release's own constraints named, all eight sessions in plain OpenSTA gave sign-off's
+worst slacks (``handoff sdc: 8 passed, 0 failed (tolerance 1 ps)``), for example::
+
+   PASS func  slow_1p08V_125C setup sign-off  0.489726  standalone  0.489726  gap +0.000 ps
+   PASS func  fast_1p32V_m40C hold  sign-off  0.106035  standalone  0.106035  gap +0.000 ps
+
+The Liberty views read back with a ``clk`` minimum period of 7.513 ns at the slow corner and
+3.226 ns at the fast one, against 8.0 ns; the read-back now takes the period from the release's
+constraints. The views' LEF is the one that passed the slot check.
+
+handoff-6 built 1.2's views again with the same scripts, in a clone of 6408ae0 on ECO 1's
+rebuilt layout (DEF 041fa83f...), against full-8's report of that layout: the same eight slacks
+within 1 fs, and minimum periods of 8.174 ns and 3.483 ns. 1.2's views stay buildable.
