@@ -335,6 +335,21 @@ from the first run with ``--record`` (make signoff). Every other check passed, g
 The bench's line cycles are the same because the RTL is, and power rises with the clock. The
 core reset's recovery path keeps 1.2's reset trees and +3.817 ns; it was not reworked.
 
+full-9: the grade signed off
+----------------------------
+
+full-9 is ``make signoff SIGNOFF_RELEASE=kse125`` from a clean checkout (runs/signoff_full.rst).
+It built the grade as grade-6, whose only change from grade-5 is the final netlist with its
+antenna diodes, and whose DEF equals grade-5's (615aceab...). The recorded sign-off gave the same
+figures as sign-125b to the last digit and passed, and the release run followed::
+
+   SIGNOFF PASS kse125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kse125: 30 passed; not applicable: frozen, rebuilt, levels, faults      (--release)
+
+Every own check of the grade passed there as well (route with the listed edge, floorplan, clocks,
+slot, equivalence, scan flush of 16 chains of 641 to 642 flops, reset, and the trace comparison
+of all 12 bench runs).
+
 Release 1.1 and ECO 1 from the same checkout
 --------------------------------------------
 
