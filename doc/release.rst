@@ -9,6 +9,9 @@ The repository as handed over carries no tags, so each release is named by its c
    * - release
      - commit
      - layout
+   * - 1.3
+     - b97650e
+     - grade-6, the 125 MHz grade in 1.2's slot (full-9)
    * - 1.2
      - 2a58123
      - eco1-4, ECO 1 on layout-16 (full-8, release-4)
@@ -24,23 +27,67 @@ The repository as handed over carries no tags, so each release is named by its c
 
 Each commit builds its own release with ``make signoff`` from a clean checkout.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the 125 MHz grade: release 1.2's RTL and function with ``clk`` at 8.0 ns, laid out
-anew in 1.2's slot (specification, 125 MHz grade). It has no release commit yet. Its layout
-(grade-5, built again as grade-6 with the antenna diodes kept in its netlist, the DEF unchanged)
-meets every goal of signoff/kse125.toml in sign-125b, the whole sign-off run: +0.490 ns setup at
-the slow corner, +0.106 ns hold at the fast one, 104.7 mW, 0.064% IR drop, DRC, LVS and antennas
-clean, on 1.2's die at 61.5% utilization (runs/kse125.rst). Its hand-off LEF passes the slot check
-against 1.2's. Open:
+anew in 1.2's slot (specification, 125 MHz grade). It is commit b97650e, and it is signed off.
+full-9, ``make signoff SIGNOFF_RELEASE=kse125`` at 12 threads from a clean checkout of 17d6f3c,
+signed off all three configurations from that one checkout and ran the grade's ``--release``
+check after its recorded sign-off (runs/signoff_full.rst)::
 
-- ``make signoff`` for all three configurations with ``--record``, followed by the grade's
-  ``--release`` run (full-9)
-- one gcell edge that global routing leaves over capacity (signoff/pending); two trials with other
-  layer reserves left more
-- the grade's hand-off views in full (``make handoff``), with the comparison of their standalone
-  SDCs against sign-off
+   SIGNOFF PASS kse125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kse125: 30 passed; not applicable: frozen, rebuilt, levels, faults      (--release)
+   SIGNOFF PASS kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 28 passed, 0 failed
+
+The commits from 17d6f3c to b97650e change the hand-off targets (the Liberty read-back's period
+and the standalone SDCs' check), the grade's rows of runs/signoff.csv that full-9 wrote, the text
+of signoff/pending and the documents; none of them is an input of the layouts or of the sign-off
+figures. The grade's hand-off views are handoff-5 (runs/kse125.rst).
+
+The grade's layout is grade-5's flow: synthesis at high effort (108,842 cells), placement density
+0.58 and routability-driven placement, 60% of Metal2 kept from global routing, the SRAM clocks
+trimmed into a window derived per group, the port buffers restored after each repair, and the
+antenna diodes kept in the final netlist. Against 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+   * - core clock
+     - 8.928 ns
+     - 8.0 ns
+   * - setup, slow, func and shift (ns)
+     - +0.755, +6.315
+     - +0.490, +6.217
+   * - hold, fast (ns)
+     - +0.092
+     - +0.106
+   * - power at the workload
+     - 93.9 mW
+     - 104.7 mW
+   * - IR drop, worse rail
+     - 0.078%
+     - 0.064%
+   * - utilization at sign-off
+     - 61.5%
+     - 61.5%
+   * - global-routing overflow
+     - 0
+     - 1 gcell edge, one track over (signoff/pending)
+
+Open for 1.3:
+
+- Global routing leaves one gcell edge one track over, on Metal3 in solver logic west of the
+  weight macros; detailed routing ends without a violation. Two trials with other layer reserves
+  left more (runs/kse125.rst).
+- CI now routes the grade in place of 1.1; its run time after this landing is not yet known.
+- The grade's recorded sign-off in full-9 ran before ``../shared`` was linked beside the clean
+  checkout, so its lock check had nothing to compare; the release run compared it and passed.
 
 Release 1.2
 -----------

@@ -702,6 +702,16 @@ started.
      -
      - 5.982 mm2
      - kse125.rst
+   * - full-9
+     - b310369 + eco1
+     - make signoff SIGNOFF_RELEASE=kse125 (12 threads) from a clean checkout of 17d6f3c, 292 minutes: kse125 28 passed with --record and 30 with --release, kse_eco1 and kse as in full-8, DEFs unchanged; signoff: 28 passed, 0 failed
+     - +0.490
+     - 0
+     - +0.106
+     - 1
+     - 0
+     - 5.982 mm2
+     - signoff_full.rst
    * - route-a
      - b310369 + eco1
      - global routing of grade-5's clock-tree database with 55% of Metal2 kept back

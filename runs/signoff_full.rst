@@ -363,3 +363,30 @@ in full-8's checkout at 2a58123, right after full-8, in 52 minutes::
 
 Its figures equal full-8's. Afterwards, at d0fda70 in the same checkout, ``make eco1-picture`` redid
 no stage and drew doc/layout_eco1.png byte for byte as committed.
+
+full-9: releases 1.3, 1.2 and 1.1 in one call, with the grade's release run
+----------------------------------------------------------------------------
+
+full-9 is ``make signoff NUM_CORES=12 SIGNOFF_RELEASE=kse125`` in a clean checkout of 17d6f3c.
+Its build folder was new; before the call, a make of commit 871d8da, whose inputs to 1.1's stages
+up to routing equal 17d6f3c's, had built those stages in it at 4 threads, and full-9's make kept
+them by their content keys. full-9 ran from 17:58 to
+22:50 (292 minutes). It rebuilt 1.1's layout-16 and ECO 1 with the DEFs of full-8
+(4c845126... and 041fa83f...) and the grade as grade-6, whose DEF equals grade-5's (615aceab...).
+The grade's recorded sign-off ran before ``../shared`` was linked beside the checkout, so its lock
+check had nothing to compare; the release run and both later sign-offs compared it::
+
+   SIGNOFF PASS kse125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kse125: 30 passed; not applicable: frozen, rebuilt, levels, faults      (--release)
+   SIGNOFF PASS kse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 28 passed, 0 failed
+
+The recorded run took 56 minutes and the release run 47. The release run's record check passed
+19 of 19 against the rows just written, which equal sign-125b's figures to the last digit. Its
+own draw of control mutants caught 18 of 20 (survivors 104 and 111, as in 1.2's sign-off) where
+the recorded run's caught 19; both meet the bars. The grade's own checks all passed: route (one
+gcell edge listed in signoff/pending, 0 router violations), floorplan and scan rules, clocks at
+both corners with every SRAM group at least 20 ps inside its window, the slot check against
+1.2's LEF, ``EQUIVALENT (exit 0)``, the scan flush of 16 chains of 641 to 642 flops, the reset
+check and the trace comparison of all 12 bench runs.
