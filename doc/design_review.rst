@@ -50,7 +50,7 @@ tb/kse_tb.sv), the model test or the flow run that covers the finding.
    * - R7
      - A solve that ends while synthesis runs back to back either never swaps the set or scales a line's last pair with the new exponents.
      - medium
-     - The set of a frame is chosen at its first beat and carried with each missing line; a solve with no set valid is used at once.
+     - The set of a frame is chosen at the grant of its first line and carried with each missing line; a solve with no set valid is used at once.
      - ``swap``, ``workload``
    * - R8
      - Right-hand sides at 1176 + 48t + i put all eight updates of a source in one bank.
@@ -115,7 +115,7 @@ tb/kse_tb.sv), the model test or the flow run that covers the finding.
    * - S4
      - With continuous input, line 0 of the next frame arrives while lines 253 and 255 are still being made, and the swap at "the first line of the next frame" changes their set.
      - medium
-     - The set is chosen at a frame's first beat and carried with each job; the solver writes a set only when no job uses it.
+     - The set is chosen at the grant of a frame's first line and carried with each job; the solver writes a set only when no job uses it.
      - ``swap``
    * - S5
      - Calibration updates of rows 46 and 47 do not rotate through the banks, so a read meets a write in one bank.

@@ -137,13 +137,17 @@ A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 ``s_axis_tready`` is low during a core reset, while ``CTRL.run`` is 0 at a
 line boundary, while a new line has no free slot, and while no weight set is
 valid and a solve is queued or running (see the specification, line
-bookkeeping). Within a line it may also drop for a cycle or two while the
+bookkeeping). Within a line it may also drop, for at most 16 cycles, while the
 window's write queue is full.
 
-The port's timing follows from the schedules alone, so a given input is
-always taken in the same cycles. For the workload case (ACS lines 10 to 12,
-then lines 14 to 26, offered with no gaps) the lines are taken as in the
-table, counted in core cycles from the last beat of the line before to the
+A new line is granted its slot two core cycles before its first beat is
+taken. ``CTRL.run``, the free slot, the wait for a first solve and the set of
+a new frame are judged at the grant.
+
+The port's timing follows from the schedules alone, so a given input, offered
+in the same cycles after a core reset, is always taken in the same cycles. For
+the workload case (ACS lines 10 to 12, then lines 14 to 26, offered with no
+gaps) the lines are taken as in the table, counted in core cycles from the last beat of the line before to the
 first beat, and from the first beat to the last. These figures are measured on
 the RTL: the model does not time the window's port. The testbench holds the
 design to them, so a change of the window reads or of the port's buffer must
@@ -166,9 +170,11 @@ come with a new table.
      - one beat a cycle, 6 idle cycles between lines
    * - 14
      - 7
-     - 545
+     - 545, or 546 when the first beat of line 10 is taken an even number of
+       cycles after the first cycle after the reset
      - the triple of lines 10 to 12 starts, and its first row pairs take
-       window cycles
+       window cycles; calibration steps start on even cycles, counted from
+       the reset
    * - 16
      - 105,004
      - 581
@@ -234,7 +240,7 @@ unexecuted.
    * - 0x00
      - done
    * - 0x01
-     - core in reset: no effect, read data 0
+     - core in reset: no effect, read data 0, at any address
    * - 0x02
      - no register at that address: no effect, read data 0
    * - 0x03
@@ -244,7 +250,10 @@ An access crosses to the core through a four-phase request and acknowledge
 handshake. Address and write data are held in the ring domain and the read
 data in the core domain until the other side has taken them. The node raises
 its request only while the core signals ready, and a core reset drops that
-signal at once. After a core reset the core waits 32 core cycles and then for
+signal at once. An access answers 0x01 when the core's ready is low at the
+ring edge that takes its command byte (a read) or its byte 5 (a write), or,
+where it waits for the handshake before it, two ring edges before its request
+would rise. After a core reset the core waits 32 core cycles and then for
 the request to be low before it signals ready again.
 
 The latency of 12 ring cycles is set by a read that directly follows a write.
@@ -292,7 +301,7 @@ Registers are 32 bits wide and live in the core domain.
      - ``STATUS``
      - RO
      - 0x80
-     - [0] busy (a line loading, a job queued or running, or the solver running), [1] calibrating, [2] solving, [3] set 0 valid, [4] set 1 valid, [5] set of the current frame, [6] completed set waiting, [7] no valid set
+     - [0] busy (a line loading, a job queued or running, or the solver running), [1] calibrating (the last line that loaded had cal = 1, or a triple is queued or running), [2] solving, [3] set 0 valid, [4] set 1 valid, [5] set of the current frame, [6] completed set waiting, [7] no valid set
    * - 0x05
      - ``ERROR``
      - RW1C
@@ -350,8 +359,9 @@ unmapped range starts at 0x0C, so they answer 0x0C and 0x0D with status 0x02.
 ``CTRL.run`` at 0 stops the input at the next line boundary and keeps queued
 jobs from starting. Jobs that have started finish: the running one and, since
 the lanes take synthesis jobs one ahead so that lines follow without an idle
-cycle, possibly the next, so up to two lines can still come out. ``CTRL.clear`` makes the next
-triple start fresh and forgets every triple accumulated so far.
+cycle, possibly the next, so up to two lines can still come out. ``CTRL.clear``
+makes the next triple start fresh and forgets every triple accumulated so far,
+the one running included.
 
 Events and the interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,13 +377,14 @@ follow the solves without polling ``STATUS``:
   counts it and the bit is set again.
 - ``EVENT[1]`` (set taken) is set one core cycle after ``STATUS`` shows that a
   completed set has become the set in use. Either ``STATUS[5]`` (set of the
-  current frame) changed, at the first beat of a frame that takes the waiting
-  set, or ``STATUS[7]`` (no valid set) fell because the first set became valid
-  and was taken at once. For the first set both bits are set at the same edge.
+  current frame) changed, at the grant of the first line of a frame that takes
+  the waiting set, two cycles before its first beat is taken, or ``STATUS[7]``
+  (no valid set) fell because the first set became valid and was taken at
+  once. For the first set both bits are set at the same edge.
 
-A solve that completes in the cycle of a frame's first beat is taken by the
-next frame, since the solver is still busy in that cycle. An aborted solve sets
-no event, and a set that was already waiting is still taken and reported.
+A frame takes a waiting set only if ``STATUS[6]`` is high in the cycle of its
+grant, so a solve that completes in that cycle is taken by the next frame. An
+aborted solve sets no event, and a set that was already waiting is still taken and reported.
 ``CTRL.clear`` and ``CTRL.run`` neither set nor clear events. A clear forgets
 the accumulated triples but not the weight sets. While ``CTRL.run`` is 0 no new
 frame starts, so a waiting set is not taken until frames resume, but the first
@@ -416,7 +427,7 @@ Where requests meet
    * - calibration and solver at the store
      - never together: the solve starts after the last update, and a triple waits for the solve
    * - a solve completes while a missing line of the current frame is in progress
-     - the frame keeps its set; the new set is taken at the first beat of the next frame
+     - the frame keeps its set; the new set is taken at the grant of the next frame's first line
    * - a solve completes while no set is valid
      - the set is taken at once, by the current frame
    * - a completed solve whose target set a queued or running job still uses

@@ -129,7 +129,7 @@ the 12,288 cycles of a missing line.
 Slot rules
 ~~~~~~~~~~
 
-A line takes a free slot when its first beat is accepted and keeps it while any
+A line takes a free slot when it is granted it and keeps it while any
 of these holds:
 
 - it is still loading;
@@ -157,15 +157,16 @@ Jobs and schedules
 
 A job starts when the lines it reads have loaded. A solve marker at the head of
 the queue starts the solver once every earlier calibration job has written its
-last update back, and leaves the queue at once. A calibration job at the head
-waits while the solver runs.
+last update back, and leaves the queue at once. A marker with no triple since
+the store was last cleared aborts as soon as it reaches the head of the queue.
+A calibration job at the head waits while the solver runs.
 
 Line bookkeeping
 ~~~~~~~~~~~~~~~~
 
-The set of a new frame and the waits below are decided at a line's first
-beat. Everything else is decided when line q has loaded (its last beat taken
-with correct tags), with p the previous line that loaded, in the same frame:
+The set of a new frame and the waits below are decided when a line is
+granted its slot. Everything else is decided when line q has loaded (its last
+beat taken with correct tags), with p the previous line that loaded:
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +189,14 @@ with correct tags), with p the previous line that loaded, in the same frame:
        p + 1 is counted as skipped when p is even
    * - q, q - 1 and q - 2 consecutive lines of one frame, all cal = 1
      - a calibration job (q - 2, q - 1, q) is queued
-   * - cal = 0, and the previous line had cal = 1
+   * - cal = 0, and the previous line that loaded had cal = 1, also across a
+       frame boundary
      - calibration closes and a solve marker is queued, ahead of the
        synthesis job of the line below q
 
 When line 254 with cal = 0 has loaded, missing line 255 is queued as a
-synthesis job (254, zero line) when a set is valid, else counted as skipped.
+synthesis job (254, zero line) when a set is valid or a solve is queued or
+running, else counted as skipped.
 A synthesis job queued while no set is valid takes the set that the queued or
 running solve makes; if that solve aborts, the job is dropped and the line is
 counted as skipped. Skipped lines are counted in ``LINES_SKIPPED``, and a skip
@@ -361,8 +364,8 @@ Weight sets and frames
 
 There are two sets, in two 512 x 32 macros. The solver writes the set that
 the current frame does not use, and set 0 while no set is valid. The set of a frame is chosen when
-the frame's first beat is accepted: a completed solve that is waiting becomes
-active then, unless another solve is running, which may be rewriting that
+the frame's first line is granted its slot: a completed solve that is waiting
+becomes active then, unless another solve is running, which may be rewriting that
 set; the frame then keeps the set it had, and the next frame takes the newer
 one. Every synthesis job carries its frame's set through its weight
 reads and its rounding, so a frame never mixes two sets, even when its last
