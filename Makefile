@@ -47,7 +47,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 floorplan place cts routed route eco gds platform check-floorplan check-layout check-clocks equiv power-sources picture FORCE
+.PHONY: all synth synth-sky130 floorplan place cts routed route route-faults eco gds platform check-floorplan check-layout check-clocks equiv power-sources picture FORCE
 all: place
 
 # Technology set-up
@@ -202,13 +202,29 @@ $(IHP)/eco/$(DESIGN_NAME).odb: $(BUILD)/keys/eco $(IHP)/route/$(DESIGN_NAME).odb
 	mv $(IHP)/eco/$(DESIGN_NAME).odb.part $@
 	grep -h "^eco: [^ ]" $(IHP)/eco/eco_clock.log $(IHP)/eco/eco_shift.log $(IHP)/eco/eco_func.log $(IHP)/eco/report_*.log
 
-# The routed layout after its closing repairs: no unrouted net, no violation left by the router, no
-# overflow left to it by global routing, and no negative slack at either corner unless
-# signoff/pending lists it
+# The routed layout after its closing repairs, in each mode: no unrouted net, no violation left by
+# the router, no more overflow left to detailed routing by global routing than signoff/pending lists
+# for the configuration, and no negative slack at either corner unless signoff/pending lists it.
+# SIGNOFF_NAME is the configuration's name in signoff/pending.
+SIGNOFF_NAME ?= kse$(GRADE)
+
 route: $(IHP)/eco/$(DESIGN_NAME).odb
-	SDC_FILE=$(FUNC_SDC) DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt \
-	  OVERFLOW=$(IHP)/route/overflow.txt $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route.log 2>&1 || { grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route.log; exit 1; }
-	grep -E "^(PASS|FAIL)|CHECK" $(IHP)/eco/check_route.log
+	status=0; for mode in func shift; do \
+	  CONFIG=$(SIGNOFF_NAME) MODE=$$mode SDC_FILE=$(SDC_PREFIX)_$$mode.sdc DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def \
+	    SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt OVERFLOW=$(IHP)/route/overflow.txt \
+	    $(LAYOUT) scripts/check_route.tcl > $(IHP)/eco/check_route_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|CHECK|Error" $(IHP)/eco/check_route_$$mode.log; \
+	done; exit $$status
+
+# The route check on the bad inputs of tests/cases/route_check, on the same layout: each must fail
+# it on its own rule (an overflow above the listed count, overflow in another configuration, and
+# negative setup slack in shift mode)
+ROUTE_FAULT_OTHER ?= $(if $(filter kse,$(SIGNOFF_NAME)),kse_eco1,kse)
+
+route-faults: $(IHP)/eco/$(DESIGN_NAME).odb
+	LAYOUT="$(LAYOUT)" CONFIG=$(SIGNOFF_NAME) OTHER_CONFIG=$(ROUTE_FAULT_OTHER) SDC_PREFIX=$(SDC_PREFIX) \
+	  DEF_FILE=$(IHP)/eco/$(DESIGN_NAME).def SPEF_FOLDER=$(IHP)/eco/final DRC_REPORT=$(IHP)/eco/drc.rpt \
+	  OVERFLOW=$(IHP)/route/overflow.txt LOG_DIR=$(IHP)/eco scripts/route_faults.sh
 
 # Floorplan and scan rules on the final layout
 check-layout: $(IHP)/eco/$(DESIGN_NAME).odb

@@ -21,7 +21,7 @@ ECO1_FINAL := $(ECO1_BUILD)/ihp/eco
 ECO1_GDS := $(ECO1_BUILD)/ihp/gds/$(DESIGN_NAME).gds
 ECO1_COPY_FILES = $(shell git ls-files --cached --others --exclude-standard 2>/dev/null || find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_SRC) BUILD=$(abspath $(ECO1_BUILD)) NUM_CORES=$(NUM_CORES) \
+ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_SRC) BUILD=$(abspath $(ECO1_BUILD)) NUM_CORES=$(NUM_CORES) SIGNOFF_NAME=kse_eco1 \
 	-o $(abspath $(ECO1_FINAL))/$(DESIGN_NAME).odb -o $(abspath $(ECO1_GDS))
 
 ECO1_SCRIPTS := scripts/eco_patch.py scripts/eco_apply.tcl scripts/eco_route.tcl scripts/eco_splice.py \

@@ -45,6 +45,7 @@ run_step kse125-early signoff run signoff/kse125.toml --early build/kse125/build
 run_step kse125-floorplan make kse125-check-floorplan
 run_step kse125-eco make kse125-eco
 run_step kse125-route make kse125-route
+run_step kse125-route-faults make kse125-route-faults
 run_step kse125-layout make kse125-check-layout
 run_step kse125-clocks make kse125-check-clocks
 run_step kse125-scan-flush make kse125-scan-flush SCAN_STAGE=eco
