@@ -233,7 +233,7 @@ follow.
      - CI and release run time grow with a third layout.
      - medium
      - CI routes the grade in place of 1.1's layout, which make signoff still rebuilds; the release run follows the grade's recorded sign-off inside make signoff (``SIGNOFF_RELEASE=kse125``), one sign-off at a time.
-     - ci-8 (74 minutes with 1.1 routed); full-9
+     - ci-8 (74 minutes with 1.1 routed), ci-9 (69 minutes with the grade routed in its place); full-9
    * - G5
      - The core reset's recovery path at 8.0 ns.
      - none

@@ -85,9 +85,9 @@ Open for 1.3:
 - Global routing leaves one gcell edge one track over, on Metal3 in solver logic west of the
   weight macros; detailed routing ends without a violation. Two trials with other layer reserves
   left more (runs/kse125.rst).
-- CI now routes the grade in place of 1.1; its run time after this landing is not yet known.
-- The grade's recorded sign-off in full-9 ran before ``../shared`` was linked beside the clean
-  checkout, so its lock check had nothing to compare; the release run compared it and passed.
+- The grade's recorded sign-off in full-9 ran before the specification's lock was present beside
+  the clean checkout, so its lock check had nothing to compare; the release run compared it and
+  passed.
 
 Release 1.2
 -----------

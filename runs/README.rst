@@ -732,3 +732,23 @@ started.
      -
      - 5.982 mm2
      - kse125.rst
+   * - ci-9
+     - b310369 + eco1
+     - CI after the landing of release 1.3 (07d45bf): passed in 4160 s (69 minutes); the grade routed in place of 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - CI's record
+   * - route-check-1
+     - b310369 + eco1
+     - the route check of 1e15e65 in both modes on 1.1, ECO 1 and the grade (DEFs equal to full-9's), and its four bad inputs: every layout passes, each bad input fails its own rule
+     - +0.478
+     - 0
+     - +0.110
+     - 1
+     - 0
+     - 5.982 mm2
+     - route_check.rst

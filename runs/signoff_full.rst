@@ -373,8 +373,8 @@ up to routing equal 17d6f3c's, had built those stages in it at 4 threads, and fu
 them by their content keys. full-9 ran from 17:58 to
 22:50 (292 minutes). It rebuilt 1.1's layout-16 and ECO 1 with the DEFs of full-8
 (4c845126... and 041fa83f...) and the grade as grade-6, whose DEF equals grade-5's (615aceab...).
-The grade's recorded sign-off ran before ``../shared`` was linked beside the checkout, so its lock
-check had nothing to compare; the release run and both later sign-offs compared it::
+The grade's recorded sign-off ran before the specification's lock was present beside the
+checkout, so its lock check had nothing to compare; the release run and both later sign-offs compared it::
 
    SIGNOFF PASS kse125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS kse125: 30 passed; not applicable: frozen, rebuilt, levels, faults      (--release)
