@@ -752,3 +752,13 @@ started.
      - 0
      - 5.982 mm2
      - route_check.rst
+   * - ci-10
+     - b310369 + eco1
+     - .ci/run as CI calls it, with an empty HOME, on a clean checkout of 1e15e65, 8 threads: 30 passed, 0 failed in 69 minutes; the grade's DEF 615aceab..., its route check passing in both modes and make kse125-route-faults passing (84 s)
+     - +0.478 (flow)
+     - 0
+     - +0.110
+     - 1
+     - 0
+     - 5.982 mm2
+     - CI's record
