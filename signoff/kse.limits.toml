@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 110,000 cells; ceiling at twice that
-cells = 220000
+# planned size: the requirements' estimate of about 110,000 cells
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
