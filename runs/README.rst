@@ -762,3 +762,23 @@ started.
      - 0
      - 5.982 mm2
      - CI's record
+   * - ci-11
+     - b310369 + eco1
+     - CI after the landing of the route check (c2469a0): passed in 4318 s (72 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - CI's record
+   * - limits-1
+     - b310369 + eco1
+     - the lock check and the logic group of 10287d8, whose limits plan 110,000 cells (bar 165,000), on the netlists of route-check-1: kse 104,518, kse_eco1 104,488 and kse125 103,857 cells against the bar, every check passing
+     -
+     -
+     -
+     -
+     -
+     - 111,506, 111,661 and 108,842 cells
+     - limits.rst
