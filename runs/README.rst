@@ -782,3 +782,13 @@ started.
      -
      - 111,506, 111,661 and 108,842 cells
      - limits.rst
+   * - ci-12
+     - b310369 + eco1
+     - .ci/run as CI calls it, with an empty HOME, on a clean checkout of 10287d8 (the limits of 110,000 cells), 8 threads: 30 passed, 0 failed in 68 minutes; its lock check had no lock beside the clone to compare (N/A), so limits-1 stands for it; the grade's DEF 615aceab...
+     - +0.478 (flow)
+     - 0
+     - +0.110
+     - 1
+     - 0
+     - 5.982 mm2
+     - CI's record
